@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of
+the plan added six cases. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Checkpoints only at indirect lookups lose the pushes and path bits of direct calls, returns and taken jumps before a
+       mispredicted branch, and with no indirect block in flight nothing can be restored.
+     - high
+     - Every request whose kind is not none takes a checkpoint of the whole history. Records are a separate queue.
+     - bench ``redirect``, history checked against the model after each redirect, and a redirect to an overwritten checkpoint
+   * - 2
+     - The redirect's own lookup hashes with the wrong-path history, because the restore comes a cycle too late.
+     - high
+     - The redirect stays in P0 for a second cycle in which the history is restored.
+     - bench ``redirect``, indices and prediction after each redirect compared with the model
+   * - 3
+     - Wrong-path lookups in flight at a redirect write their checkpoints and records after the cut and leak them, until the
+       record queue blocks fetch.
+     - high
+     - Numbers are assigned before P3, a redirect squashes P2 and P3, and the full test counts allocations in flight.
+     - bench ``squash``, a redirect at every offset from a wrong-path indirect lookup, and the record queue filled to its last entry
+   * - 4
+     - Ports keep accepting for two or three cycles after ``rst_n`` falls, and resetting the fill stages drops a beat of a
+       fixed-latency bus.
+     - high
+     - Reset synchronizers assert at once, the synchronized reset gates every ready and valid output, and the fill stages have no
+       reset.
+     - bench ``reset``, each reset alone in mid-traffic, an access in the first cycle after each reset ends, fill beats across an
+       ``rst_n`` pulse
+   * - 5
+     - With the macro clocked after the collar registers, macro-input hold at FF needs about 113 ps and thousands of buffers.
+     - high
+     - Macro clock pins are hung on the register tree about 50 ps before the registers that launch their inputs.
+     - clock tree step and sign-off timing: macro-input hold at FF, P2 setup at SS, channel hold-buffer count
+   * - 6
+     - A point source at each bump cannot hold the drop to 3% with 40 mW of macros under one row.
+     - high
+     - Each bump is modelled as its pad on the M9 straps, with a bump row over the macro row, and M8 and M9 are widened until the
+       measured load reads 2.4% or less.
+     - IR-drop run at the floorplan with 4 mW a macro, then the sign-off drop and the project's full-rate and MBIST drop runs
+   * - 7
+     - Adding 4 mW to each macro on top of its Liberty energy counts about 6.5 mW a macro.
+     - medium
+     - The power settings add 4 mW less the Liberty's share.
+     - sign-off power report, each macro at 4 mW in total
+   * - 8
+     - Timing ``ring_clk`` against ``clk_core`` in capture mode makes hold misses on every synchronizer's first stage that
+       nothing repairs.
+     - medium
+     - In capture the clocks are asynchronous and each pulse clocks one domain. Only shift times them together, through lockup
+       latches.
+     - sign-off capture and shift timing, and crossings in every mode
+   * - 9
+     - A record cannot tell whether the alternate agreed with the provider, so the useful bit cannot be decided.
+     - medium
+     - P3 compares the targets and the record keeps an alternate-differs bit.
+     - bench ``update``, useful bit after a right provider with an equal and with a different alternate
+   * - 10
+     - A line looked up twice passes the prefetch filter while its first copy waits in the queue.
+     - medium
+     - A line enters the filter when it is queued.
+     - bench ``prefetch``, repeated low-confidence lookups with ``pf_ready`` low give one prefetch per line
+   * - 11
+     - An update built from an older record writes back an old tag and target over a newer allocation.
+     - medium
+     - An allocation marks stale every record whose provider it overwrites, and a stale record writes nothing to its provider.
+     - bench ``update``, an allocation over a live record's provider and then that record's retire
+   * - 12
+     - Fill stages behind a clock gate break the port-register skew target.
+     - medium
+     - No clock gate on any port register, and port-register arrivals are checked at SS and FF after the tree.
+     - port-register skew script at SS and FF after the clock tree
+   * - 13
+     - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
+     - medium
+     - Back-to-back macros abut, the row is flush with the core's edges, and the channels share the rest, at least 9 um each.
+     - floorplan check in CI: macro positions, orientations and channel widths
+   * - 14
+     - The buffer allowance is short, so the checkpoint depth would overshoot the cell target.
+     - low
+     - 9,000 cells are allowed for buffers, and ``CKPT_DEPTH`` is set from the first placed trial.
+     - placed cell count at the trial and at sign-off, in the run table
+   * - 15
+     - MBIST started under a lookup in flight corrupts that lookup.
+     - low
+     - The engine waits until no lookup, redirect or update is in flight.
+     - bench ``mbist``, MBIST started during traffic
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the record queue full, the redirect that would free it is refused on the shared ready, and the core hangs.
+     - high
+     - ``fe_redirect_ready`` ignores the record count, and the cut comes before the redirect takes its fresh record.
+     - bench ``squash``, queue filled to its last entry and a redirect accepted while full
+   * - 2
+     - A redirect to an overwritten checkpoint cannot cut the record queue, and a 6-bit checkpoint number aliases after 64
+       requests.
+     - high
+     - The redirect presents the record position from the mispredicted block's answer (``fe_record``), and checkpoint numbers
+       are eight bits wide.
+     - bench ``redirect``, a redirect to an overwritten checkpoint with the records checked afterwards
+   * - 3
+     - The core never learns a redirect's new checkpoint and record, nor when the record is live.
+     - high
+     - Every redirect is answered with ``pr_valid``, ``pr_hit`` low and its new ``pr_ckpt`` and ``pr_record``, and the branch
+       retires only after that answer.
+     - bench ``redirect`` and ``squash``, retires that use the numbers from redirect answers
+   * - 4
+     - Useful bits of entries that are never looked up again are never cleared, so the tagged tables stop allocating.
+     - medium
+     - Blocked allocations are counted per table, and with aging enabled a table that reaches ``CONTROL.blocked`` is allocated
+       regardless.
+     - bench ``update``, blocked allocations displace useful entries with aging on and never with it off
+   * - 5
+     - Paths from the MBIST enable register are untimed at 900 MHz, because both fast modes hold it by case analysis.
+     - medium
+     - The mbist mode leaves the MBIST enable free, so its paths are timed at 1.111 ns.
+     - sign-off timing in mode mbist, and the constraint check of the early run
+   * - 6
+     - An allocation while a lookup of the same entry is in P2 or P3 misses that lookup's record, which later writes the old
+       entry back.
+     - medium
+     - The allocation is also compared with the providers in P2 and P3, and the result is carried into the stale bit.
+     - bench ``update``, an allocation in the cycle a lookup of the entry is in flight

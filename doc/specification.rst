@@ -1,0 +1,270 @@
+Holme-IBP specification
+=======================
+
+Holme-IBP predicts the targets of indirect branches for one core of a 96-core server processor, so 96 copies sit on the chip. It
+follows the TAGE scheme for targets (ITTAGE): a PC-indexed base table and four tagged tables whose indices and tags are hashed
+with growing lengths of global path history and call-depth history. The longest matching entry provides the prediction, as in
+the TAGE predictor described in *Hot Chips 2026: Fujitsu's Monaka CPU* (section on branch prediction). The block accepts one
+lookup for a 64-byte fetch block every cycle, the fetch width given in *The Cortex-A77 µarch: Going For A 6-Wide* Front-End*
+(section on the branch predictor's runahead bandwidth), and answers four cycles later.
+
+Retired indirect branches update the tables. A redirect restores the speculative history from a recovery checkpoint. A
+low-confidence prediction sends the alternate target to the instruction cache as a line prefetch. The block also carries the
+cache team's fill bus from its west edge to its east edge.
+
+The design is one flat level, ``holme_ibp``, in ASAP7 with ten ``fakeram_256x64`` macros, signed off at 900 MHz at the SS corner
+(0.63 V, 100 C) with hold at FF. Since it is the only level, its own timing is the flat timing of the block. Everything seen at
+the ports and in the registers is specified in :doc:`interface`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Work
+   * - ``ibp_history``
+     - path history (64 bits, two bits per history-changing block) and call stack (sixteen 10-bit hashed return addresses)
+   * - ``ibp_checkpoints``
+     - ``CKPT_DEPTH`` recovery checkpoints of the 224-bit history with 8-bit numbers, in a circular store that wraps without
+       waiting for retire
+   * - ``ibp_records``
+     - 32 update records, one for each lookup of an indirect kind, freed in order at retire, with stale marking
+   * - ``ibp_index_hash``
+     - per table, an 8-bit index and a 14-bit tag from the PC and the table's folds of the history
+   * - ``ibp_table_bank``
+     - one table's two ways (two macros), their collars, and per-way parity and tag check
+   * - ``ibp_sram_256x64``
+     - wrapper of ``fakeram_256x64``
+   * - ``ibp_mbist_collar``
+     - mux in front of every macro input and the per-macro MBIST comparator
+   * - ``ibp_provider_select``
+     - longest hit as provider, next hit as alternate
+   * - ``ibp_lookup``
+     - P0 to P3 control, macro port arbitration, initialization sweep, redirect restore and squash, ``fe_ready`` and
+       ``fe_redirect_ready``
+   * - ``ibp_update``
+     - retire port, confidence and useful update, allocation gated by confidence and throttled per table
+   * - ``ibp_prefetch``
+     - duplicate filter over the last 16 lines queued, four-entry queue, ``pf`` port
+   * - ``ibp_fill_pipe``
+     - the two fill bus stages
+   * - ``ibp_mbist``
+     - March C- engine over all ten macros in parallel at ``clk_core``
+   * - ``ibp_tap``
+     - IEEE 1149.1 controller with IDCODE, BYPASS and the MBIST registers
+   * - ``ibp_ring_node``
+     - ring packet stage, address decode, ``CONTROL``, counter snapshots, crossings to ``clk_core``
+   * - ``ibp_counters``
+     - event counters in ``clk_core``
+   * - ``ibp_clock_gate``, ``ibp_sync``, ``ibp_reset_sync``
+     - wrappers of the ICG cell, of two-flop synchronizers and of the reset synchronizer
+
+History lengths per table are: base none, T1 8 path bits and 2 call entries, T2 16 and 4, T3 32 and 8, T4 64 and 16. The call
+stack needs no depth count, because entries beyond the live depth are zero.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P0
+     - 0
+     - request presented and captured in the port registers
+   * - P1
+     - 1
+     - folds and hashes from the history register, macro port arbitration, collar, macro address and enables. The history
+       register takes the request's update at the end of the cycle. Checkpoint number and record position assigned
+   * - P2
+     - 2
+     - ten words read, parity and tag check per way, provider and alternate chosen and registered
+   * - P3
+     - 3
+     - alternate-differs bit, answer registered onto ``pr_*``, prefetch candidate, checkpoint and record written
+   * -
+     - 4
+     - ``pr_valid``
+
+The update of the history and the fold and hash of the next index form the one-cycle loop. P2 is the tightest stage. Its budget
+at SS is the 1,111 ps period less 33 ps of setup uncertainty and the launch and capture overheads, about 1,000 ps for the
+macro's clock-to-output, the tag and parity check, the priority select and the 46-bit target mux. If placed timing misses there,
+the fifth cycle that the latency limit allows splits the stage, with the per-way hits registered in the channels.
+
+The macros serve one user a cycle, in this priority: MBIST engine, initialization sweep, update, lookup. An update writes every
+macro it touches in one cycle, two cycles after its retire, and takes that cycle from lookups. One retire in eight cycles
+therefore leaves seven lookups in eight cycles, the throughput that the requirements ask. ``fe_ready`` is registered, so the
+grant is decided a cycle ahead.
+
+Recovery and update
+-------------------
+
+Every request whose kind is not none takes a checkpoint of the whole history, so a redirect after a call, a return or a taken
+jump restores that block's effect as well as an indirect one's. The redirect stays in P0 for a second cycle, in which the
+history is restored, the checkpoint and record tails are cut back and the requests in P2 and P3 are squashed. It then runs as a
+lookup on the restored history, so an indirect block gets a fresh record with the right indices, and its answer gives the core
+the new checkpoint number and record position. The record cut comes from ``fe_record``, not from the checkpoint, so a redirect
+to an overwritten checkpoint still frees exactly the records younger than the mispredicted block.
+
+``fe_redirect_ready`` is separate from ``fe_ready`` and ignores the record count. A full record queue therefore never blocks the
+redirect that frees it. Only 31 of the 32 records are allocated at once, which keeps the 5-bit record position of a redirect
+unambiguous.
+
+An allocation marks stale every record whose provider is the overwritten entry, including records of lookups still in P2 and
+P3, and a stale record writes nothing to its provider. Useful bits that block allocation are counted per table, and when useful
+aging is enabled a table whose count reaches ``CONTROL.blocked`` is allocated regardless, with its useful bit clear. This lets
+new code displace entries of code that a JIT compiler has discarded, whose useful bits would otherwise never clear. The full
+rules are in :doc:`interface`.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Cells, estimate
+   * - recovery checkpoints, 32 of 224 bits plus numbers, with the restore mux
+     - 7,400
+     - 12,500
+   * - update records, 32 of about 185 bits, read mux and stale compare
+     - 5,900
+     - 9,800
+   * - lookup, hashes, banks, collars, provider select
+     - 900
+     - 8,000
+   * - history, update, prefetch
+     - 1,200
+     - 5,000
+   * - ring node, counters, TAP, MBIST
+     - 1,200
+     - 4,000
+   * - fill bus stages
+     - 1,058
+     - 1,200
+   * - clock tree, scan-shift and macro-input hold buffers, repair
+     -
+     - 9,000
+   * - total
+     - about 17,700
+     - about 49,500
+
+``CKPT_DEPTH`` is chosen within 24 to 40 to come nearest 50,000 placed cells. Each checkpoint is about 390 cells.
+
+Area. About 17,700 flops at 0.36 um2 (scan flops) and 32,000 other cells at 0.095 um2 give 9,400 um2 of cells. The ten macros
+take 10 x 16.72 x 42 = 7,022 um2. At 52% utilization the core needs (9,400 + 7,022) / 0.52 = 31,600 um2, which at 1.6:1 is about
+225 by 140 um. The outline is fixed at RTL freeze from the measured area.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func and mbist
+     - shift and capture
+     - Registers
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - everything except the ring node's ring side and the TAP
+   * - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - ring node, ``CONTROL``, snapshot request
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - TAP controller and its registers
+
+900 MHz is a third of the 2.7 GHz DDR5-5400 clock, which keeps the core-to-memory crossing ratio-synchronous. The three clocks
+are asynchronous to each other in func, mbist and capture. In capture each pulse clocks one domain, so paths between ``clk_core``
+and ``ring_clk`` are not captured. In shift the tester drives ``clk_core`` and ``ring_clk`` in phase from one 100 MHz source, so
+they are timed together and a chain that passes between them does so through a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+   * - func
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST enable 0
+   * - mbist
+     - ``test_mode`` 0, ``scan_en`` 0. The MBIST enable is left free, so the paths from its register are timed at 1.111 ns
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1, ``trst_n`` 0
+   * - capture
+     - ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0
+
+The flow uses one merged SDC with ``scan_en`` and ``test_mode`` free, so shift paths get hold repair. Sign-off uses one SDC per
+mode. The resets and what each does alone are given in :doc:`interface`.
+
+Floorplan
+---------
+
+::
+
+    north   fe_* in, pr_* out (centre)
+    +------------------------------------------------------------------+
+    | P0 regs  history  hashes  provider select  P3 regs      ~20 um   |
+    | [T1][c][T1] [T2][c][T2] [B][c][B] [T3][c][T3] [T4][c][T4]  42 um  |
+    |   checkpoints and records (centre), update, MBIST engine          |
+    | fill stage 1 |---- fill bus, M4 and M6, straight ----| stage 2    |
+    | retire  prefetch  ring  TAP  clk/rst  scan pins          ~78 um   |
+    +------------------------------------------------------------------+
+    west: fill_in_*                south                 east: fill_out_*
+
+The macros form one row of five facing pairs across the whole width, one table a pair, base in the centre. Back-to-back macros
+abut and the row's ends are flush with the core's west and east edges. The five channels share what is left, (W - 167.2) / 5 um
+for a core W um wide, and never less than 9 um, so the core is at least 212 um wide and no row under 14 um lies beside a macro.
+For the planned 225 um core a channel is 11.6 um. Each channel holds both collars, the per-way checks and the macros' input hold
+buffers. Orientations are MX and R180 only, so read data leaves each macro at its top half toward the lookup band, and address
+and write data enter at its bottom half from the update unit and the MBIST engine. The macros block M1 to M4, and signals cross
+the row on M5 and M7.
+
+The checkpoints and records are the largest units and fill the middle of the south band. The fill bus pins sit at equal heights
+on the west and east edges in the southern part, and its wires run straight on M4 and M6 over the south band's logic. Stage 1 is
+within 10 um of the west edge and stage 2 within 10 um of the east edge. The fill bus never enters a macro channel.
+
+Power grid
+----------
+
+Signals use M1 to M7. Cell rails on M2 are strapped on M5 and M6, then M7, and wide straps on M8 and M9 carry the supply from
+bumps on a 50 um array, VDD and VSS alternating, with a bump row over the macro row. Straps on M5 over every macro join its M4
+rails. Each bump is modelled as its pad on the M9 straps beneath it.
+
+The limit is 3% drop per rail at 1.25 times the larger of the full-rate lookup and the all-macro MBIST loads, counting 4 mW for
+each macro accessed every cycle. Static drop is linear in current, so the measured workload is held to 3% / 1.25 = 2.4%. The
+macro's Liberty already charges energy on every clock edge, so the power settings add only the rest of the 4 mW. Every figure that
+rests on the macro's abstract is an estimate.
+
+Clock tree
+----------
+
+``clk_core`` enters at the south centre. A trunk runs north through the base pair's channel, with branches to the west fill
+column, the east fill column, the south band, the channels and the north band. The port registers (P0, P3, ``fe_ready``,
+``fe_redirect_ready``, retire, prefetch and both fill stages) sit behind no clock gate and are balanced to within 30 ps of their
+mean at SS and FF. The macros' clock pins are taken off the macro tree, hung on the register tree, and clocked about 50 ps before
+the registers that launch their inputs. That keeps the macro's hold (50 ps plus its 10% typical-view derate) from needing long
+buffer chains, and gives P2 the 50 ps that P1 can spare. Clock gates sit on each checkpoint and record entry, the history and the
+counters.
+
+Test
+----
+
+Sixteen mux-D scan chains of SDFH flops, of equal length within 2%, are stitched by placement in sixteen vertical strips, each
+between its ``scan_in`` and ``scan_out`` pin on the south edge. A DLLx1 lockup latch is placed where a chain passes between
+``ring_clk`` and ``clk_core`` registers or between top-level branches of the ``clk_core`` tree. The TAP and the reset
+synchronizers are not scanned. Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the reset synchronizers
+are bypassed.
+
+MBIST is started and read through the TAP. The engine runs March C- on all ten macros in parallel at 900 MHz, in 2,560 cycles,
+and reports done, a fail flag per macro and the first failing address and macro.
