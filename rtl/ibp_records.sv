@@ -1,0 +1,122 @@
+module ibp_records
+  import ibp_pkg::*;
+(
+  input  logic clk,
+  input  logic core_reset_n,
+  input  logic test_enable,
+  input  logic allocate_redirect,
+  input  logic allocate_lookup,
+  output logic [4:0] tail,
+  output logic full_next,
+  output logic nearly_full_next,
+  input  logic write,
+  input  logic [4:0] write_position,
+  input  record_t write_record,
+  input  logic write_stale,
+  input  logic retire_check,
+  input  logic [4:0] retire_position,
+  output logic retire_applied,
+  output logic retire_dropped,
+  output record_t head_record,
+  output logic head_stale,
+  input  logic cut,
+  input  logic [4:0] cut_position,
+  output logic cut_bad,
+  input  entry_t [1:0] allocation
+);
+
+  logic [4:0] head;
+  logic [4:0] count;
+  logic [4:0] head_next;
+  logic [4:0] count_after_retire;
+  logic [4:0] cut_distance;
+  logic cut_good;
+  logic [4:0] tail_base;
+  logic [4:0] count_base;
+  logic [RECORDS-1:0] live;
+  logic [RECORDS-1:0] stale;
+  logic [RECORDS-1:0] select;
+  logic [RECORDS-1:0] freed;
+  logic [RECORDS-1:0] overwritten;
+  record_t entry [RECORDS];
+
+  assign count = tail - head;
+
+  // retire of the oldest live record
+  assign retire_applied = retire_check && (retire_position == head) && (count != 5'd0) && live[head];
+  assign retire_dropped = retire_check && !retire_applied;
+  assign head_record = entry[head];
+  assign head_stale = stale[head];
+  assign head_next = head + 5'(retire_applied);
+  assign count_after_retire = tail - head_next;
+
+  // cut back after the retire of the same cycle
+  assign cut_distance = cut_position - head_next;
+  assign cut_good = cut && (cut_distance <= count_after_retire);
+  assign cut_bad = cut && !cut_good;
+
+  // occupancy one cycle ahead, lookups aside
+  assign tail_base = cut_good ? cut_position : tail + 5'(allocate_redirect);
+  assign count_base = tail_base - head_next;
+  assign full_next = (count_base >= 5'(RECORD_LIMIT));
+  assign nearly_full_next = (count_base >= 5'(RECORD_LIMIT - 1));
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      head <= head_next;
+      tail <= tail_base + 5'(allocate_lookup);
+    end
+  end
+
+  // live and stale bits
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      logic [4:0] offset;
+      offset = 5'(i) - cut_position;
+      freed[i] = (retire_applied && (head == 5'(i))) || (cut_good && (offset < (tail - cut_position)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      live <= '0;
+      stale <= '0;
+    end else begin
+      live <= (live & ~freed) | select;
+      for (int i = 0; i < RECORDS; i++) begin
+        if (select[i]) begin
+          stale[i] <= write_stale;
+        end else if (live[i] && overwritten[i]) begin
+          stale[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // entries
+  for (genvar i = 0; i < RECORDS; i++) begin : g_entry
+    logic gated_clk;
+    record_t stored;
+
+    assign select[i] = write && (write_position == 5'(i));
+
+    ibp_clock_gate u_gate (
+      .clk(clk),
+      .enable(select[i]),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= write_record;
+    end
+
+    assign entry[i] = stored;
+    assign overwritten[i] = overwrites(allocation[0], stored.provider_valid, stored.provider_table, stored.provider_way, stored.provider_set)
+      || overwrites(allocation[1], stored.provider_valid, stored.provider_table, stored.provider_way, stored.provider_set);
+  end
+
+endmodule
