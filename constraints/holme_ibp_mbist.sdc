@@ -1,0 +1,17 @@
+# clocks
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mbist runs at speed without scan. Its enable register is left free, because
+# a case value on it would leave the paths that it switches untimed.
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+
+set constraints [file dirname [info script]]
+source $constraints/holme_ibp_common.sdc
+source $constraints/holme_ibp_ports_at_speed.sdc
+source $constraints/holme_ibp_crossings.sdc

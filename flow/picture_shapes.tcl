@@ -1,0 +1,35 @@
+# writes the die, macros, cells and pins of a database as rectangles in um,
+#   openroad -exit -db DESIGN.odb flow/picture_shapes.tcl   (to $env(PICTURE_SHAPES))
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set out [open $::env(PICTURE_SHAPES) w]
+proc emit {out kind box dbu} {
+  puts $out [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+emit $out die [$block getDieArea] $dbu
+emit $out core [$block getCoreArea] $dbu
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    emit $out macro [$inst getBBox] $dbu
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    emit $out tap [$inst getBBox] $dbu
+  } else {
+    emit $out cell [$inst getBBox] $dbu
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      emit $out pin $box $dbu
+    }
+  }
+}
+close $out

@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+
+# the clock port behind a clock net, through clock gates
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# scan flops with their places and clock roots
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops [list $x $y $inst [clock_root $clock_net] $clock_net]
+}
+
+# sixteen vertical strips of equal flop count, west to east, so that chain
+# lengths differ by one flop at most
+set chains 16
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set strip [lrange $flops $first $last]
+
+  # up the west half of the strip and down the east half, grouped by clock so
+  # that a chain changes clock once at most between the halves
+  set half [expr {[llength $strip] / 2}]
+  set order [concat \
+    [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+  set order [lsort -index 3 $order]
+
+  # the chain must not end on a synchronizer's first stage
+  if {[string match *stage1* [[lindex $order end 2] getName]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  set previous [$block findNet "scan_in\[$chain\]"]
+  set previous_clock ""
+  foreach entry $order {
+    lassign $entry x y inst root clock_net
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+
+    # a lockup latch, open while the launching clock is low, where the chain
+    # passes from one clock to another
+    if {$previous_clock ne "" && $root ne [lindex $previous_clock 0]} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [lindex $previous_clock 1]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set previous_clock [list $root $clock_net]
+  }
+
+  # the scan output port was tied low in the RTL until now
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set output_net [$output getNet]
+  foreach iterm [$output_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach term [$tie getITerms] {
+      if {[[$term getMTerm] getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output_net
+  lassign [[lindex $order end 2] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan_stitch: chain $chain, [llength $order] flops"
+}
+puts "scan_stitch: $total flops in $chains chains, $latches lockup latches"

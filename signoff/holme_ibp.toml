@@ -1,0 +1,117 @@
+include = "signoff/holme_ibp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/main/results/asap7/holme_ibp/base/1_2_yosys.v"
+odb = "build/flow/main/results/asap7/holme_ibp/base/6_final.odb"
+gds = "build/flow/main/results/asap7/holme_ibp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/holme_ibp_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/holme_ibp_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/holme_ibp_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/holme_ibp_capture.sdc"]
+
+# clocks and resets, driven and loaded like every other port. In test mode the
+# resets reach the logic directly, so they then get the tester's budget.
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "trst_n"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "mbist"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# scan ports at speed, half a clk_core period, as the chains are timed in
+# these modes too
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps plain flops for mux-D scan flops and stitches the chains after synthesis"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside resets, asserted at once and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds both resets around every capture pulse"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous reset of the TAP, whose flops are not scanned"
+
+# synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_tap*"]
+reason = "MBIST start and control from the TAP into clk_core through ibp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ring*"]
+reason = "configuration bits from ring_clk into clk_core through ibp_sync"
+
+[power]
+mode = "func"
+# 4 mW a macro in all, less the 2.56 mW that its Liberty charges at 900 MHz
+macro_mw.fakeram_256x64 = 1.44
+
+# Bumps on a 50 um array, each fed as its 16 um pad on the M9 straps of its own
+# net beneath it. Written by flow/bump_sources.tcl from the floorplan database;
+# rerun it when the outline or the M8 and M9 straps change.
+sources.VDD = [["M9", 18.580, 6.080], ["M9", 12.580, 6.080], ["M9", 6.580, 6.080], ["M9", 18.580, 94.080], ["M9", 18.580, 100.080], ["M9", 18.580, 106.080], ["M9", 12.580, 94.080], ["M9", 12.580, 100.080], ["M9", 12.580, 106.080], ["M9", 6.580, 94.080], ["M9", 6.580, 100.080], ["M9", 6.580, 106.080], ["M9", 66.580, 44.080], ["M9", 66.580, 50.080], ["M9", 66.580, 56.080], ["M9", 60.580, 44.080], ["M9", 60.580, 50.080], ["M9", 60.580, 56.080], ["M9", 120.580, 6.080], ["M9", 114.580, 6.080], ["M9", 108.580, 6.080], ["M9", 120.580, 94.080], ["M9", 120.580, 100.080], ["M9", 120.580, 106.080], ["M9", 114.580, 94.080], ["M9", 114.580, 100.080], ["M9", 114.580, 106.080], ["M9", 108.580, 94.080], ["M9", 108.580, 100.080], ["M9", 108.580, 106.080], ["M9", 168.580, 44.080], ["M9", 168.580, 50.080], ["M9", 168.580, 56.080], ["M9", 162.580, 44.080], ["M9", 162.580, 50.080], ["M9", 162.580, 56.080], ["M9", 156.580, 44.080], ["M9", 156.580, 50.080], ["M9", 156.580, 56.080], ["M9", 216.580, 6.080], ["M9", 210.580, 6.080], ["M9", 216.580, 94.080], ["M9", 216.580, 100.080], ["M9", 216.580, 106.080], ["M9", 210.580, 94.080], ["M9", 210.580, 100.080], ["M9", 210.580, 106.080]]
+sources.VSS = [["M9", 15.580, 44.080], ["M9", 15.580, 50.080], ["M9", 15.580, 56.080], ["M9", 9.580, 44.080], ["M9", 9.580, 50.080], ["M9", 9.580, 56.080], ["M9", 69.580, 6.080], ["M9", 63.580, 6.080], ["M9", 57.580, 6.080], ["M9", 69.580, 94.080], ["M9", 69.580, 100.080], ["M9", 69.580, 106.080], ["M9", 63.580, 94.080], ["M9", 63.580, 100.080], ["M9", 63.580, 106.080], ["M9", 57.580, 94.080], ["M9", 57.580, 100.080], ["M9", 57.580, 106.080], ["M9", 117.580, 44.080], ["M9", 117.580, 50.080], ["M9", 117.580, 56.080], ["M9", 111.580, 44.080], ["M9", 111.580, 50.080], ["M9", 111.580, 56.080], ["M9", 105.580, 44.080], ["M9", 105.580, 50.080], ["M9", 105.580, 56.080], ["M9", 165.580, 6.080], ["M9", 159.580, 6.080], ["M9", 165.580, 94.080], ["M9", 165.580, 100.080], ["M9", 165.580, 106.080], ["M9", 159.580, 94.080], ["M9", 159.580, 100.080], ["M9", 159.580, 106.080], ["M9", 219.580, 44.080], ["M9", 219.580, 50.080], ["M9", 219.580, 56.080], ["M9", 213.580, 44.080], ["M9", 213.580, 50.080], ["M9", 213.580, 56.080], ["M9", 207.580, 44.080], ["M9", 207.580, 50.080], ["M9", 207.580, 56.080]]
