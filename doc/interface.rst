@@ -362,7 +362,7 @@ Every lookup or redirect whose kind is not none takes the next checkpoint number
 after its own update into the store at the end of its P3 cycle. The store holds the newest ``CKPT_DEPTH`` checkpoints written and
 not dropped. It wraps without waiting for retire, so a checkpoint is lost after ``CKPT_DEPTH`` newer ones have been written.
 Numbers are eight bits wide, so a checkpoint number stays unambiguous while the core keeps fewer than 256 - ``CKPT_DEPTH``
-requests between a request and the redirect that names its checkpoint. ``CKPT_DEPTH`` is 32.
+requests between a request and the redirect that names its checkpoint. ``CKPT_DEPTH`` is 24.
 
 Retire and update
 -----------------
@@ -530,7 +530,7 @@ Addresses count 32-bit registers. Unused bits read as zero.
 
 ``CONTROL`` reaches ``clk_core`` through a synchronized toggle, within 8 ``clk_core`` cycles plus 4 ``ring_clk`` cycles after the
 write packet leaves the node. A snapshot copies all counters in one ``clk_core`` cycle. A ``COUNT`` read while ``SNAPSHOT`` is
-pending returns an undefined value.
+pending returns zero.
 
 Event counters, 32 bits, wrapping, in ``clk_core``:
 
@@ -574,7 +574,8 @@ Test access port
 ----------------
 
 An IEEE 1149.1 controller with a 4-bit instruction register, which captures ``0b0001``. ``tdo`` comes from a register clocked on
-the rising edge of ``tck`` and is low outside the Shift-IR and Shift-DR states. The falling-edge retiming that the standard asks
+the rising edge of ``tck`` and is low outside the Shift-IR and Shift-DR states. Test-Logic-Reset, whether reached through
+``trst_n`` or through five ``tck`` cycles with ``tms`` high, loads ``IDCODE`` and clears ``MBIST_CTRL.start``. The falling-edge retiming that the standard asks
 at a device pin is done by the chip-level TAP, since this TAP sits on the core's internal TAP chain. The block has no boundary
 register, so every code not listed selects ``BYPASS``.
 

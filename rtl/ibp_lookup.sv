@@ -113,14 +113,6 @@ module ibp_lookup
   logic [TABLES-1:0][7:0] p2_index;
   logic [TABLES-1:0][13:0] p2_tag;
   history_t p2_history;
-  logic provider_valid;
-  logic [2:0] provider_table;
-  logic provider_way;
-  logic [45:0] provider_target;
-  logic [1:0] provider_conf;
-  logic provider_useful;
-  logic alternate_valid;
-  logic [45:0] alternate_target;
 
   logic p3_valid;
   logic p3_redirect;
@@ -130,15 +122,18 @@ module ibp_lookup
   logic [TABLES-1:0][7:0] p3_index;
   logic [TABLES-1:0][13:0] p3_tag;
   history_t p3_history;
-  logic p3_provider_valid;
-  logic [2:0] p3_provider_table;
-  logic p3_provider_way;
-  logic [45:0] p3_target;
-  logic [1:0] p3_conf;
-  logic p3_useful;
-  logic p3_alternate_valid;
-  logic [45:0] p3_alternate_target;
-  logic [MACROS-1:0] p3_useful_bits;
+  logic [TABLES-1:0][1:0] p3_way_hit;
+  logic [TABLES-1:0][1:0][45:0] p3_way_target;
+  logic [TABLES-1:0][1:0][1:0] p3_way_conf;
+  logic [TABLES-1:0][1:0] p3_way_useful;
+  logic provider_valid;
+  logic [2:0] provider_table;
+  logic provider_way;
+  logic [45:0] provider_target;
+  logic [1:0] provider_conf;
+  logic provider_useful;
+  logic alternate_valid;
+  logic [45:0] alternate_target;
   logic parity_read;
   logic p3_live;
   logic p3_hit;
@@ -277,20 +272,9 @@ module ibp_lookup
 
   assign bank_tag = p2_tag;
 
-  ibp_provider_select u_select (
-    .hit(bank_hit),
-    .word(bank_word),
-    .provider_valid(provider_valid),
-    .provider_table(provider_table),
-    .provider_way(provider_way),
-    .provider_target(provider_target),
-    .provider_conf(provider_conf),
-    .provider_useful(provider_useful),
-    .alternate_valid(alternate_valid),
-    .alternate_target(alternate_target)
-  );
-
   // P3, a restore squashes P2 and P3
+  // the provider is chosen in P3 from the registered per-way hits, which leaves P2 with the macro read and the
+  // parity and tag check alone
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       p3_valid <= 1'b0;
@@ -309,23 +293,33 @@ module ibp_lookup
     p3_index <= p2_index;
     p3_tag <= p2_tag;
     p3_history <= p2_history;
-    p3_provider_valid <= provider_valid;
-    p3_provider_table <= provider_table;
-    p3_provider_way <= provider_way;
-    p3_target <= provider_target;
-    p3_conf <= provider_conf;
-    p3_useful <= provider_useful;
-    p3_alternate_valid <= alternate_valid;
-    p3_alternate_target <= alternate_target;
+    p3_way_hit <= bank_hit;
     for (int t = 0; t < TABLES; t++) begin
       for (int w = 0; w < 2; w++) begin
-        p3_useful_bits[2 * t + w] <= bank_word[t][w].useful;
+        p3_way_target[t][w] <= bank_word[t][w].target;
+        p3_way_conf[t][w] <= bank_word[t][w].conf;
+        p3_way_useful[t][w] <= bank_word[t][w].useful;
       end
     end
   end
 
+  ibp_provider_select u_select (
+    .hit(p3_way_hit),
+    .target(p3_way_target),
+    .conf(p3_way_conf),
+    .useful(p3_way_useful),
+    .provider_valid(provider_valid),
+    .provider_table(provider_table),
+    .provider_way(provider_way),
+    .provider_target(provider_target),
+    .provider_conf(provider_conf),
+    .provider_useful(provider_useful),
+    .alternate_valid(alternate_valid),
+    .alternate_target(alternate_target)
+  );
+
   assign p3_live = p3_valid && !restore;
-  assign p3_provider_set = p3_index[p3_provider_table];
+  assign p3_provider_set = p3_index[provider_table];
 
   // checkpoint and record writes
   assign ckpt_write = p3_live && has_checkpoint(p3_kind);
@@ -338,15 +332,15 @@ module ibp_lookup
   always_comb begin
     record_write_data.tag = p3_tag;
     record_write_data.index = p3_index;
-    record_write_data.provider_valid = p3_provider_valid;
-    record_write_data.provider_table = p3_provider_table;
-    record_write_data.provider_way = p3_provider_way;
+    record_write_data.provider_valid = provider_valid;
+    record_write_data.provider_table = provider_table;
+    record_write_data.provider_way = provider_way;
     record_write_data.provider_set = p3_provider_set;
-    record_write_data.provider_conf = p3_conf;
-    record_write_data.provider_useful = p3_useful;
-    record_write_data.useful = p3_useful_bits;
-    record_write_data.target = p3_target;
-    record_write_data.alt_differs = !p3_alternate_valid || (p3_alternate_target != p3_target);
+    record_write_data.provider_conf = provider_conf;
+    record_write_data.provider_useful = provider_useful;
+    record_write_data.useful = p3_way_useful;
+    record_write_data.target = provider_target;
+    record_write_data.alt_differs = !alternate_valid || (alternate_target != provider_target);
   end
 
   // stale provider
@@ -360,13 +354,13 @@ module ibp_lookup
   end
 
   assign record_write_stale =
-    overwrites(allocation[0], p3_provider_valid, p3_provider_table, p3_provider_way, p3_provider_set)
-    || overwrites(allocation[1], p3_provider_valid, p3_provider_table, p3_provider_way, p3_provider_set)
-    || overwrites(allocation_q[0], p3_provider_valid, p3_provider_table, p3_provider_way, p3_provider_set)
-    || overwrites(allocation_q[1], p3_provider_valid, p3_provider_table, p3_provider_way, p3_provider_set);
+    overwrites(allocation[0], provider_valid, provider_table, provider_way, p3_provider_set)
+    || overwrites(allocation[1], provider_valid, provider_table, provider_way, p3_provider_set)
+    || overwrites(allocation_q[0], provider_valid, provider_table, provider_way, p3_provider_set)
+    || overwrites(allocation_q[1], provider_valid, provider_table, provider_way, p3_provider_set);
 
   // answer
-  assign p3_hit = !p3_redirect && p3_provider_valid;
+  assign p3_hit = !p3_redirect && provider_valid;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -381,8 +375,8 @@ module ibp_lookup
   assign pr_valid = pr_valid_q && core_reset_n;
 
   always_ff @(posedge clk) begin
-    pr_target <= p3_hit ? p3_target : '0;
-    pr_conf <= p3_hit ? p3_conf : '0;
+    pr_target <= p3_hit ? provider_target : '0;
+    pr_conf <= p3_hit ? provider_conf : '0;
     pr_ckpt <= p3_ckpt;
     pr_record <= p3_record;
   end
@@ -392,13 +386,13 @@ module ibp_lookup
     if (!core_reset_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= p3_live && prefetch_enable && p3_hit && is_indirect(p3_kind) && !p3_conf[1]
-        && p3_alternate_valid && (p3_alternate_target[45:4] != p3_target[45:4]);
+      candidate_valid <= p3_live && prefetch_enable && p3_hit && is_indirect(p3_kind) && !provider_conf[1]
+        && alternate_valid && (alternate_target[45:4] != provider_target[45:4]);
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_line <= p3_alternate_target[45:4];
+    candidate_line <= alternate_target[45:4];
   end
 
   assign frontend_idle = !request_valid && !p2_valid && !p3_valid && !fe_ready_q && !fe_redirect_ready_q;

@@ -9,7 +9,7 @@ package ibp_pkg;
     return width;
   endfunction
 
-  localparam int CKPT_DEPTH = 32;
+  localparam int CKPT_DEPTH = 24;
   localparam int CKPT_POINTER_WIDTH = bits_for(CKPT_DEPTH);
   localparam int RECORDS = 32;
   localparam int RECORD_LIMIT = 31;

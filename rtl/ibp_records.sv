@@ -35,18 +35,21 @@ module ibp_records
   logic [4:0] count_base;
   logic [RECORDS-1:0] live;
   logic [RECORDS-1:0] stale;
+  logic [RECORDS-1:0] live_next;
+  logic [RECORDS-1:0] stale_next;
   logic [RECORDS-1:0] select;
   logic [RECORDS-1:0] freed;
   logic [RECORDS-1:0] overwritten;
+  logic [RECORDS-1:0] head_select;
+  logic head_live;
+  record_t head_entry;
   record_t entry [RECORDS];
 
   assign count = tail - head;
 
   // retire of the oldest live record
-  assign retire_applied = retire_check && (retire_position == head) && (count != 5'd0) && live[head];
+  assign retire_applied = retire_check && (retire_position == head) && (count != 5'd0) && head_live;
   assign retire_dropped = retire_check && !retire_applied;
-  assign head_record = entry[head];
-  assign head_stale = stale[head];
   assign head_next = head + 5'(retire_applied);
   assign count_after_retire = tail - head_next;
 
@@ -76,7 +79,14 @@ module ibp_records
     for (int i = 0; i < RECORDS; i++) begin
       logic [4:0] offset;
       offset = 5'(i) - cut_position;
-      freed[i] = (retire_applied && (head == 5'(i))) || (cut_good && (offset < (tail - cut_position)));
+      freed[i] = (retire_applied && head_select[i]) || (cut_good && (offset < (tail - cut_position)));
+    end
+  end
+
+  always_comb begin
+    live_next = (live & ~freed) | select;
+    for (int i = 0; i < RECORDS; i++) begin
+      stale_next[i] = select[i] ? write_stale : (stale[i] || (live[i] && overwritten[i]));
     end
   end
 
@@ -85,15 +95,42 @@ module ibp_records
       live <= '0;
       stale <= '0;
     end else begin
-      live <= (live & ~freed) | select;
-      for (int i = 0; i < RECORDS; i++) begin
-        if (select[i]) begin
-          stale[i] <= write_stale;
-        end else if (live[i] && overwritten[i]) begin
-          stale[i] <= 1'b1;
-        end
-      end
+      live <= live_next;
+      stale <= stale_next;
     end
+  end
+
+  // head record copy
+  // the copy follows the head pointer one cycle late. That is safe because rt_ready drops for the cycle after every
+  // accepted retire, which keeps retire_check low in the cycle after the head moves. For the same reason head_live
+  // ignores a retire in this cycle, and a cut frees the head exactly when it starts there.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      head_select <= RECORDS'(1);
+    end else if (retire_applied) begin
+      head_select <= {head_select[RECORDS-2:0], head_select[RECORDS-1]};
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      head_entry |= head_select[i] ? entry[i] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      head_live <= 1'b0;
+      head_stale <= 1'b0;
+    end else begin
+      head_live <= (|(live & head_select) && !(cut && (cut_position == head))) || (|(select & head_select));
+      head_stale <= |(stale_next & head_select);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_record <= (|(select & head_select)) ? write_record : head_entry;
   end
 
   // entries
