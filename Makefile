@@ -21,9 +21,9 @@ FLOW_SDC := $(addprefix constraints/holme_ibp_,flow.sdc common.sdc ports_at_spee
 # stage inputs, compared by content
 SYNTH_INPUTS     := $(RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/fill_fences.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
+PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 
-.PHONY: synth floorplan place ci-flow ir-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place ci-flow ir-floorplan check-floorplan-bad picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -58,6 +58,11 @@ IBP_LOGIC_MW ?= 35
 ir-floorplan: $(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_floorplan.tcl RUN_LOG_NAME_STEM=ir_floorplan \
 		IBP_LOGIC_MW=$(IBP_LOGIC_MW) IBP_IR_DIR=$(WORK)/ir_floorplan
+
+# placement picture for the run records, coloured by unit
+picture: $(RESULTS)/3_place.odb
+	PICTURE_SHAPES=$(WORK)/place_shapes.txt $(OPENROAD) -db $< flow/picture_shapes.tcl
+	$(PYTHON_EXE) flow/picture.py $(WORK)/place_shapes.txt runs/holme_ibp_place.png
 
 # check_floorplan.tcl must reject a placed database with one macro turned to R0
 check-floorplan-bad: $(RESULTS)/3_place.odb

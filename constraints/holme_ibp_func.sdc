@@ -10,9 +10,10 @@ set_case_analysis 0 [get_ports test_mode]
 # scan shift is off
 set_case_analysis 0 [get_ports scan_en]
 # mbist owns no macro port in this mode. The engine reaches the collars only
-# through its enable register (mbist_enable_q). The kit's flops have only QN,
-# and synthesis keeps D true, so the enable held at 0 reads 1 on that pin.
-set_case_analysis 1 [get_pins *mbist_enable_q*/QN]
+# through its enable register, which synthesis names after the output
+# u_mbist.mbist_enable. The kit's flops have only QN, and synthesis keeps D
+# true, so the enable held at 0 reads 1 on that pin.
+set_case_analysis 1 [get_pins u_mbist.mbist_enable*/QN]
 
 set constraints [file dirname [info script]]
 source $constraints/holme_ibp_common.sdc

@@ -13,3 +13,10 @@ set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_rst_n ring_in_*}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_rst_n ring_in_*}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# resets
+# In test mode the reset bypass joins rst_n and ring_rst_n combinationally to
+# the ready and valid outputs that they gate, which leaves no room between the
+# two 50% budgets. The tester holds both resets steady through shift and
+# around every capture pulse, so these port-to-port paths never switch.
+set_false_path -from [get_ports {rst_n ring_rst_n}] -to [get_ports {fe_ready fe_redirect_ready pr_valid rt_ready pf_valid ring_out_valid}]

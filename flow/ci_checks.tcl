@@ -98,5 +98,13 @@ foreach net {VDD VSS} {
   judge [expr {[catch {check_power_grid -net $net} message] == 0}] "$net grid connected $message"
 }
 
+# timing after placement with ideal clocks, for the run record
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+
 puts "ci_checks: $failures failed"
 exit [expr {$failures ? 1 : 0}]

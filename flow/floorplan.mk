@@ -1,8 +1,8 @@
-# outline: 4150 sites by 519 rows, 1.6:1, with a 1.08 um margin to the die
-export DIE_AREA  = 0 0 226.26 142.29
-export CORE_AREA = 1.08 1.08 225.18 141.21
+# outline: 4195 sites by 524 rows, 1.6:1, with a 1.08 um margin to the die
+export DIE_AREA  = 0 0 228.69 143.64
+export CORE_AREA = 1.08 1.08 227.61 142.56
 export IBP_UTILIZATION           = 52
-export IBP_UTILIZATION_TOLERANCE = 4
+export IBP_UTILIZATION_TOLERANCE = 1
 
 export FOOTPRINT_TCL       = $(IBP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(IBP_FLOW_DIR)/macros.tcl

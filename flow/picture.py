@@ -15,6 +15,10 @@ styles = {
     "core": (0x808080, 1),
     "tap": (0xb0b0b0, 0),
     "cell": (0x3060c0, 0),
+    "checkpoints": (0x40a040, 0),
+    "records": (0xd0a020, 0),
+    "lookup": (0x9040c0, 0),
+    "fill": (0x20a0a0, 0),
     "macro": (0xc04020, 0),
     "pin": (0x109010, 0),
 }
@@ -47,4 +51,4 @@ for number, (kind, (colour, dither)) in enumerate(styles.items(), start=1):
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1600, 1010)
+view.save_image(png_file, 800, 505)

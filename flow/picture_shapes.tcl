@@ -19,7 +19,13 @@ foreach inst [$block getInsts] {
   } elseif {[string match TAPCELL* [$master getName]]} {
     emit $out tap [$inst getBBox] $dbu
   } else {
-    emit $out cell [$inst getBBox] $dbu
+    set kind cell
+    foreach {prefix unit} {u_checkpoints checkpoints u_records records u_fill fill u_lookup lookup u_bank lookup} {
+      if {[string match $prefix* [$inst getName]]} {
+        set kind $unit
+      }
+    }
+    emit $out $kind [$inst getBBox] $dbu
   }
 }
 foreach bterm [$block getBTerms] {

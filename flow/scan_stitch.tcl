@@ -51,9 +51,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
   set order [lsort -index 3 $order]
 
-  # the chain must not end on a synchronizer's first stage
-  if {[string match *stage1* [[lindex $order end 2] getName]]} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  # A synchronizer's first stage must feed its second stage alone, so it may
+  # neither end the chain nor drive a lockup latch. Where it would, it moves
+  # one place earlier within its clock group.
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set name [[lindex $order $i 2] getName]
+    set last [expr {$i == [llength $order] - 1}]
+    if {![string match *sync.stage1_q* $name]} {
+      continue
+    }
+    if {$last && $i > 0} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    } elseif {!$last && [lindex $order $i 3] ne [lindex $order [expr {$i + 1}] 3] && $i > 0} {
+      set order [lreplace $order [expr {$i - 1}] $i [lindex $order $i] [lindex $order [expr {$i - 1}]]]
+    }
   }
 
   set previous [$block findNet "scan_in\[$chain\]"]

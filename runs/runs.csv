@@ -1,2 +1,9 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 floorplan trial on a placeholder netlist,detailed placement,0.000,0.000,not timed,not routed,not routed,9313,floorplan_trial.rst
+r1 RTL e12e130 CKPT_DEPTH 32 stock place stage,detailed placement,-0.352,-39.205,-0.012 ideal clocks,not routed,not routed,17843,first_placement.rst
+r1 setup repair trial on the r1 database,detailed placement,-0.022,-0.027,-0.012 ideal clocks,not routed,not routed,17861,placement_repair.rst
+r2 setup repair at placement,detailed placement and trial global route,-0.022,-0.091,-0.012 ideal clocks,0 (global route),not routed,17854,placement_repair.rst
+r3 r2 without routability passes,detailed placement and trial global route,-0.017,-0.045,-0.010 ideal clocks,0 (global route),not routed,17764,placement_repair.rst
+r4 r3 settings from a clean folder,detailed placement,-0.017,-0.045,-0.010 ideal clocks,not routed,not routed,17764,placement_repair.rst
+r5 RTL c64f899 CKPT_DEPTH 24 on an estimated outline,detailed placement,-0.037,-1.201,-0.009 ideal clocks,not routed,not routed,16686,checkpoint_depth_24.rst
+r6 RTL c64f899 on the outline derived from r5,detailed placement and trial global route,-0.016,-0.471,-0.009 ideal clocks,0 (global route),not routed,16671,checkpoint_depth_24.rst

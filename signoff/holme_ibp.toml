@@ -97,21 +97,54 @@ reason = "IEEE 1149.1 asynchronous reset of the TAP, whose flops are not scanned
 # synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_tap*"]
-reason = "MBIST start and control from the TAP into clk_core through ibp_sync"
+from = ["u_tap.mbist_start"]
+reason = "MBIST start from the TAP into clk_core through u_start_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_ring*"]
-reason = "configuration bits from ring_clk into clk_core through ibp_sync"
+from = ["u_mbist.done", "u_mbist.running"]
+reason = "MBIST done and running from clk_core into tck through u_tap.u_status_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_toggle_q", "u_ring_node.snapshot_request_q"]
+reason = "CONTROL update toggle and snapshot request from ring_clk into clk_core through u_config_sync and u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_ack_q"]
+reason = "snapshot acknowledge from clk_core into ring_clk through u_ack_sync"
+
+# data held while a synchronized handshake crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.control_q"]
+reason = "CONTROL is held in ring_clk while its toggle crosses, and the core copy loads only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_q"]
+reason = "the counter snapshot is held in clk_core and reaches the ring data only once the acknowledge has crossed and nothing is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.fail_addr", "u_mbist.fail_macro"]
+reason = "the MBIST result is held while done is set, and the TAP captures it only through the synchronized done"
+
+# scan
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node*"]
+to = ["scan_out"]
+reason = "a chain that ends on a ring_clk flop drives its scan_out port, which is observed only in shift, when clk_core and ring_clk run in phase from one source"
 
 [power]
 mode = "func"
-# 4 mW a macro in all, less the 2.56 mW that its Liberty charges at 900 MHz
-macro_mw.fakeram_256x64 = 1.44
+# 4 mW a macro in all, less the 2.57 mW that its Liberty charges at 900 MHz (SS)
+macro_mw.fakeram_256x64 = 1.43
 
 # Bumps on a 50 um array, each fed as its 16 um pad on the M9 straps of its own
 # net beneath it. Written by flow/bump_sources.tcl from the floorplan database;
 # rerun it when the outline or the M8 and M9 straps change.
 sources.VDD = [["M9", 18.580, 6.080], ["M9", 12.580, 6.080], ["M9", 6.580, 6.080], ["M9", 18.580, 94.080], ["M9", 18.580, 100.080], ["M9", 18.580, 106.080], ["M9", 12.580, 94.080], ["M9", 12.580, 100.080], ["M9", 12.580, 106.080], ["M9", 6.580, 94.080], ["M9", 6.580, 100.080], ["M9", 6.580, 106.080], ["M9", 66.580, 44.080], ["M9", 66.580, 50.080], ["M9", 66.580, 56.080], ["M9", 60.580, 44.080], ["M9", 60.580, 50.080], ["M9", 60.580, 56.080], ["M9", 120.580, 6.080], ["M9", 114.580, 6.080], ["M9", 108.580, 6.080], ["M9", 120.580, 94.080], ["M9", 120.580, 100.080], ["M9", 120.580, 106.080], ["M9", 114.580, 94.080], ["M9", 114.580, 100.080], ["M9", 114.580, 106.080], ["M9", 108.580, 94.080], ["M9", 108.580, 100.080], ["M9", 108.580, 106.080], ["M9", 168.580, 44.080], ["M9", 168.580, 50.080], ["M9", 168.580, 56.080], ["M9", 162.580, 44.080], ["M9", 162.580, 50.080], ["M9", 162.580, 56.080], ["M9", 156.580, 44.080], ["M9", 156.580, 50.080], ["M9", 156.580, 56.080], ["M9", 216.580, 6.080], ["M9", 210.580, 6.080], ["M9", 216.580, 94.080], ["M9", 216.580, 100.080], ["M9", 216.580, 106.080], ["M9", 210.580, 94.080], ["M9", 210.580, 100.080], ["M9", 210.580, 106.080]]
-sources.VSS = [["M9", 15.580, 44.080], ["M9", 15.580, 50.080], ["M9", 15.580, 56.080], ["M9", 9.580, 44.080], ["M9", 9.580, 50.080], ["M9", 9.580, 56.080], ["M9", 69.580, 6.080], ["M9", 63.580, 6.080], ["M9", 57.580, 6.080], ["M9", 69.580, 94.080], ["M9", 69.580, 100.080], ["M9", 69.580, 106.080], ["M9", 63.580, 94.080], ["M9", 63.580, 100.080], ["M9", 63.580, 106.080], ["M9", 57.580, 94.080], ["M9", 57.580, 100.080], ["M9", 57.580, 106.080], ["M9", 117.580, 44.080], ["M9", 117.580, 50.080], ["M9", 117.580, 56.080], ["M9", 111.580, 44.080], ["M9", 111.580, 50.080], ["M9", 111.580, 56.080], ["M9", 105.580, 44.080], ["M9", 105.580, 50.080], ["M9", 105.580, 56.080], ["M9", 165.580, 6.080], ["M9", 159.580, 6.080], ["M9", 165.580, 94.080], ["M9", 165.580, 100.080], ["M9", 165.580, 106.080], ["M9", 159.580, 94.080], ["M9", 159.580, 100.080], ["M9", 159.580, 106.080], ["M9", 219.580, 44.080], ["M9", 219.580, 50.080], ["M9", 219.580, 56.080], ["M9", 213.580, 44.080], ["M9", 213.580, 50.080], ["M9", 213.580, 56.080], ["M9", 207.580, 44.080], ["M9", 207.580, 50.080], ["M9", 207.580, 56.080]]
+sources.VSS = [["M9", 21.580, 44.080], ["M9", 21.580, 50.080], ["M9", 21.580, 56.080], ["M9", 15.580, 44.080], ["M9", 15.580, 50.080], ["M9", 15.580, 56.080], ["M9", 9.580, 44.080], ["M9", 9.580, 50.080], ["M9", 9.580, 56.080], ["M9", 69.580, 6.080], ["M9", 63.580, 6.080], ["M9", 57.580, 6.080], ["M9", 69.580, 94.080], ["M9", 69.580, 100.080], ["M9", 69.580, 106.080], ["M9", 63.580, 94.080], ["M9", 63.580, 100.080], ["M9", 63.580, 106.080], ["M9", 57.580, 94.080], ["M9", 57.580, 100.080], ["M9", 57.580, 106.080], ["M9", 117.580, 44.080], ["M9", 117.580, 50.080], ["M9", 117.580, 56.080], ["M9", 111.580, 44.080], ["M9", 111.580, 50.080], ["M9", 111.580, 56.080], ["M9", 171.580, 6.080], ["M9", 165.580, 6.080], ["M9", 159.580, 6.080], ["M9", 171.580, 94.080], ["M9", 171.580, 100.080], ["M9", 171.580, 106.080], ["M9", 165.580, 94.080], ["M9", 165.580, 100.080], ["M9", 165.580, 106.080], ["M9", 159.580, 94.080], ["M9", 159.580, 100.080], ["M9", 159.580, 106.080], ["M9", 219.580, 44.080], ["M9", 219.580, 50.080], ["M9", 219.580, 56.080], ["M9", 213.580, 44.080], ["M9", 213.580, 50.080], ["M9", 213.580, 56.080], ["M9", 207.580, 44.080], ["M9", 207.580, 50.080], ["M9", 207.580, 56.080]]
