@@ -68,3 +68,16 @@ picture: $(RESULTS)/3_place.odb
 check-floorplan-bad: $(RESULTS)/3_place.odb
 	BAD_DB=$(WORK)/rotated_macro.odb $(OPENROAD) -db $< tests/cases/rotated_macro.tcl
 	! $(OPENROAD) -log $(WORK)/check_floorplan_bad.log -db $(WORK)/rotated_macro.odb scripts/check_floorplan.tcl
+
+# testbench, mutants and the flow through placement, as CI runs them
+SIGNOFF_JOBS := 8
+
+.PHONY: bench ci
+
+bench:
+	signoff run signoff/holme_ibp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+ci:
+	signoff run signoff/holme_ibp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-bad

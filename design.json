@@ -41,7 +41,18 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=full_rate",
+      "+test=redirect",
+      "+test=reset",
+      "+test=update",
+      "+test=prefetch",
+      "+test=mbist",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ibp_model.sv",

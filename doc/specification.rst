@@ -84,18 +84,20 @@ Pipeline
        register takes the request's update at the end of the cycle. Checkpoint number and record position assigned
    * - P2
      - 2
-     - ten words read, parity and tag check per way, provider and alternate chosen and registered
+     - ten words read, parity and tag check per way, and each way's hit, target, confidence and useful bit registered
    * - P3
      - 3
-     - alternate-differs bit, answer registered onto ``pr_*``, prefetch candidate, checkpoint and record written
+     - provider and alternate chosen, alternate-differs bit, answer registered onto ``pr_*``, prefetch candidate, checkpoint
+       and record written
    * -
      - 4
      - ``pr_valid``
 
-The update of the history and the fold and hash of the next index form the one-cycle loop. P2 is the tightest stage. Its budget
-at SS is the 1,111 ps period less 33 ps of setup uncertainty and the launch and capture overheads, about 1,000 ps for the
-macro's clock-to-output, the tag and parity check, the priority select and the 46-bit target mux. If placed timing misses there,
-the fifth cycle that the latency limit allows splits the stage, with the per-way hits registered in the channels.
+The update of the history and the fold and hash of the next index form the one-cycle loop. The budget of a stage at SS is the
+1,111 ps period less 33 ps of setup uncertainty and the launch and capture overheads, about 1,000 ps. P2 carries the macro's
+clock-to-output (240 ps with its derate), the 64-bit parity tree and the tag compare, and ends on registers in the channels. The
+priority select and the 46-bit target muxes therefore sit in P3, which keeps the answer at four cycles and leaves the fifth
+cycle that the latency limit allows unused.
 
 The macros serve one user a cycle, in this priority: MBIST engine, initialization sweep, update, lookup. An update writes every
 macro it touches in one cycle, two cycles after its retire, and takes that cycle from lookups. One retire in eight cycles
@@ -131,9 +133,9 @@ Size
    * - Part
      - Flops
      - Cells, estimate
-   * - recovery checkpoints, 32 of 224 bits plus numbers, with the restore mux
-     - 7,400
-     - 12,500
+   * - recovery checkpoints, 24 of 224 bits plus numbers, with the restore mux
+     - 5,600
+     - 10,800
    * - update records, 32 of about 185 bits, read mux and stale compare
      - 5,900
      - 9,800
@@ -153,14 +155,19 @@ Size
      -
      - 9,000
    * - total
-     - about 17,700
-     - about 49,500
+     - about 15,900
+     - about 47,800
 
-``CKPT_DEPTH`` is chosen within 24 to 40 to come nearest 50,000 placed cells. Each checkpoint is about 390 cells.
+``CKPT_DEPTH`` is chosen within 24 to 40 to come nearest 50,000 placed cells. A checkpoint measured about 450 cells, and the
+first placement of 32 checkpoints pointed to about 69,000 cells once the clock tree and hold buffers are in, mostly because the
+record read multiplexer and the prefetch filter are larger than the estimate. ``CKPT_DEPTH`` is therefore 24, the lowest value
+allowed. Placed with it, the block has 16,701 flops and 48,795 cells before the clock tree (run r6 in runs/), and about 58,000
+are expected at sign-off.
 
-Area. About 17,700 flops at 0.36 um2 (scan flops) and 32,000 other cells at 0.095 um2 give 9,400 um2 of cells. The ten macros
-take 10 x 16.72 x 42 = 7,022 um2. At 52% utilization the core needs (9,400 + 7,022) / 0.52 = 31,600 um2, which at 1.6:1 is about
-225 by 140 um. The outline is fixed at RTL freeze from the measured area.
+Area. The plan's estimate of about 17,700 flops at 0.36 um2 and 32,000 other cells at 0.095 um2 gave 9,400 um2 of cells, and the
+ten macros take 10 x 16.72 x 42 = 7,022 um2. The placed design of run r6 measures 16,677 um2 of cells, taps and macros. At 52%
+utilization that needs a core of 32,071 um2, which at 1.6:1 and on the site grid is 226.53 by 141.48 um (4,195 sites by 524
+rows), in a die of 228.69 by 143.64 um. The outline is fixed at RTL freeze from the measured area.
 
 Clocks, resets and modes
 ------------------------
@@ -225,12 +232,13 @@ Floorplan
 The macros form one row of five facing pairs across the whole width, one table a pair, base in the centre. Back-to-back macros
 abut and the row's ends are flush with the core's west and east edges. The five channels share what is left, (W - 167.2) / 5 um
 for a core W um wide, and never less than 9 um, so the core is at least 212 um wide and no row under 14 um lies beside a macro.
-For the planned 225 um core a channel is 11.6 um. Each channel holds both collars, the per-way checks and the macros' input hold
+For the 226.53 um core a channel is 11.87 um. Each channel holds both collars, the per-way checks and the macros' input hold
 buffers. Orientations are MX and R180 only, so read data leaves each macro at its top half toward the lookup band, and address
 and write data enter at its bottom half from the update unit and the MBIST engine. The macros block M1 to M4, and signals cross
 the row on M5 and M7.
 
-The checkpoints and records are the largest units and fill the middle of the south band. The fill bus pins sit at equal heights
+The checkpoints and records are the largest units. The checkpoints are placed along the north band beside the history register
+that they restore, and the records fill the middle of the south band beside the update unit. The fill bus pins sit at equal heights
 on the west and east edges in the southern part, and its wires run straight on M4 and M6 over the south band's logic. Stage 1 is
 within 10 um of the west edge and stage 2 within 10 um of the east edge. The fill bus never enters a macro channel.
 

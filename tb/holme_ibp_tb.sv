@@ -1,0 +1,1686 @@
+module holme_ibp_tb;
+  import ibp_model_pkg::*;
+
+  localparam real DRIVE_DELAY = 0.12;
+  localparam bit [15:0] RING_BASE = 16'h1c00;
+  localparam bit [31:0] ID_VALUE = 32'h1b1d_0001;
+
+  localparam int TAP_RESET = 0;
+  localparam int TAP_IDLE = 1;
+  localparam int TAP_SELECT_DR = 2;
+  localparam int TAP_CAPTURE_DR = 3;
+  localparam int TAP_SHIFT_DR = 4;
+  localparam int TAP_EXIT1_DR = 5;
+  localparam int TAP_PAUSE_DR = 6;
+  localparam int TAP_EXIT2_DR = 7;
+  localparam int TAP_UPDATE_DR = 8;
+  localparam int TAP_SELECT_IR = 9;
+  localparam int TAP_CAPTURE_IR = 10;
+  localparam int TAP_SHIFT_IR = 11;
+  localparam int TAP_EXIT1_IR = 12;
+  localparam int TAP_PAUSE_IR = 13;
+  localparam int TAP_EXIT2_IR = 14;
+  localparam int TAP_UPDATE_IR = 15;
+
+  // clocks
+  logic clk_core = 1'b0;
+  logic ring_clk = 1'b0;
+  logic tck = 1'b0;
+  real core_period = 1.111;
+  real core_high;
+  real core_low;
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", core_period));
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    core_high = (period_ps / 2) / 1000.0;
+    core_low = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(core_low) clk_core = 1'b1;
+      #(core_high) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #10.0 tck = ~tck;
+  end
+
+  // design inputs
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic fe_valid = 1'b0;
+  logic [47:2] fe_pc = '0;
+  logic [2:0] fe_kind = '0;
+  logic fe_redirect = 1'b0;
+  logic [7:0] fe_ckpt = '0;
+  logic [4:0] fe_record = '0;
+  logic rt_valid = 1'b0;
+  logic [4:0] rt_record = '0;
+  logic [47:2] rt_target = '0;
+  logic pf_ready = 1'b0;
+  logic fill_in_valid = 1'b0;
+  logic [527:0] fill_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_write = 1'b0;
+  logic ring_in_ack = 1'b0;
+  logic [15:0] ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  // design outputs
+  wire fe_ready;
+  wire fe_redirect_ready;
+  wire pr_valid;
+  wire pr_hit;
+  wire [47:2] pr_target;
+  wire [1:0] pr_conf;
+  wire [7:0] pr_ckpt;
+  wire [4:0] pr_record;
+  wire rt_ready;
+  wire pf_valid;
+  wire [47:6] pf_line;
+  wire fill_out_valid;
+  wire [527:0] fill_out_data;
+  wire ring_out_valid;
+  wire ring_out_write;
+  wire ring_out_ack;
+  wire [15:0] ring_out_addr;
+  wire [31:0] ring_out_data;
+  wire tdo;
+  wire [15:0] scan_out;
+
+  holme_ibp dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .fe_valid(fe_valid),
+    .fe_ready(fe_ready),
+    .fe_redirect_ready(fe_redirect_ready),
+    .fe_pc(fe_pc),
+    .fe_kind(fe_kind),
+    .fe_redirect(fe_redirect),
+    .fe_ckpt(fe_ckpt),
+    .fe_record(fe_record),
+    .pr_valid(pr_valid),
+    .pr_hit(pr_hit),
+    .pr_target(pr_target),
+    .pr_conf(pr_conf),
+    .pr_ckpt(pr_ckpt),
+    .pr_record(pr_record),
+    .rt_valid(rt_valid),
+    .rt_ready(rt_ready),
+    .rt_record(rt_record),
+    .rt_target(rt_target),
+    .pf_valid(pf_valid),
+    .pf_ready(pf_ready),
+    .pf_line(pf_line),
+    .fill_in_valid(fill_in_valid),
+    .fill_in_data(fill_in_data),
+    .fill_out_valid(fill_out_valid),
+    .fill_out_data(fill_out_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ibp_model model = new();
+
+  string test_name = "workload";
+  bit trace = 0;
+  int seed = 1;
+  longint cycle = 0;
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  // answered requests in program order
+  ibp_request program_order[$];
+  int discard_before = 0;
+
+  // scripted lookups, ahead of the generated program
+  typedef struct packed {
+    logic [45:0] pc;
+    logic [2:0] kind;
+    logic [45:0] resolved;
+    logic [3:0] anchor;
+  } script_t;
+  script_t script[$];
+  ibp_request script_done[$];
+  int script_pushed = 0;
+  int script_taken = 0;
+
+  // offers for the next cycle
+  bit offer_lookups = 0;
+  bit allow_indirect = 1;
+  int fill_percent = 30;
+  bit retiring = 0;
+  int retire_gap = 8;
+  longint next_retire = 0;
+  int pf_mode = 1;
+  bit wrong_target = 0;
+
+  bit redirect_offered = 0;
+  longint redirect_at = 0;
+  bit [45:0] redirect_pc;
+  bit [2:0] redirect_kind;
+  bit [7:0] redirect_ckpt;
+  bit [4:0] redirect_record;
+  bit [45:0] redirect_resolved;
+  ibp_request redirect_before;
+  bit redirect_open = 0;
+  ibp_request redirect_request;
+  longint anchor_cycle = -1;
+
+  bit forced_retire = 0;
+  bit presented_forced = 0;
+  bit presented_script = 0;
+  bit [4:0] forced_record;
+  bit [45:0] forced_target;
+
+  // reset and mode state seen by the scoreboard
+  bit core_in_reset = 1;
+  longint reset_release_cycle = -1;
+  longint readies_rose_cycle = -1;
+  bit first_lookup = 0;
+  bit first_retire = 0;
+  bit first_redirect = 0;
+  bit mbist_phase = 0;
+
+  // measurements
+  longint lookups_accepted = 0;
+  longint window_from = -1;
+  longint window_to = -1;
+  longint window_lookups = 0;
+  int latency_max = 0;
+  longint lookup_cycles[$];
+  longint retires_accepted = 0;
+  longint redirects_accepted = 0;
+  int low_ready_run = 0;
+  int prefetch_wait = 0;
+
+  // fill bus reference
+  logic fill_valid_history [3];
+  logic [527:0] fill_data_history [3];
+  int fill_known = 0;
+
+  // generated program: indirect sites, each reached through a few ordinary blocks
+  localparam int SITES = 48;
+  bit [45:0] site_pc [SITES];
+  bit [2:0] site_kind [SITES];
+  int site_targets [SITES];
+  bit [45:0] site_target [SITES][4];
+  bit [45:0] filler_pc [SITES][8];
+  bit [2:0] filler_kind [SITES][8];
+  int current_site = 0;
+  int previous_site = 0;
+  int filler_position = 0;
+  int fillers = 6;
+
+  function automatic bit [45:0] random_pc();
+    return {14'b0, $urandom()} ^ {16'($urandom()), 30'b0};
+  endfunction
+
+  // bits [3:2] of the address equal bits [5:4], so the path history shifts in zero
+  function automatic bit [45:0] quiet_pc(bit [45:0] pc);
+    bit [45:0] result = pc;
+    result[1:0] = result[3:2];
+    return result;
+  endfunction
+
+  task automatic build_program();
+    for (int s = 0; s < SITES; s++) begin
+      site_pc[s] = random_pc();
+      site_kind[s] = ($urandom_range(0, 1) == 1) ? KIND_INDIRECT_CALL : KIND_INDIRECT_JUMP;
+      site_targets[s] = $urandom_range(1, 4);
+      for (int t = 0; t < 4; t++)
+        site_target[s][t] = random_pc();
+      for (int f = 0; f < 8; f++) begin
+        int pick = $urandom_range(0, 99);
+        filler_pc[s][f] = random_pc();
+        if (pick < 45)
+          filler_kind[s][f] = KIND_NONE;
+        else if (pick < 70)
+          filler_kind[s][f] = KIND_JUMP;
+        else if (pick < 85)
+          filler_kind[s][f] = KIND_CALL;
+        else if (pick < 97)
+          filler_kind[s][f] = KIND_RETURN;
+        else
+          filler_kind[s][f] = 3'd6 + 3'($urandom_range(0, 1));
+      end
+    end
+  endtask
+
+  // the previous site mostly decides the target, so the path history predicts it
+  function automatic bit [45:0] site_outcome(int site, int prior);
+    int choice = (prior * 7 + site) % site_targets[site];
+    if ($urandom_range(0, 99) < 8)
+      choice = $urandom_range(0, site_targets[site] - 1);
+    return site_target[site][choice];
+  endfunction
+
+  function automatic void program_peek(output bit [45:0] pc, output bit [2:0] kind);
+    if (filler_position < fillers) begin
+      pc = filler_pc[current_site][filler_position];
+      kind = filler_kind[current_site][filler_position];
+    end
+    else begin
+      pc = site_pc[current_site];
+      kind = allow_indirect ? site_kind[current_site] : KIND_NONE;
+    end
+  endfunction
+
+  // the number of ordinary blocks keeps the record queue between a few and a dozen
+  function automatic void program_advance(bit [45:0] target);
+    if (filler_position < fillers)
+      filler_position++;
+    else begin
+      previous_site = current_site;
+      current_site = int'(target[11:4] ^ target[19:12]) % SITES;
+      filler_position = 0;
+      if (model.allocated > 10)
+        fillers = 8;
+      else if (model.allocated < 3)
+        fillers = 4;
+      else
+        fillers = 6;
+    end
+  endfunction
+
+  // scoreboard at every clk_core edge
+  task automatic scoreboard();
+    ibp_request due[$];
+    logic [41:0] expected_line;
+
+    // fill bus, in every state of every reset
+    if (fill_known >= 3) begin
+      if (fill_out_valid !== fill_valid_history[2] || fill_out_data !== fill_data_history[2])
+        fail("fill_out differs from fill_in two cycles earlier");
+    end
+
+    if (cycle < 3)
+      return;
+
+    if (core_in_reset) begin
+      if (pr_valid !== 1'b0 || pf_valid !== 1'b0)
+        fail("pr_valid or pf_valid high during reset or sweep");
+      if (!(fe_ready === 1'b1 || fe_redirect_ready === 1'b1 || rt_ready === 1'b1))
+        return;
+      if (reset_release_cycle < 0 || rst_n !== 1'b1) begin
+        fail("a ready is high while rst_n is asserted");
+        return;
+      end
+      if (cycle - reset_release_cycle < 256)
+        fail($sformatf("readies rose %0d cycles after rst_n, before the sweep could end",
+                       cycle - reset_release_cycle));
+      if (!(fe_ready && fe_redirect_ready && rt_ready))
+        fail($sformatf("readies rose apart: fe %0b redirect %0b rt %0b", fe_ready, fe_redirect_ready, rt_ready));
+      readies_rose_cycle = cycle;
+      core_in_reset = 0;
+      model.retire_cycle = cycle - 10;
+      model.redirect_cycle = cycle - 10;
+    end
+
+    model.begin_cycle(cycle, due);
+
+    // answers
+    if (due.size() > 1)
+      fail("model has two answers in one cycle");
+    if (due.size() == 0) begin
+      if (pr_valid)
+        fail("answer with none expected");
+    end
+    else begin
+      ibp_request r = due[0];
+      if (!pr_valid)
+        fail($sformatf("no answer for %s %0d accepted in cycle %0d", r.redirect ? "redirect" : "lookup", r.id,
+                       r.accepted));
+      else if (pr_hit !== r.hit || pr_target !== r.target || pr_conf !== r.conf || pr_ckpt !== r.ckpt ||
+               pr_record !== r.record)
+        fail($sformatf("%s %0d kind %0d pc %h: seen hit %0b target %h conf %0d ckpt %0d record %0d, expected %0b %h %0d %0d %0d",
+                       r.redirect ? "redirect" : "lookup", r.id, r.kind, {r.pc, 2'b0}, pr_hit, {pr_target, 2'b0},
+                       pr_conf, pr_ckpt, pr_record, r.hit, {r.target, 2'b0}, r.conf, r.ckpt, r.record));
+      if (r.id >= discard_before)
+        program_order.push_back(r);
+      if (redirect_open && r == redirect_request)
+        redirect_open = 0;
+      if (!r.redirect && lookup_cycles.size() != 0) begin
+        int latency = int'(cycle - lookup_cycles.pop_front());
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+    end
+
+    // prefetch port
+    if (pf_valid === 1'b1 && model.queue.size() == 0)
+      fail("prefetch offered with no line queued");
+    if (pf_valid && pf_ready) begin
+      if (!model.prefetch_sent(pf_line, expected_line))
+        fail($sformatf("prefetch line %h sent, expected %h", {pf_line, 6'b0}, {expected_line, 6'b0}));
+    end
+    if (model.queue.size() != 0 && pf_valid !== 1'b1)
+      prefetch_wait++;
+    else
+      prefetch_wait = 0;
+    if (prefetch_wait == 4)
+      fail("queued prefetch line not offered within three cycles");
+
+    // readies that must be low
+    if (fe_ready && model.fe_ready_low(cycle))
+      fail($sformatf("fe_ready high with %0d records, redirect waiting %0b, retire or redirect just before",
+                     model.allocated_at_start, model.waiting != null));
+    if (fe_redirect_ready && model.redirect_ready_low(cycle))
+      fail("fe_redirect_ready high in the cycle after a redirect or while one waits");
+    if (rt_ready && model.rt_ready_low(cycle))
+      fail("rt_ready high in the cycle after a retire");
+
+    if (trace && (rt_valid && rt_ready || fe_valid && (fe_ready || fe_redirect_ready) || pr_valid))
+      $display("cycle %0d: retire %0b record %0d, fe %0b redirect %0b kind %0d ready %0b/%0b, answer %0b record %0d",
+               cycle, rt_valid && rt_ready, rt_record, fe_valid, fe_redirect, fe_kind, fe_ready, fe_redirect_ready,
+               pr_valid, pr_record);
+
+    // acceptances, retire first
+    if (rt_valid && rt_ready) begin
+      model.retire(cycle, rt_record, rt_target);
+      retires_accepted++;
+      first_retire |= cycle == readies_rose_cycle;
+      if (presented_forced)
+        forced_retire = 0;
+      else
+        next_retire = cycle + retire_gap;
+    end
+    if (fe_valid && !fe_redirect && fe_ready) begin
+      ibp_request r;
+      bit [45:0] outcome;
+      bit scripted = presented_script;
+      outcome = scripted ? script[0].resolved : site_outcome(current_site, previous_site);
+      r = model.lookup(cycle, fe_pc, fe_kind, outcome);
+      lookups_accepted++;
+      first_lookup |= cycle == readies_rose_cycle;
+      lookup_cycles.push_back(cycle);
+      if (cycle >= window_from && (window_to < 0 || cycle < window_to))
+        window_lookups++;
+      if (scripted) begin
+        if (script[0].anchor != 0) begin
+          anchor_cycle = cycle;
+          redirect_at = cycle + script[0].anchor;
+        end
+        void'(script.pop_front());
+        script_done.push_back(r);
+        script_taken++;
+      end
+      else
+        program_advance(outcome);
+    end
+    if (fe_valid && fe_redirect && fe_redirect_ready) begin
+      redirect_request = model.redirect(cycle, fe_pc, fe_kind, fe_ckpt, fe_record, redirect_resolved);
+      redirect_offered = 0;
+      redirect_open = 1;
+      redirects_accepted++;
+      first_redirect |= cycle == readies_rose_cycle;
+      discard_before = redirect_request.id;
+      if (redirect_before != null)
+        while (program_order.size() != 0 && program_order[program_order.size() - 1].id > redirect_before.id)
+          void'(program_order.pop_back());
+      script.delete();
+      script_taken = script_pushed;
+      lookup_cycles.delete();
+      foreach (model.inflight[i])
+        if (!model.inflight[i].redirect)
+          lookup_cycles.push_back(model.inflight[i].accepted);
+    end
+  endtask
+
+  function automatic bit retire_allowed();
+    int distance;
+    if (core_in_reset || model.allocated == 0 || model.records[model.head] == null)
+      return 0;
+    if (model.records[model.head].p3 + 1 > cycle)
+      return 0;
+    if (redirect_offered || redirect_open || model.waiting != null) begin
+      distance = (int'(redirect_record) - model.head + RECORDS) % RECORDS;
+      if (distance < 1 || distance > model.allocated)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // inputs for the next cycle
+  task automatic drive();
+    bit [45:0] pc;
+    bit [2:0] kind;
+
+    // fill bus
+    fill_valid_history[2] = fill_valid_history[1];
+    fill_data_history[2] = fill_data_history[1];
+    fill_valid_history[1] = fill_valid_history[0];
+    fill_data_history[1] = fill_data_history[0];
+    fill_in_valid = ($urandom_range(0, 99) < fill_percent);
+    for (int i = 0; i < 16; i++)
+      fill_in_data[i * 32 +: 32] = $urandom();
+    fill_in_data[527:512] = 16'($urandom());
+    fill_valid_history[0] = fill_in_valid;
+    fill_data_history[0] = fill_in_data;
+    if (fill_known < 3)
+      fill_known++;
+
+    // fetch port
+    fe_valid = 1'b0;
+    fe_redirect = 1'b0;
+    presented_script = 0;
+    if (redirect_offered && cycle + 1 >= redirect_at) begin
+      fe_valid = 1'b1;
+      fe_redirect = 1'b1;
+      fe_pc = redirect_pc;
+      fe_kind = redirect_kind;
+      fe_ckpt = redirect_ckpt;
+      fe_record = redirect_record;
+    end
+    else if (script.size() != 0) begin
+      presented_script = 1;
+      fe_valid = 1'b1;
+      fe_pc = script[0].pc;
+      fe_kind = script[0].kind;
+    end
+    else if (offer_lookups && !redirect_offered) begin
+      program_peek(pc, kind);
+      fe_valid = 1'b1;
+      fe_pc = pc;
+      fe_kind = kind;
+    end
+    if (!fe_redirect) begin
+      fe_ckpt = 8'($urandom());
+      fe_record = 5'($urandom());
+    end
+
+    // retire port
+    rt_valid = 1'b0;
+    presented_forced = forced_retire;
+    if (forced_retire) begin
+      rt_valid = 1'b1;
+      rt_record = forced_record;
+      rt_target = forced_target;
+    end
+    else if (retiring && cycle + 1 >= next_retire && retire_allowed()) begin
+      rt_valid = 1'b1;
+      rt_record = 5'(model.head);
+      rt_target = model.records[model.head].resolved;
+      if (wrong_target && $urandom_range(0, 9) == 0)
+        rt_target = random_pc();
+    end
+    if (!rt_valid) begin
+      rt_record = 5'($urandom());
+      rt_target = random_pc();
+    end
+
+    // prefetch port
+    case (pf_mode)
+      0: pf_ready = 1'b0;
+      1: pf_ready = 1'b1;
+      default: pf_ready = (model.queue.size() >= 2) || ($urandom_range(0, 3) != 0);
+    endcase
+  endtask
+
+  always @(posedge clk_core) begin
+    cycle++;
+    scoreboard();
+    #(DRIVE_DELAY);
+    drive();
+  end
+
+  // fe_ready that stays low with nothing in the way
+  always @(posedge clk_core) begin
+    if (!core_in_reset && !mbist_phase && (offer_lookups || script.size() != 0) && !redirect_offered &&
+        fe_ready !== 1'b1 && !model.busy() && model.allocated < MAX_ALLOCATED && model.retire_cycle < cycle - 2 &&
+        model.redirect_cycle < cycle - 2)
+      low_ready_run++;
+    else
+      low_ready_run = 0;
+    if (low_ready_run == 40)
+      fail($sformatf("fe_ready low for 40 cycles with %0d records and nothing in flight", model.allocated));
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // just after an edge and the drive that follows it, so that settings apply from the next drive
+  task automatic step_in();
+    @(posedge clk_core);
+    #(DRIVE_DELAY + 0.02);
+  endtask
+
+  task automatic wait_ready();
+    int guard = 0;
+    while (core_in_reset && guard < 5000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 5000)
+      fail("readies never rose after reset");
+    @(posedge clk_core);
+  endtask
+
+  task automatic quiesce();
+    int guard = 0;
+    offer_lookups = 0;
+    retiring = 0;
+    while ((model.busy() || script.size() != 0 || redirect_offered || redirect_open || forced_retire ||
+            model.queue.size() != 0) && guard < 3000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 3000)
+      fail("traffic did not drain");
+    wait_cycles(12);
+  endtask
+
+  task automatic retire_everything();
+    int guard = 0;
+    int gap = retire_gap;
+    retiring = 1;
+    retire_gap = 2;
+    while ((model.allocated != 0 || model.busy()) && guard < 2000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 2000)
+      fail($sformatf("records did not drain, %0d left, oldest %0d answered in cycle %0d, redirect open %0b",
+                     model.allocated, model.head, model.records[model.head] == null ? -1 : model.records[model.head].p3 + 1,
+                     redirect_open));
+    retiring = 0;
+    retire_gap = gap;
+    wait_cycles(4);
+  endtask
+
+  task automatic settle();
+    quiesce();
+    retire_everything();
+    quiesce();
+  endtask
+
+  task automatic run_program(int cycles, bit retire, bit indirect = 1);
+    allow_indirect = indirect;
+    retiring = retire;
+    offer_lookups = 1;
+    wait_cycles(cycles);
+  endtask
+
+  function automatic void push_script(bit [45:0] pc, bit [2:0] kind, bit [45:0] resolved, int anchor = 0);
+    script.push_back({pc, kind, resolved, 4'(anchor)});
+    script_pushed++;
+  endfunction
+
+  // one scripted lookup, returned once accepted
+  task automatic issue(bit [45:0] pc, bit [2:0] kind, bit [45:0] resolved, output ibp_request request);
+    int guard = 0;
+    int ticket;
+    step_in();
+    push_script(pc, kind, resolved);
+    ticket = script_pushed;
+    while (script_taken < ticket && guard < 2000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 2000)
+      fail("scripted lookup never accepted");
+    request = script_done[script_done.size() - 1];
+    #(DRIVE_DELAY + 0.02);
+  endtask
+
+  // lookup, answer, retire and update, one at a time
+  task automatic branch(bit [45:0] pc, bit [45:0] resolved);
+    ibp_request request;
+    issue(pc, KIND_INDIRECT_JUMP, resolved, request);
+    wait_cycles(6);
+    retire_everything();
+  endtask
+
+  task automatic arm_redirect(ibp_request prior, bit [2:0] kind, bit [45:0] pc, bit [7:0] ckpt, bit [4:0] record,
+                              bit [45:0] resolved, longint at = 0);
+    redirect_before = prior;
+    redirect_pc = pc;
+    redirect_kind = kind;
+    redirect_ckpt = ckpt;
+    redirect_record = record;
+    redirect_resolved = resolved;
+    redirect_at = at;
+    redirect_offered = 1;
+  endtask
+
+  task automatic wait_redirect_taken();
+    int guard = 0;
+    while (redirect_offered && guard < 3000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 3000)
+      fail("redirect never accepted");
+  endtask
+
+  task automatic wait_redirect_answer();
+    int guard = 0;
+    wait_redirect_taken();
+    while (redirect_open && guard < 2000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 2000)
+      fail("redirect never answered");
+  endtask
+
+  // redirect of block B, named by its index in program order
+  task automatic redirect_at_index(int index, bit [2:0] kind, bit [45:0] pc, bit [45:0] resolved);
+    ibp_request block = program_order[index];
+    ibp_request prior = program_order[index - 1];
+    arm_redirect(prior, kind, pc, prior.ckpt, block.record, resolved);
+  endtask
+
+  // a recent answered block, with its record still allocated where it has one
+  function automatic int pick_block(int kind_wanted, int back_limit);
+    for (int i = program_order.size() - 1; i >= 1 && i >= program_order.size() - back_limit; i--) begin
+      ibp_request r = program_order[i];
+      if (kind_wanted >= 0 && r.kind != 3'(kind_wanted))
+        continue;
+      if (is_indirect(r.kind) && !model.is_allocated(r.record))
+        continue;
+      if (!is_indirect(r.kind) && !(model.is_allocated(r.record) || r.record == 5'(model.tail())))
+        continue;
+      return i;
+    end
+    return -1;
+  endfunction
+
+  // picked between an edge and the drive after it, so that no retire of the block is already on its way
+  task automatic redirect_recent(int kind_wanted, bit [2:0] resolved_kind, bit same_pc);
+    int index;
+    @(posedge clk_core);
+    #(DRIVE_DELAY / 2);
+    index = pick_block(kind_wanted, 20);
+    if (index < 0)
+      return;
+    redirect_at_index(index, resolved_kind, same_pc ? program_order[index].pc : random_pc(),
+                      site_outcome(current_site, previous_site));
+  endtask
+
+  // register ring
+  typedef struct packed {
+    logic write;
+    logic ack;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } packet_t;
+  longint ring_cycle = 0;
+  bit ring_in_reset = 1;
+  bit ring_judge = 0;
+  packet_t ring_expect[$];
+  longint ring_expect_cycle[$];
+  bit ring_expect_data[$];
+  bit [31:0] ring_control = CONTROL_RESET;
+  longint ring_grace = -1;
+
+  function automatic bit ring_register(bit [7:0] address);
+    return address <= 8'h02 || (address >= 8'h10 && address <= 8'h1e);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (ring_judge) begin
+      if (ring_expect.size() != 0 && ring_expect_cycle[0] == ring_cycle) begin
+        packet_t expected;
+        bit check_data;
+        expected = ring_expect.pop_front();
+        check_data = ring_expect_data.pop_front();
+        void'(ring_expect_cycle.pop_front());
+        if (ring_out_valid !== 1'b1 || ring_out_write !== expected.write || ring_out_ack !== expected.ack ||
+            ring_out_addr !== expected.addr || (check_data && ring_out_data !== expected.data))
+          fail($sformatf("ring packet %h: seen valid %0b write %0b ack %0b data %h, expected write %0b ack %0b data %h",
+                         expected.addr, ring_out_valid, ring_out_write, ring_out_ack, ring_out_data, expected.write,
+                         expected.ack, expected.data));
+      end
+      else if (ring_out_valid !== 1'b0 && !(ring_grace >= 0 && ring_cycle <= ring_grace))
+        fail($sformatf("ring packet %h out with none expected", ring_out_addr));
+      if (ring_in_reset && ring_out_valid !== 1'b0)
+        fail("ring_out_valid high during ring_rst_n");
+    end
+  end
+
+  // one packet through the node; returns the data that left it
+  task automatic ring_access(bit write, bit [15:0] addr, bit [31:0] data, bit ack_in, output bit [31:0] result);
+    packet_t expected;
+    bit ours;
+    bit judge_data = 1;
+    @(posedge ring_clk);
+    #0.3;
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_ack = ack_in;
+    ring_in_addr = addr;
+    ring_in_data = data;
+    ours = addr[15:8] == RING_BASE[15:8] && ring_register(addr[7:0]);
+    expected = {write, ours ? 1'b1 : ack_in, addr, data};
+    if (ours && !write)
+      case (addr[7:0])
+        8'h00: expected.data = ID_VALUE;
+        8'h01: expected.data = ring_control;
+        default: judge_data = 0;
+      endcase
+    if (ours && write && addr[7:0] == 8'h01)
+      ring_control = data & 32'h0000_0fff;
+    if (!ring_in_reset) begin
+      ring_expect.push_back(expected);
+      ring_expect_cycle.push_back(ring_cycle + 2);
+      ring_expect_data.push_back(judge_data);
+    end
+    @(posedge ring_clk);
+    #0.3;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'($urandom());
+    ring_in_ack = 1'($urandom());
+    ring_in_addr = 16'($urandom());
+    ring_in_data = $urandom();
+    @(posedge ring_clk);
+    result = ring_out_data;
+  endtask
+
+  task automatic ring_write(bit [7:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    ring_access(1, RING_BASE | 16'(address), data, 0, ignored);
+  endtask
+
+  task automatic ring_read(bit [7:0] address, output bit [31:0] data);
+    ring_access(0, RING_BASE | 16'(address), $urandom(), 0, data);
+  endtask
+
+  // CONTROL reaches clk_core within 8 clk_core and 4 ring_clk cycles
+  task automatic write_control(bit [31:0] value);
+    ring_write(8'h01, value);
+    repeat (6) @(posedge ring_clk);
+    wait_cycles(12);
+    model.set_control(value);
+  endtask
+
+  task automatic check_counters(string where);
+    bit [31:0] value;
+    int guard = 0;
+    quiesce();
+    ring_write(8'h02, 32'h1);
+    do begin
+      ring_read(8'h02, value);
+      guard++;
+    end while (value[0] && guard < 100);
+    if (guard >= 100)
+      fail("snapshot never completed");
+    for (int i = 0; i < 15; i++) begin
+      ring_read(8'h10 + 8'(i), value);
+      if (value !== model.counter[i])
+        fail($sformatf("%s: COUNT%0d reads %0d, expected %0d", where, i, value, model.counter[i]));
+    end
+  endtask
+
+  // test access port
+  int tap_state = TAP_RESET;
+  bit tap_judge = 0;
+  realtime tck_rise = 0;
+
+  always @(posedge tck)
+    tck_rise = $realtime;
+
+  function automatic int tap_next(int state, bit mode);
+    case (state)
+      TAP_RESET: return mode ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return mode ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return mode ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return mode ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return mode ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return mode ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return mode ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return mode ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return mode ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return mode ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return mode ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // tms and tdi for the next rising edge of tck; returns tdo as that edge sees it
+  task automatic tap_step(bit mode, bit data, output bit out);
+    if ($realtime - tck_rise > 2.0 || $realtime < tck_rise) begin
+      @(posedge tck);
+      #1.0;
+    end
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+    if (tap_judge && trst_n && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
+      fail($sformatf("tdo high in TAP state %0d", tap_state));
+    tap_state = trst_n ? tap_next(tap_state, mode) : TAP_RESET;
+    #1.0;
+  endtask
+
+  task automatic tap_reset();
+    bit ignored;
+    repeat (5)
+      tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_ir(bit [3:0] code, output bit [3:0] captured);
+    bit out;
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic tap_dr(int length, bit [31:0] data, output bit [31:0] captured);
+    bit out;
+    captured = '0;
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i], out);
+      captured[i] = out;
+    end
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic read_idcode(string where);
+    bit [31:0] value;
+    tap_dr(32, 32'h0, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("%s: IDCODE reads %h", where, value));
+  endtask
+
+  task automatic mbist_start(bit start, output bit previous);
+    bit [3:0] captured;
+    bit [31:0] value;
+    tap_ir(4'h8, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
+    tap_dr(1, {31'b0, start}, value);
+    previous = value[0];
+  endtask
+
+  task automatic mbist_status(output bit [23:0] status);
+    bit [3:0] captured;
+    bit [31:0] value;
+    tap_ir(4'h9, captured);
+    tap_dr(24, 32'h0, value);
+    status = value[23:0];
+  endtask
+
+  // a full March C- pass, then back to normal operation
+  task automatic mbist_run();
+    bit [23:0] status;
+    bit previous;
+    bit seen_running = 0;
+    int polls = 0;
+    mbist_phase = 1;
+    mbist_start(1, previous);
+    if (previous !== 1'b0)
+      fail("MBIST_CTRL.start captured high prior the run");
+    do begin
+      mbist_status(status);
+      if (status[23])
+        seen_running = 1;
+      polls++;
+    end while (!status[0] && polls < 60);
+    if (!status[0])
+      fail($sformatf("MBIST never finished, status %h", status));
+    if (!seen_running)
+      fail("MBIST_STATUS.running never seen");
+    mbist_status(status);
+    if (status !== 24'h000001)
+      fail($sformatf("MBIST status %h, expected done without failures", status));
+    if (model.busy())
+      fail("requests still in flight after the engine has run");
+    model.clear_tables();
+    mbist_start(0, previous);
+    if (previous !== 1'b1)
+      fail("MBIST_CTRL.start did not read back high");
+    wait_mbist_end();
+  endtask
+
+  task automatic wait_mbist_end();
+    int guard = 0;
+    while (!(fe_ready === 1'b1 && rt_ready === 1'b1) && guard < 5000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= 5000)
+      fail("readies did not rise after MBIST");
+    mbist_phase = 0;
+  endtask
+
+  // reset of the clk_core domain, asserted a little after an edge
+  task automatic core_reset_assert();
+    step_in();
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    reset_release_cycle = -1;
+    readies_rose_cycle = -1;
+    first_lookup = 0;
+    first_retire = 0;
+    first_redirect = 0;
+    model.reset();
+    program_order.delete();
+    lookup_cycles.delete();
+    script.delete();
+    script_taken = script_pushed;
+    redirect_offered = 0;
+    redirect_open = 0;
+    discard_before = 0;
+  endtask
+
+  task automatic core_reset_release();
+    #0.3;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    run_program(400, 1);
+    window_from = cycle + 1;
+    window_lookups = 0;
+    $display("FIGURE steady_from_ns %0d", longint'($realtime));
+    run_program(3200, 1);
+    window_to = cycle + 1;
+    $display("FIGURE steady_to_ns %0d", longint'($realtime));
+    $display("FIGURE lookups_per_8_cycles %0.3f", 8.0 * window_lookups / real'(window_to - window_from));
+    settle();
+    $display("FIGURE lookup_latency_cycles %0d", latency_max);
+    check_counters("workload");
+  endtask
+
+  // every cycle a lookup, no retires
+  task automatic test_full_rate();
+    run_program(1200, 1);
+    settle();
+    run_program(24, 0, 1);
+    allow_indirect = 0;
+    wait_cycles(8);
+    window_from = cycle + 1;
+    window_lookups = 0;
+    $display("FIGURE full_rate_from_ns %0d", longint'($realtime));
+    wait_cycles(2000);
+    window_to = cycle + 1;
+    $display("FIGURE full_rate_to_ns %0d", longint'($realtime));
+    if (window_lookups != window_to - window_from)
+      fail($sformatf("full-rate run accepted %0d lookups in %0d cycles", window_lookups, window_to - window_from));
+    settle();
+    allow_indirect = 1;
+    check_counters("full rate");
+  endtask
+
+  // redirects after every kind, lost checkpoints, wrong-path offsets and a full record queue
+  task automatic test_redirect();
+    ibp_request block;
+    ibp_request prior;
+    ibp_request request;
+    ibp_request wrong;
+    bit offsets_seen [10];
+    int held;
+
+    run_program(1200, 1);
+
+    // conditional-style redirects after calls, returns and jumps, and indirect mispredicts
+    for (int round = 0; round < 48; round++) begin
+      int kind_wanted = round % 6;
+      bit [2:0] resolved = (kind_wanted >= 4) ? 3'(kind_wanted) : 3'($urandom_range(0, 5));
+      run_program(14 + $urandom_range(0, 9), 1);
+      redirect_recent(kind_wanted, resolved, kind_wanted >= 4);
+      wait_redirect_answer();
+    end
+    run_program(200, 1);
+    held = model.covered("restore_held");
+    if (held < 20)
+      fail($sformatf("only %0d redirects restored a held checkpoint", held));
+
+    // a redirect and a retire accepted together
+    settle();
+    run_program(60, 0);
+    quiesce();
+    block = program_order[program_order.size() - 1];
+    step_in();
+    if (model.head == block.record)
+      fail("scenario: the block to redirect is the oldest record");
+    forced_record = 5'(model.head);
+    forced_target = model.records[model.head].resolved;
+    forced_retire = 1;
+    redirect_at_index(program_order.size() - 1, KIND_INDIRECT_JUMP, block.pc, random_pc());
+    wait_redirect_answer();
+    if (model.retire_cycle != redirect_request.accepted)
+      fail("the retire was not accepted beside the redirect");
+
+    // a checkpoint overwritten by 40 newer ones
+    settle();
+    prior = program_order[program_order.size() - 1];
+    for (int i = 0; i < 40; i++)
+      issue(random_pc(), KIND_JUMP, '0, request);
+    wait_cycles(6);
+    arm_redirect(prior, KIND_CALL, random_pc(), prior.ckpt, request.record, '0);
+    wait_redirect_answer();
+    if (model.covered("restore_lost") == 0)
+      fail("no redirect named a lost checkpoint");
+    run_program(60, 1);
+
+    // a cut outside the allocated records
+    settle();
+    run_program(30, 0);
+    quiesce();
+    block = program_order[program_order.size() - 1];
+    arm_redirect(block, KIND_JUMP, block.pc, block.ckpt, 5'((model.tail() + 3) % RECORDS), '0);
+    wait_redirect_answer();
+    if (model.counter[14] == 0)
+      fail("no cut outside the allocated records");
+    run_program(40, 1);
+
+    // a redirect at every offset from a wrong-path indirect lookup
+    for (int offset = 1; offset <= 7; offset++) begin
+      bit [4:0] record_of_block;
+      settle();
+      run_program(12, 0);
+      quiesce();
+      prior = program_order[program_order.size() - 1];
+      record_of_block = 5'(model.tail());
+      step_in();
+      push_script(random_pc(), KIND_JUMP, '0);
+      push_script(random_pc(), KIND_NONE, '0);
+      push_script(random_pc(), KIND_NONE, '0);
+      push_script(site_pc[offset], KIND_INDIRECT_JUMP, random_pc(), offset);
+      for (int i = 0; i < 8; i++)
+        push_script(site_pc[offset + i + 8], KIND_INDIRECT_CALL, random_pc());
+      arm_redirect(prior, KIND_INDIRECT_JUMP, random_pc(), prior.ckpt, record_of_block, random_pc(), 64'h7fff_ffff);
+      wait_redirect_taken();
+      if (redirect_request.accepted - anchor_cycle < 10)
+        offsets_seen[redirect_request.accepted - anchor_cycle] = 1;
+      wait_redirect_answer();
+      run_program(10, 0);
+    end
+    for (int offset = 1; offset <= 7; offset++)
+      if (!offsets_seen[offset])
+        fail($sformatf("no redirect at offset %0d from the wrong-path lookup", offset));
+    if (model.covered("squash") == 0)
+      fail("no request was squashed");
+
+    // the record queue filled to its last entry
+    settle();
+    for (int i = 0; i < 31; i++)
+      issue(site_pc[i % SITES], KIND_INDIRECT_JUMP, random_pc(), request);
+    step_in();
+    push_script(random_pc(), KIND_NONE, '0);
+    wait_cycles(30);
+    if (script.size() == 0)
+      fail($sformatf("lookup accepted with %0d records allocated", model.allocated));
+    step_in();
+    script.delete();
+    script_taken = script_pushed;
+    wait_cycles(6);
+
+    // a redirect accepted while full, cutting back to the middle
+    redirect_at_index(program_order.size() - 10, KIND_INDIRECT_CALL, program_order[program_order.size() - 10].pc,
+                      random_pc());
+    wait_redirect_answer();
+    while (model.allocated < MAX_ALLOCATED)
+      issue(site_pc[model.allocated], KIND_INDIRECT_JUMP, random_pc(), request);
+    quiesce();
+    if (model.allocated != MAX_ALLOCATED)
+      fail($sformatf("queue did not refill, %0d records", model.allocated));
+
+    // an indirect redirect that cuts nothing waits for a retire
+    block = program_order[program_order.size() - 1];
+    arm_redirect(block, KIND_INDIRECT_JUMP, block.pc, block.ckpt, 5'(model.tail()), random_pc());
+    wait_redirect_taken();
+    wait_cycles(12);
+    if (!redirect_open || model.waiting == null)
+      fail("redirect needing a record did not wait");
+    step_in();
+    forced_record = 5'(model.head);
+    forced_target = model.records[model.head].resolved;
+    forced_retire = 1;
+    wait_redirect_answer();
+    if (model.covered("redirect_waited") == 0)
+      fail("no redirect waited for a record");
+    settle();
+    run_program(300, 1);
+    check_counters("redirect");
+  endtask
+
+  // resets of each domain alone
+  task automatic test_reset();
+    bit [31:0] value;
+    bit out;
+    int guard;
+
+    // rst_n in mid-traffic; a lookup and a retire in the first ready cycle
+    run_program(900, 1);
+    core_reset_assert();
+    forced_record = 5'd0;
+    forced_target = random_pc();
+    forced_retire = 1;
+    wait_cycles(6);
+    core_reset_release();
+    wait_ready();
+    if (!first_lookup || !first_retire)
+      fail("the first ready cycle took no lookup or no retire");
+    run_program(300, 1);
+
+    // rst_n keeps the ring register and resets the core copy of CONTROL
+    settle();
+    write_control(32'h0000_08c5);
+    run_program(300, 1);
+    settle();
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_ready();
+    ring_read(8'h01, value);
+    if (value !== 32'h0000_08c5)
+      fail($sformatf("CONTROL reads %h after rst_n, written 8c5", value));
+    run_program(300, 1);
+    settle();
+    write_control(CONTROL_RESET);
+
+    // a snapshot asked for during reset completes after it
+    core_reset_assert();
+    ring_write(8'h02, 32'h1);
+    ring_read(8'h02, value);
+    if (value[0] !== 1'b1)
+      fail("SNAPSHOT not pending during rst_n");
+    core_reset_release();
+    guard = 0;
+    do begin
+      ring_read(8'h02, value);
+      guard++;
+    end while (value[0] && guard < 200);
+    wait_ready();
+    for (int i = 0; i < 15; i++) begin
+      ring_read(8'h10 + 8'(i), value);
+      if (value !== 32'h0)
+        fail($sformatf("COUNT%0d reads %0d after a snapshot taken over rst_n", i, value));
+    end
+
+    // a redirect in the first ready cycle
+    run_program(200, 1);
+    core_reset_assert();
+    offer_lookups = 0;
+    retiring = 0;
+    arm_redirect(null, KIND_CALL, random_pc(), 8'd255, 5'd0, '0);
+    wait_cycles(4);
+    core_reset_release();
+    wait_ready();
+    if (!first_redirect)
+      fail("the first ready cycle took no redirect");
+    wait_redirect_answer();
+    run_program(400, 1);
+
+    // ring_rst_n in mid-traffic, prediction goes on
+    fork
+      for (int i = 0; i < 40; i++)
+        ring_access(1'($urandom()), 16'h5a00 | 16'(i), $urandom(), 1'($urandom()), value);
+      begin
+        repeat (37) @(posedge ring_clk);
+        #1.3;
+        ring_rst_n = 1'b0;
+        ring_in_reset = 1;
+        ring_expect.delete();
+        ring_expect_cycle.delete();
+        ring_expect_data.delete();
+        ring_control = CONTROL_RESET;
+        repeat (9) @(posedge ring_clk);
+        #1.1;
+        ring_rst_n = 1'b1;
+        @(posedge ring_clk);
+        ring_grace = ring_cycle + 3;
+        @(posedge ring_clk);
+        #0.5;
+        ring_in_reset = 0;
+      end
+    join
+    settle();
+
+    // ring_rst_n restores CONTROL in both domains; an access in the first cycle after release
+    write_control(32'h0000_08c5);
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1;
+    ring_control = CONTROL_RESET;
+    repeat (4) @(posedge ring_clk);
+    #0.9;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    ring_grace = ring_cycle + 1;
+    #0.5;
+    ring_in_reset = 0;
+    ring_read(8'h01, value);
+    if (value !== CONTROL_RESET)
+      fail($sformatf("CONTROL reads %h in the first cycle after ring_rst_n", value));
+    repeat (6) @(posedge ring_clk);
+    wait_cycles(12);
+    model.set_control(CONTROL_RESET);
+    run_program(500, 1);
+
+    // trst_n in the middle of a TAP scan, traffic going on
+    tap_judge = 1;
+    tap_reset();
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 10; i++)
+      tap_step(0, 1, out);
+    #4.0;
+    trst_n = 1'b0;
+    #3.0;
+    if (tdo !== 1'b0)
+      fail("tdo high during trst_n");
+    tap_step(1, 0, out);
+    #2.0;
+    trst_n = 1'b1;
+    tap_state = TAP_RESET;
+    tap_step(0, 0, out);
+    read_idcode("first access after trst_n");
+    run_program(200, 1);
+    settle();
+    check_counters("reset");
+  endtask
+
+  // addresses of one set, with the history held at zero
+  function automatic bit [45:0] pc_in_set(bit [7:0] set);
+    bit [45:0] pc;
+    logic [4:0][7:0] index;
+    logic [4:0][13:0] tag;
+    pc = quiet_pc(random_pc());
+    hash('0, pc, index, tag);
+    pc[15:8] = pc[15:8] ^ index[0] ^ set;
+    return pc;
+  endfunction
+
+  // useful bits, stale records, throttle and aging
+  task automatic test_update();
+    bit [45:0] set_pcs [12];
+    bit [45:0] targets [12][3];
+    bit [7:0] set;
+    ibp_request request;
+    ibp_request first;
+    int aging_before;
+    int blocked_before;
+
+    // provider right with the alternate equal leaves useful clear
+    set = 8'h5c;
+    foreach (set_pcs[i])
+      set_pcs[i] = pc_in_set(set);
+    foreach (targets[i, t])
+      targets[i][t] = random_pc();
+    branch(set_pcs[0], targets[0][0]);
+    branch(set_pcs[0], targets[0][0]);
+    if (model.memory[2][set][1] !== 1'b0 || model.memory[2][set][49:4] != targets[0][0])
+      fail("scenario: T1 entry not built as planned");
+
+    // provider right with the alternate different sets it
+    write_control(CONTROL_RESET & ~32'h1);
+    repeat (3)
+      branch(set_pcs[0], targets[0][1]);
+    if (model.memory[2][set][1] !== 1'b1)
+      fail("scenario: T1 way 0 not useful after a right prediction with a different alternate");
+    write_control(CONTROL_RESET);
+
+    // the next allocation in T1 avoids the useful way
+    branch(set_pcs[1], targets[1][0]);
+    branch(set_pcs[1], targets[1][0]);
+    branch(set_pcs[0], targets[0][1]);
+    if (model.covered("allocate_way1") == 0)
+      fail("scenario: no allocation took way 1");
+
+    // an allocation over a live record's provider, then that record's retire
+    set = 8'h3a;
+    foreach (set_pcs[i])
+      set_pcs[i] = pc_in_set(set);
+    branch(set_pcs[0], targets[0][0]);
+    issue(set_pcs[1], KIND_INDIRECT_JUMP, targets[1][0], first);
+    issue(set_pcs[0], KIND_INDIRECT_JUMP, targets[0][0], request);
+    wait_cycles(6);
+    retire_everything();
+    if (model.covered("stale_retire") == 0)
+      fail("scenario: no stale record retired");
+    branch(set_pcs[1], targets[1][0]);
+
+    // an allocation while a lookup of the entry is in flight
+    set = 8'ha7;
+    foreach (set_pcs[i])
+      set_pcs[i] = pc_in_set(set);
+    branch(set_pcs[0], targets[0][0]);
+    issue(set_pcs[1], KIND_INDIRECT_JUMP, targets[1][0], first);
+    wait_cycles(8);
+    step_in();
+    forced_record = first.record;
+    forced_target = targets[1][0];
+    forced_retire = 1;
+    push_script(set_pcs[0], KIND_INDIRECT_JUMP, targets[0][0]);
+    while (forced_retire)
+      @(posedge clk_core);
+    wait_cycles(4);
+    if (model.covered("stale_in_flight") == 0)
+      fail("scenario: the in-flight lookup's record was not made stale");
+    retire_everything();
+    branch(set_pcs[1], targets[1][0]);
+    branch(set_pcs[0], targets[0][0]);
+
+    // pipelined traffic on one set: aging off, then on with a low blocked limit, then a low throttle
+    set = 8'h19;
+    foreach (set_pcs[i])
+      set_pcs[i] = pc_in_set(set);
+    write_control(32'h0000_03c3);
+    for (int phase = 0; phase < 3; phase++) begin
+      aging_before = model.covered("aging_allocation");
+      blocked_before = model.covered("blocked");
+      retiring = 1;
+      retire_gap = 2;
+      for (int i = 0; i < 400; i++) begin
+        int which = $urandom_range(0, 9);
+        int choice = ($urandom_range(0, 9) < 7) ? 0 : $urandom_range(1, 2);
+        step_in();
+        push_script(set_pcs[which], KIND_INDIRECT_JUMP, targets[which][choice]);
+        if (model.allocated > 20 || script.size() > 4)
+          wait_cycles(8);
+      end
+      while (script.size() != 0)
+        @(posedge clk_core);
+      settle();
+      retire_gap = 8;
+      if (phase == 0 && model.covered("aging_allocation") != aging_before)
+        fail("aging allocation with CONTROL.aging clear");
+      if (phase == 0 && model.covered("blocked") == blocked_before)
+        fail("no blocked allocation with CONTROL.aging clear");
+      if (phase == 1 && model.covered("aging_allocation") == aging_before)
+        fail("blocked allocations never displaced a useful entry with CONTROL.aging set");
+      write_control(phase == 0 ? 32'h0000_03c7 : 32'h0000_0f37);
+    end
+    if (model.covered("throttled") == 0)
+      fail("no allocation throttled");
+    if (model.covered("useful_set_alternate_differs") == 0 || model.covered("useful_kept_alternate_equal") == 0)
+      fail("useful-bit cases not reached");
+    write_control(CONTROL_RESET);
+    run_program(400, 1);
+    settle();
+    check_counters("update");
+  endtask
+
+  // prefetch repeats with pf_ready low, filter and full queue
+  task automatic test_prefetch();
+    bit [45:0] pcs [8];
+    bit [45:0] first [8];
+    bit [45:0] second [8];
+    ibp_request request;
+
+    foreach (pcs[i]) begin
+      pcs[i] = quiet_pc(random_pc());
+      first[i] = random_pc();
+      second[i] = first[i] ^ 46'h0000_1234_5670;
+    end
+    foreach (pcs[i])
+      branch(pcs[i], first[i]);
+    write_control(CONTROL_RESET & ~32'h1);
+    foreach (pcs[i])
+      branch(pcs[i], second[i]);
+
+    // eight repeats of one line with pf_ready low
+    pf_mode = 0;
+    for (int i = 0; i < 8; i++)
+      issue(pcs[0], KIND_INDIRECT_JUMP, second[0], request);
+    wait_cycles(8);
+    if (pf_valid !== 1'b1 || model.queue.size() != 1)
+      fail($sformatf("repeated line: %0d queued, pf_valid %0b", model.queue.size(), pf_valid));
+    if (model.counter[12] != 7)
+      fail($sformatf("repeated line: %0d filtered, expected 7", model.counter[12]));
+
+    // more lines than the queue holds
+    for (int i = 1; i < 8; i++)
+      issue(pcs[i], KIND_INDIRECT_JUMP, second[i], request);
+    wait_cycles(20);
+    if (model.counter[13] == 0)
+      fail("no candidate dropped on a full queue");
+    pf_mode = 1;
+    wait_cycles(12);
+    pf_mode = 2;
+    for (int i = 0; i < 8; i++)
+      issue(pcs[i], KIND_INDIRECT_JUMP, second[i], request);
+    settle();
+    write_control(CONTROL_RESET);
+    run_program(300, 1);
+    settle();
+    check_counters("prefetch");
+  endtask
+
+  task automatic test_mbist();
+    bit [3:0] captured;
+    bit [31:0] value;
+    bit [23:0] status;
+    bit previous;
+
+    tap_judge = 1;
+    tap_reset();
+    read_idcode("after reset");
+    tap_ir(4'hf, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
+    tap_dr(8, 32'ha5, value);
+    if (value[7:0] !== 8'h4a)
+      fail($sformatf("BYPASS shifted out %h", value[7:0]));
+    tap_ir(4'h1, captured);
+    read_idcode("IDCODE instruction");
+
+    // a pass with the core idle
+    run_program(300, 1);
+    settle();
+    $display("FIGURE mbist_from_ns %0d", longint'($realtime));
+    mbist_run();
+    $display("FIGURE mbist_to_ns %0d", longint'($realtime));
+    run_program(300, 1);
+
+    // a pass started under traffic
+    mbist_run();
+    run_program(300, 1);
+
+    // trst_n stops a running MBIST
+    settle();
+    mbist_phase = 1;
+    mbist_start(1, previous);
+    do
+      mbist_status(status);
+    while (!status[23] && !status[0]);
+    trst_n = 1'b0;
+    model.clear_tables();
+    repeat (2) @(posedge tck);
+    #2.0;
+    trst_n = 1'b1;
+    tap_state = TAP_RESET;
+    wait_mbist_end();
+    tap_step(0, 0, previous);
+    read_idcode("after trst_n");
+    mbist_start(0, previous);
+    if (previous !== 1'b0)
+      fail("MBIST_CTRL.start survived trst_n");
+    run_program(300, 1);
+    settle();
+    check_counters("mbist");
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [45:0] pc;
+
+    ring_read(8'h00, value);
+    ring_read(8'h01, value);
+    ring_write(8'h00, 32'hffff_ffff);
+    ring_write(8'h15, 32'hffff_ffff);
+    ring_read(8'h00, value);
+    for (int i = 0; i < 32; i++) begin
+      ring_write(8'h01, 32'h1 << i);
+      ring_read(8'h01, value);
+    end
+    ring_write(8'h01, 32'hffff_ffff);
+    ring_read(8'h01, value);
+    for (int i = 0; i < 8; i++)
+      ring_access(1'($urandom()), {8'($urandom_range(0, 8'h1b)), 8'($urandom())}, $urandom(), 1'($urandom()), value);
+    ring_access(0, RING_BASE | 16'h03, $urandom(), 0, value);
+    ring_access(0, RING_BASE | 16'h0f, $urandom(), 0, value);
+    ring_access(1, RING_BASE | 16'h1f, $urandom(), 0, value);
+    ring_access(0, 16'h1d01, $urandom(), 0, value);
+    write_control(CONTROL_RESET);
+
+    // counters after traffic with mispredictions
+    run_program(800, 1);
+    wrong_target = 1;
+    run_program(400, 1);
+    wrong_target = 0;
+    settle();
+    check_counters("traffic");
+
+    // inverted parity on update writes reads as misses and is counted
+    for (int i = 0; i < 6; i++) begin
+      pc = quiet_pc(random_pc());
+      write_control(CONTROL_RESET | 32'h8);
+      branch(pc, random_pc());
+      write_control(CONTROL_RESET);
+      branch(pc, random_pc());
+      branch(pc, random_pc());
+    end
+    if (model.counter[7] == 0)
+      fail("no parity error reached a lookup");
+    check_counters("parity");
+    run_program(300, 1);
+    settle();
+    check_counters("after parity");
+  endtask
+
+  task automatic test_random();
+    bit [31:0] value;
+    wrong_target = 1;
+    pf_mode = 2;
+    fill_percent = $urandom_range(10, 90);
+    run_program(600, 1);
+    for (int i = 0; i < 150; i++) begin
+      int pick = $urandom_range(0, 99);
+      retire_gap = $urandom_range(2, 12);
+      if (pick < 35) begin
+        run_program($urandom_range(1, 20), 1);
+        redirect_recent(-1, 3'($urandom_range(0, 7)), 1'($urandom_range(0, 1)));
+        if ($urandom_range(0, 1) == 1)
+          wait_redirect_taken();
+      end
+      else if (pick < 45) begin
+        offer_lookups = 0;
+        wait_cycles($urandom_range(1, 10));
+      end
+      else if (pick < 50)
+        ring_read(8'($urandom_range(0, 2)), value);
+      else
+        run_program($urandom_range(5, 40), 1);
+    end
+    wrong_target = 0;
+    wait_redirect_answer();
+    settle();
+    check_counters("random");
+  endtask
+
+  // watchdog
+  initial begin
+    #400_000;
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    build_program();
+
+    // power-up reset of all three domains
+    repeat (3) @(posedge ring_clk);
+    #0.7;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    tap_state = TAP_RESET;
+    repeat (2) @(posedge ring_clk);
+    #0.5;
+    ring_in_reset = 0;
+    ring_judge = 1;
+    @(posedge clk_core);
+    core_reset_release();
+    wait_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "full_rate": test_full_rate();
+      "redirect": test_redirect();
+      "reset": test_reset();
+      "update": test_update();
+      "prefetch": test_prefetch();
+      "mbist": test_mbist();
+      "ring": test_ring();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("cycles %0d lookups %0d retires %0d redirects %0d errors %0d", cycle, lookups_accepted,
+             retires_accepted, redirects_accepted, errors);
+    foreach (model.coverage[name])
+      $display("covered %s %0d", name, model.coverage[name]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
