@@ -33,7 +33,7 @@ First review
        record queue blocks fetch.
      - high
      - Numbers are assigned before P3, a redirect squashes P2 and P3, and the full test counts allocations in flight.
-     - bench ``squash``, a redirect at every offset from a wrong-path indirect lookup, and the record queue filled to its last entry
+     - bench ``redirect``, a redirect at every offset from a wrong-path indirect lookup, and the record queue filled to its last entry
    * - 4
      - Ports keep accepting for two or three cycles after ``rst_n`` falls, and resetting the fill stages drops a beat of a
        fixed-latency bus.
@@ -117,26 +117,26 @@ Second reading
      - With the record queue full, the redirect that would free it is refused on the shared ready, and the core hangs.
      - high
      - ``fe_redirect_ready`` ignores the record count, and the cut comes before the redirect takes its fresh record.
-     - bench ``squash``, queue filled to its last entry and a redirect accepted while full
+     - bench ``redirect``, queue filled to its last entry, a redirect accepted while full, and an indirect redirect that waits for a retire
    * - 2
      - A redirect to an overwritten checkpoint cannot cut the record queue, and a 6-bit checkpoint number aliases after 64
        requests.
      - high
      - The redirect presents the record position from the mispredicted block's answer (``fe_record``), and checkpoint numbers
        are eight bits wide.
-     - bench ``redirect``, a redirect to an overwritten checkpoint with the records checked afterwards
+     - bench ``redirect``, a checkpoint with ``CKPT_DEPTH`` - 1 newer ones restored and one with ``CKPT_DEPTH`` lost, and a cut outside the allocated records
    * - 3
      - The core never learns a redirect's new checkpoint and record, nor when the record is live.
      - high
      - Every redirect is answered with ``pr_valid``, ``pr_hit`` low and its new ``pr_ckpt`` and ``pr_record``, and the branch
        retires only after that answer.
-     - bench ``redirect`` and ``squash``, retires that use the numbers from redirect answers
+     - bench ``redirect`` and ``random``, retires that use the numbers from redirect answers
    * - 4
      - Useful bits of entries that are never looked up again are never cleared, so the tagged tables stop allocating.
      - medium
      - Blocked allocations are counted per table, and with aging enabled a table that reaches ``CONTROL.blocked`` is allocated
        regardless.
-     - bench ``update``, blocked allocations displace useful entries with aging on and never with it off
+     - bench ``update``, pipelined traffic on one set with aging off, then on, then a low throttle
    * - 5
      - Paths from the MBIST enable register are untimed at 900 MHz, because both fast modes hold it by case analysis.
      - medium
@@ -147,4 +147,4 @@ Second reading
        entry back.
      - medium
      - The allocation is also compared with the providers in P2 and P3, and the result is carried into the stale bit.
-     - bench ``update``, an allocation in the cycle a lookup of the entry is in flight
+     - bench ``update``, an allocation while a lookup of the entry is in flight

@@ -346,7 +346,8 @@ For a redirect accepted in cycle *r*:
    freed. Otherwise nothing is freed and the bad-cut counter is incremented. A retire accepted in cycle *r* is applied first.
 4. B is then looked up on the restored history, as a lookup of its resolved kind. It updates the history, takes a checkpoint if
    its kind is not none, and takes a record if its kind is indirect. If it needs a record and 31 are allocated, it waits until a
-   retire frees one. It also waits for any cycle in which an update holds the macros. Its P1 cycle is the first cycle from *r* + 2
+   retire frees one, and then its P1 cycle is three cycles after that retire was accepted. It also waits for any cycle in which
+   an update holds the macros. Its P1 cycle is the first cycle from *r* + 2
    on in which it has its record and the macros are free.
 5. The redirect is answered three cycles after its P1 cycle (five cycles after acceptance when it does not wait), with
    ``pr_hit`` low, ``pr_target`` and ``pr_conf`` zero, and its new ``pr_ckpt`` and ``pr_record``. No lookup is accepted between
@@ -372,7 +373,7 @@ lookups get at least every second cycle under a burst of retires. It is also low
 
 Records are allocated in order at positions 0 to 31 and wrap. A lookup of an indirect kind allocates its record in the cycle it
 is accepted, and a redirect of an indirect kind in its P1 cycle. At most 31 are allocated at once, so a position is never
-ambiguous. A record is live from the end of its lookup's P3 cycle until it is retired or cut. A retire whose ``rt_record`` is not
+ambiguous. A record is live from the cycle of its lookup's answer until it is retired or cut, so a retire may be presented in the answer's own cycle. A retire whose ``rt_record`` is not
 the oldest allocated record, or whose record is not yet live, is accepted and dropped, and the bad-retire counter is
 incremented. Otherwise the record is freed and the update below is made.
 
@@ -477,7 +478,7 @@ Reset
        it. The TAP keeps its state. If ``MBIST_CTRL.start`` is still set, MBIST starts again after the reset.
    * - ``ring_rst_n``
      - Asserted at once, released on the second ``ring_clk`` edge. ``ring_out_valid`` is low and packets arriving meanwhile are
-       lost. ``CONTROL`` returns to its reset value.
+       lost. ``CONTROL`` returns to its reset value. The ``COUNT`` registers keep the last snapshot, which lives in ``clk_core``.
      - After release the core copy of ``CONTROL`` takes the reset value within 8 ``clk_core`` cycles plus 4 ``ring_clk``
        cycles. Prediction goes on.
    * - ``trst_n``
@@ -666,7 +667,8 @@ Requests that meet
    * - redirect naming a lost checkpoint
      - Reset history, all checkpoints dropped, counted.
    * - redirect cut outside the allocated records
-     - No record freed, counted.
+     - No record freed, counted. Records taken by the lookups that the redirect squashed stay allocated and never become live,
+       so retire stops at the first of them. The core must not present such a cut. Only a reset of ``rst_n`` recovers.
    * - retire of a record that is not the oldest or not live
      - Dropped and counted.
    * - 31 records allocated

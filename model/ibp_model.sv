@@ -1,6 +1,6 @@
 package ibp_model_pkg;
 
-  localparam int CKPT_DEPTH = 32;
+  localparam int CKPT_DEPTH = 24;
   localparam int RECORDS = 32;
   localparam int MAX_ALLOCATED = 31;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;

@@ -952,12 +952,14 @@ module holme_ibp_tb;
     bit [3:0] captured;
     bit [31:0] value;
     tap_ir(4'h9, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b", captured));
     tap_dr(24, 32'h0, value);
     status = value[23:0];
   endtask
 
-  // a full March C- pass, then back to normal operation
-  task automatic mbist_run();
+  // a full March C- pass, then back to normal operation, ended by a write of start or by Test-Logic-Reset
+  task automatic mbist_run(bit through_reset = 0);
     bit [23:0] status;
     bit previous;
     bit seen_running = 0;
@@ -982,10 +984,19 @@ module holme_ibp_tb;
     if (model.busy())
       fail("requests still in flight after the engine has run");
     model.clear_tables();
-    mbist_start(0, previous);
-    if (previous !== 1'b1)
-      fail("MBIST_CTRL.start did not read back high");
-    wait_mbist_end();
+    if (through_reset) begin
+      tap_reset();
+      wait_mbist_end();
+      mbist_start(0, previous);
+      if (previous !== 1'b0)
+        fail("MBIST_CTRL.start survived Test-Logic-Reset");
+    end
+    else begin
+      mbist_start(0, previous);
+      if (previous !== 1'b1)
+        fail("MBIST_CTRL.start did not read back high");
+      wait_mbist_end();
+    end
   endtask
 
   task automatic wait_mbist_end();
@@ -1065,7 +1076,6 @@ module holme_ibp_tb;
     ibp_request block;
     ibp_request prior;
     ibp_request request;
-    ibp_request wrong;
     bit offsets_seen [10];
     int held;
 
@@ -1100,17 +1110,23 @@ module holme_ibp_tb;
     if (model.retire_cycle != redirect_request.accepted)
       fail("the retire was not accepted beside the redirect");
 
-    // a checkpoint overwritten by 40 newer ones
-    settle();
-    prior = program_order[program_order.size() - 1];
-    for (int i = 0; i < 40; i++)
-      issue(random_pc(), KIND_JUMP, '0, request);
-    wait_cycles(6);
-    arm_redirect(prior, KIND_CALL, random_pc(), prior.ckpt, request.record, '0);
-    wait_redirect_answer();
-    if (model.covered("restore_lost") == 0)
-      fail("no redirect named a lost checkpoint");
-    run_program(60, 1);
+    // a checkpoint with CKPT_DEPTH - 1 newer ones is held, with CKPT_DEPTH it is lost
+    for (int newer = CKPT_DEPTH - 1; newer <= CKPT_DEPTH; newer++) begin
+      int held_before = model.covered("restore_held");
+      int lost_before = model.covered("restore_lost");
+      settle();
+      prior = program_order[program_order.size() - 1];
+      for (int i = 0; i < newer; i++)
+        issue(random_pc(), KIND_JUMP, '0, request);
+      wait_cycles(6);
+      arm_redirect(prior, KIND_CALL, random_pc(), prior.ckpt, request.record, '0);
+      wait_redirect_answer();
+      if (newer < CKPT_DEPTH && model.covered("restore_held") == held_before)
+        fail($sformatf("checkpoint with %0d newer ones not restored", newer));
+      if (newer == CKPT_DEPTH && model.covered("restore_lost") == lost_before)
+        fail($sformatf("checkpoint with %0d newer ones not lost", newer));
+      run_program(60, 1);
+    end
 
     // a cut outside the allocated records
     settle();
@@ -1235,6 +1251,9 @@ module holme_ibp_tb;
     ring_read(8'h02, value);
     if (value[0] !== 1'b1)
       fail("SNAPSHOT not pending during rst_n");
+    ring_read(8'h10, value);
+    if (value !== 32'h0)
+      fail($sformatf("COUNT0 reads %h while a snapshot is pending", value));
     core_reset_release();
     guard = 0;
     do begin
@@ -1524,8 +1543,8 @@ module holme_ibp_tb;
     $display("FIGURE mbist_to_ns %0d", longint'($realtime));
     run_program(300, 1);
 
-    // a pass started under traffic
-    mbist_run();
+    // a pass started under traffic, ended through Test-Logic-Reset
+    mbist_run(1);
     run_program(300, 1);
 
     // trst_n stops a running MBIST
