@@ -18,8 +18,8 @@ still to come, so most targets below are not yet measured.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `test=workload`, 7a76b21 |
-| Latency, fetch address to target | at most 5 cycles | 4 | bench `test=workload`, 7a76b21 |
+| Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `test=workload`, 6f902c9 |
+| Latency, fetch address to target | at most 5 cycles | 4 | bench `test=workload`, 6f902c9 |
 | clk_core setup at SS, placed, ideal clocks | WNS within 55 ps of 1.111 ns at this stage | -16.0 ps (TNS -0.47 ns) | r6, c64f899 |
 | Hold at FF | no negative slack | not yet repaired (-9.3 ps at placement) | r6, c64f899 |
 | Utilization | 52% | 52.0% | r6, c64f899 |
@@ -65,5 +65,7 @@ with the ASAP7 platform, and the `signoff` command, which is the project's sign-
 ## Open items
 
 - Clock tree, routing, GDS, and the whole sign-off run in every mode.
-- Mutants: 24 of 30 caught over all modules against 26 required, and 16 of 20 in control logic (run of 7a76b21). The survivors
-  are listed in `signoff/pending` and get better tests.
+- Mutants are caught by the main bench and the directed bench together (30 of 30 over all modules, 20 of 20 in control logic,
+  on the testbench of d963f4b). The main bench alone catches 24 of 30, and signoff counts only the main bench at a release, so
+  the directed runs must move into the main bench before then.
+- Coverage is not yet measured; it joins CI at RTL freeze.
