@@ -24,3 +24,5 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
 include $(IBP_FLOW_DIR)/synth.mk
 include $(IBP_FLOW_DIR)/floorplan.mk
 include $(IBP_FLOW_DIR)/place.mk
+include $(IBP_FLOW_DIR)/cts.mk
+include $(IBP_FLOW_DIR)/route.mk

@@ -7,3 +7,5 @@ r3 r2 without routability passes,detailed placement and trial global route,-0.01
 r4 r3 settings from a clean folder,detailed placement,-0.017,-0.045,-0.010 ideal clocks,not routed,not routed,17764,placement_repair.rst
 r5 RTL c64f899 CKPT_DEPTH 24 on an estimated outline,detailed placement,-0.037,-1.201,-0.009 ideal clocks,not routed,not routed,16686,checkpoint_depth_24.rst
 r6 RTL c64f899 on the outline derived from r5,detailed placement and trial global route,-0.016,-0.471,-0.009 ideal clocks,0 (global route),not routed,16671,checkpoint_depth_24.rst
+r7 commit 7a76b21 clock tree and repair,clock tree (hold repair stopped at RSZ-0060),0.002,0.000,-0.053,not routed,not routed,18186,clock_tree.rst
+r7 global route of the r7 tree (clocks on M5 to M7 and on M4 to M7),global route (stopped with overflow),not read,not read,not read,not cleared after 30 to 90 extra iterations,not routed,18186,clock_tree.rst

@@ -1,0 +1,23 @@
+# The tree is built on M5's resistance (19 ohm/um), not the platform's 51, and
+# of one buffer size. cts_detach.tcl sets the wire model.
+export CTS_BUF_LIST   = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL    = $(IBP_FLOW_DIR)/cts_detach.tcl
+export POST_CTS_TCL   = $(IBP_FLOW_DIR)/cts_repair.tcl
+
+# Port budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built. Repair therefore waits for cts_repair.tcl, which reads
+# the constraints again. The flow has unset SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export IBP_SDC_FILE           = $(PROJECT_DIR)/constraints/holme_ibp_flow.sdc
+
+# clock pins taken off the tree and hung back on it
+export IBP_MACRO_MASTER       = fakeram_256x64
+export IBP_MACRO_LEAD         = 50
+export IBP_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export IBP_PORT_GROUPS        = fe_* pr_* fill_* rt_* pf_*
+export IBP_CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_L
+
+# Hold for every mode of the merged constraints. A margin of 15 ps left 14,202
+# endpoints to repair, most of them scan inputs, and took 11,349 buffers
+# without closing.
+export HOLD_SLACK_MARGIN = 5
