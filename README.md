@@ -11,8 +11,8 @@ MBIST engine and an IEEE 1149.1 TAP.
 Placement of run r6 (commit c64f899): macros in orange, one row of five facing pairs with the base table in the centre, the fill
 bus stages at the west and east edges.
 
-**The block is not signed off.** The design is placed at 1.111 ns. The clock tree, routing, GDS and the whole sign-off run are
-still to come, so most targets below are not yet measured.
+**The block is not signed off.** The design is placed at 1.111 ns and has had a first clock tree, whose hold repair did not
+close. Routing, the GDS and the whole sign-off run are still to come, so most targets below are not yet measured.
 
 ## Targets and results
 
@@ -21,10 +21,12 @@ still to come, so most targets below are not yet measured.
 | Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `test=workload`, 6f902c9 |
 | Latency, fetch address to target | at most 5 cycles | 4 | bench `test=workload`, 6f902c9 |
 | clk_core setup at SS, placed, ideal clocks | WNS within 55 ps of 1.111 ns at this stage | -16.0 ps (TNS -0.47 ns) | r6, c64f899 |
-| Hold at FF | no negative slack | not yet repaired (-9.3 ps at placement) | r6, c64f899 |
+| clk_core setup at SS after the clock tree | no negative slack | +1.9 ps | r7, 7a76b21 |
+| Hold at FF | no negative slack | -53.1 ps after the tree, repair stopped at the buffer limit | r7, 7a76b21 |
+| Port-register skew | within 30 ps of the mean at SS and FF | -7.5 to +44.1 ps at SS, -2.7 to +35.7 ps at FF | r7, 7a76b21 |
 | Utilization | 52% | 52.0% | r6, c64f899 |
 | Outline | 1.6:1 | 226.53 x 141.48 um core, 1.601 | r6, c64f899 |
-| Placed cells | about 50,000 (ceiling 100,000) | 48,795 before the clock tree | r6, c64f899 |
+| Placed cells | about 50,000 (ceiling 100,000) | 48,795 before the clock tree, 64,032 after it with 11,349 hold buffers | r6, c64f899; r7, 7a76b21 |
 | SLVT share | at most 25% of cells | 9.5% | r6, c64f899 |
 | Static IR drop at 1.25 times the load | at most 3% per rail (2.4% at the measured load) | 1.89% VDD, 1.41% VSS at the floorplan (estimate) | r6 floorplan, c64f899 |
 | Scan chains | 16, lengths within 2% | stitched at placement, not yet simulated | r6, c64f899 |
@@ -42,7 +44,7 @@ with the ASAP7 platform, and the `signoff` command, which is the project's sign-
 |---|---|
 | `make ci` | the test command: testbench and mutants under `signoff`, the flow through placement with its checks, the early sign-off run, and the floorplan check on a bad input |
 | `make bench` | the testbench alone under `signoff` |
-| `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow/main` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` | flow stages, each saving its database under `build/flow/main` |
 | `make ir-floorplan` | static drop at the floorplan with 4 mW a macro |
 | `make picture` | the placement picture in `runs/` |
 
@@ -64,7 +66,9 @@ with the ASAP7 platform, and the `signoff` command, which is the project's sign-
 
 ## Open items
 
-- Clock tree, routing, GDS, and the whole sign-off run in every mode.
+- Clock tree balance between gated and free branches, hold repair, routing, GDS, and the whole sign-off run in every mode
+  (runs/clock_tree.rst). The tree builder left one checkpoint clock gate unclocked in every run, and `flow/cts_gates.tcl`
+  joins it to the nearest gate's net.
 - Mutants are caught by the main bench and the directed bench together (30 of 30 over all modules, 20 of 20 in control logic,
   on the testbench of d963f4b). The main bench alone catches 24 of 30, and signoff counts only the main bench at a release, so
   the directed runs must move into the main bench before then.
