@@ -10,6 +10,10 @@ estimate_parasitics -placement
 
 repair_timing_helper -setup
 
+# The platform bars every *xp* cell, the HB delay cells among them. Hold
+# repair gets them back, so that one cell does the work of several buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Hold repair ran out of buffers (RSZ-0060) on a few scan paths that it could
 # not mend. The stage then goes on, so that the figures below and the global
 # route show what is left.

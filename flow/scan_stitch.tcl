@@ -38,18 +38,39 @@ set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set latches 0
+set description {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set strip [lrange $flops $first $last]
 
-  # up the west half of the strip and down the east half, grouped by clock so
-  # that a chain changes clock once at most between the halves
-  set half [expr {[llength $strip] / 2}]
-  set order [concat \
-    [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
-  set order [lsort -index 3 $order]
+  # Flops on one clock net (a clock gate's output, or the free net of a
+  # clock) stay together, since the tree builder can clock gated and free
+  # branches far apart. The groups follow their mean height, and each snakes
+  # up or down the strip in turn, with a lockup latch between groups.
+  set groups [dict create]
+  foreach entry $strip {
+    dict lappend groups [list [lindex $entry 3] [[lindex $entry 4] getName]] $entry
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $key]
+  }
+  set order {}
+  set upward 1
+  foreach item [lsort -integer -index 0 $keyed] {
+    set members [dict get $groups [lindex $item 1]]
+    if {$upward} {
+      lappend order {*}[lsort -integer -index 1 $members]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 1 $members]
+    }
+    set upward [expr {!$upward}]
+  }
 
   # A synchronizer's first stage must feed its second stage alone, so it may
   # neither end the chain nor drive a lockup latch. Where it would, it moves
@@ -62,21 +83,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     if {$last && $i > 0} {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    } elseif {!$last && [lindex $order $i 3] ne [lindex $order [expr {$i + 1}] 3] && $i > 0} {
+    } elseif {!$last && [lindex $order $i 4] ne [lindex $order [expr {$i + 1}] 4] && $i > 0} {
       set order [lreplace $order [expr {$i - 1}] $i [lindex $order $i] [lindex $order [expr {$i - 1}]]]
     }
   }
 
   set previous [$block findNet "scan_in\[$chain\]"]
   set previous_clock ""
+  set elements {}
   foreach entry $order {
     lassign $entry x y inst root clock_net
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
 
     # a lockup latch, open while the launching clock is low, where the chain
-    # passes from one clock to another
-    if {$previous_clock ne "" && $root ne [lindex $previous_clock 0]} {
+    # passes from one clock net to another
+    if {$previous_clock ne "" && $clock_net ne [lindex $previous_clock 1]} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [lindex $previous_clock 1]
@@ -84,12 +106,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$latch findITerm Q] connect $previous
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
+      lappend elements [list [$latch getName] lockup [lindex $previous_clock 0] [[lindex $previous_clock 1] getName]]
       incr latches
     }
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
     set previous_clock [list $root $clock_net]
+    lappend elements [list [$inst getName] flop $root [$clock_net getName]]
   }
+  lappend description [list $chain [llength $order] $elements]
 
   # the scan output port was tied low in the RTL until now
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -116,3 +141,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan_stitch: chain $chain, [llength $order] flops"
 }
 puts "scan_stitch: $total flops in $chains chains, $latches lockup latches"
+
+# scan description for chip test: elements from scan_in to scan_out, each
+# flop inverting (SDFH has QN only), lockup latches not
+set file [open $::env(RESULTS_DIR)/holme_ibp_scan.json w]
+puts $file "\{\n  \"design\": \"holme_ibp\",\n  \"scan_enable\": \"scan_en\",\n  \"test_mode\": \"test_mode\","
+puts $file "  \"shift\": \{\"scan_en\": 1, \"test_mode\": 1\},\n  \"capture\": \{\"scan_en\": 0, \"test_mode\": 1\},"
+puts $file "  \"flop_output\": \"inverting\",\n  \"chains\": \["
+set chain_texts {}
+foreach entry $description {
+  lassign $entry chain length elements
+  set element_texts {}
+  foreach element $elements {
+    lassign $element name kind root net
+    set name [string map {\\\[ \[ \\\] \] \" \\\"} $name]
+    set net [string map {\\\[ \[ \\\] \] \" \\\"} $net]
+    lappend element_texts [format {      {"name": "%s", "kind": "%s", "clock": "%s", "clock_net": "%s"}} $name $kind $root $net]
+  }
+  lappend chain_texts [format "    \{\"scan_in\": \"scan_in\[%d\]\", \"scan_out\": \"scan_out\[%d\]\", \"length\": %d, \"elements\": \[\n%s\n    \]\}" \
+    $chain $chain $length [join $element_texts ",\n"]]
+}
+puts $file [join $chain_texts ",\n"]
+puts $file "  \]\n\}"
+close $file
