@@ -44,12 +44,14 @@
     "plusargs": [
       "+test=workload",
       "+test=full_rate",
-      "+test=redirect",
-      "+test=reset",
-      "+test=update",
+      "+test=redirect,records",
+      "+test=reset,resets",
+      "+test=update,stale",
       "+test=prefetch",
-      "+test=mbist",
+      "+test=mbist,tap",
       "+test=ring",
+      "+test=throttle,aging",
+      "+test=alias_tag,alias_index_low,alias_index_high",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

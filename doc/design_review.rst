@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of
-the plan added six cases. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs
-are named by their ``+test`` argument. The directed bench (``holme_ibp_directed_tb``) runs beside the main one.
+the plan added six cases. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench tests
+are named by their ``+test`` argument.
 
 First review
 ------------
@@ -41,7 +41,7 @@ First review
      - Reset synchronizers assert at once, the synchronized reset gates every ready and valid output, and the fill stages have no
        reset.
      - bench ``reset``, each reset alone in mid-traffic, an access in the first cycle after each reset ends, fill beats across an
-       ``rst_n`` pulse. Directed bench ``resets``, outputs low 50 ps after ``rst_n`` falls with prefetch lines queued
+       ``rst_n`` pulse. Bench ``resets``, outputs low 50 ps after ``rst_n`` falls with prefetch lines queued
    * - 5
      - With the macro clocked after the collar registers, macro-input hold at FF needs about 113 ps and thousands of buffers.
      - high
@@ -79,7 +79,7 @@ First review
      - An update built from an older record writes back an old tag and target over a newer allocation.
      - medium
      - An allocation marks stale every record whose provider it overwrites, and a stale record writes nothing to its provider.
-     - bench ``update`` and directed bench ``stale``, an allocation over a live record's provider and then that record's retire
+     - bench ``update`` and ``stale``, an allocation over a live record's provider and then that record's retire
    * - 12
      - Fill stages behind a clock gate break the port-register skew target.
      - medium
@@ -117,26 +117,26 @@ Second reading
      - With the record queue full, the redirect that would free it is refused on the shared ready, and the core hangs.
      - high
      - ``fe_redirect_ready`` ignores the record count, and the cut comes before the redirect takes its fresh record.
-     - bench ``redirect``, queue filled to its last entry, a redirect accepted while full, and an indirect redirect that waits for a retire. Directed bench ``records``, a non-indirect redirect with 31 records allocated answered without waiting
+     - bench ``redirect``, queue filled to its last entry, a redirect accepted while full, and an indirect redirect that waits for a retire. Bench ``records``, a non-indirect redirect with 31 records allocated answered without waiting
    * - 2
      - A redirect to an overwritten checkpoint cannot cut the record queue, and a 6-bit checkpoint number aliases after 64
        requests.
      - high
      - The redirect presents the record position from the mispredicted block's answer (``fe_record``), and checkpoint numbers
        are eight bits wide.
-     - bench ``redirect``, a checkpoint with ``CKPT_DEPTH`` - 1 newer ones restored and one with ``CKPT_DEPTH`` lost, and a cut outside the allocated records. Directed bench ``records``, a lost checkpoint with a cut in the middle of the records and a retire of a cut record
+     - bench ``redirect``, a checkpoint with ``CKPT_DEPTH`` - 1 newer ones restored and one with ``CKPT_DEPTH`` lost, and a cut outside the allocated records. Bench ``records``, a lost checkpoint with a cut in the middle of the records and a retire of a cut record
    * - 3
      - The core never learns a redirect's new checkpoint and record, nor when the record is live.
      - high
      - Every redirect is answered with ``pr_valid``, ``pr_hit`` low and its new ``pr_ckpt`` and ``pr_record``, and the branch
        retires only after that answer.
-     - bench ``redirect`` and ``random``, retires that use the numbers from redirect answers. Directed bench ``records``, a redirect's record retired in its P3 cycle (dropped) and in its answer cycle (applied)
+     - bench ``redirect`` and ``random``, retires that use the numbers from redirect answers. Bench ``records``, a redirect's record retired in its P3 cycle (dropped) and in its answer cycle (applied)
    * - 4
      - Useful bits of entries that are never looked up again are never cleared, so the tagged tables stop allocating.
      - medium
      - Blocked allocations are counted per table, and with aging enabled a table that reaches ``CONTROL.blocked`` is allocated
        regardless.
-     - bench ``update``, pipelined traffic on one set with aging off, then on. Directed bench ``aging``, each of T1 to T4 blocked with aging off and allocated with it on
+     - bench ``update``, pipelined traffic on one set with aging off, then on. Bench ``aging``, each of T1 to T4 blocked with aging off and allocated with it on
    * - 5
      - Paths from the MBIST enable register are untimed at 900 MHz, because both fast modes hold it by case analysis.
      - medium
@@ -147,4 +147,4 @@ Second reading
        entry back.
      - medium
      - The allocation is also compared with the providers in P2 and P3, and the result is carried into the stale bit.
-     - bench ``update``, an allocation while a lookup of the entry is in flight. Directed bench ``stale``, the lookup accepted 2, 1 and 0 cycles before the retire, and a redirect reading in the retire's cycle and the next
+     - bench ``update``, an allocation while a lookup of the entry is in flight. Bench ``stale``, the lookup accepted 2, 1 and 0 cycles before the retire, and a redirect reading in the retire's cycle and the next

@@ -149,9 +149,13 @@ macro_mw.fakeram_256x64 = 1.43
 sources.VDD = [["M9", 18.580, 6.080], ["M9", 12.580, 6.080], ["M9", 6.580, 6.080], ["M9", 18.580, 94.080], ["M9", 18.580, 100.080], ["M9", 18.580, 106.080], ["M9", 12.580, 94.080], ["M9", 12.580, 100.080], ["M9", 12.580, 106.080], ["M9", 6.580, 94.080], ["M9", 6.580, 100.080], ["M9", 6.580, 106.080], ["M9", 66.580, 44.080], ["M9", 66.580, 50.080], ["M9", 66.580, 56.080], ["M9", 60.580, 44.080], ["M9", 60.580, 50.080], ["M9", 60.580, 56.080], ["M9", 120.580, 6.080], ["M9", 114.580, 6.080], ["M9", 108.580, 6.080], ["M9", 120.580, 94.080], ["M9", 120.580, 100.080], ["M9", 120.580, 106.080], ["M9", 114.580, 94.080], ["M9", 114.580, 100.080], ["M9", 114.580, 106.080], ["M9", 108.580, 94.080], ["M9", 108.580, 100.080], ["M9", 108.580, 106.080], ["M9", 168.580, 44.080], ["M9", 168.580, 50.080], ["M9", 168.580, 56.080], ["M9", 162.580, 44.080], ["M9", 162.580, 50.080], ["M9", 162.580, 56.080], ["M9", 156.580, 44.080], ["M9", 156.580, 50.080], ["M9", 156.580, 56.080], ["M9", 216.580, 6.080], ["M9", 210.580, 6.080], ["M9", 216.580, 94.080], ["M9", 216.580, 100.080], ["M9", 216.580, 106.080], ["M9", 210.580, 94.080], ["M9", 210.580, 100.080], ["M9", 210.580, 106.080]]
 sources.VSS = [["M9", 21.580, 44.080], ["M9", 21.580, 50.080], ["M9", 21.580, 56.080], ["M9", 15.580, 44.080], ["M9", 15.580, 50.080], ["M9", 15.580, 56.080], ["M9", 9.580, 44.080], ["M9", 9.580, 50.080], ["M9", 9.580, 56.080], ["M9", 69.580, 6.080], ["M9", 63.580, 6.080], ["M9", 57.580, 6.080], ["M9", 69.580, 94.080], ["M9", 69.580, 100.080], ["M9", 69.580, 106.080], ["M9", 63.580, 94.080], ["M9", 63.580, 100.080], ["M9", 63.580, 106.080], ["M9", 57.580, 94.080], ["M9", 57.580, 100.080], ["M9", 57.580, 106.080], ["M9", 117.580, 44.080], ["M9", 117.580, 50.080], ["M9", 117.580, 56.080], ["M9", 111.580, 44.080], ["M9", 111.580, 50.080], ["M9", 111.580, 56.080], ["M9", 171.580, 6.080], ["M9", 165.580, 6.080], ["M9", 159.580, 6.080], ["M9", 171.580, 94.080], ["M9", 171.580, 100.080], ["M9", 171.580, 106.080], ["M9", 165.580, 94.080], ["M9", 165.580, 100.080], ["M9", 165.580, 106.080], ["M9", 159.580, 94.080], ["M9", 159.580, 100.080], ["M9", 159.580, 106.080], ["M9", 219.580, 44.080], ["M9", 219.580, 50.080], ["M9", 219.580, 56.080], ["M9", 213.580, 44.080], ["M9", 213.580, 50.080], ["M9", 213.580, 56.080], ["M9", 207.580, 44.080], ["M9", 207.580, 50.080], ["M9", 207.580, 56.080]]
 
-# directed runs aimed at aliasing in the hash, the TAP codes, throttle and
-# aging per table, the record queue and resets in mid-traffic
-[[extra_bench]]
-top = "holme_ibp_directed_tb"
-files = ["model/ibp_model.sv", "tb/holme_ibp_directed_tb.sv"]
-plusargs = ["+test=alias_tag", "+test=alias_index_low", "+test=alias_index_high", "+test=tap", "+test=throttle", "+test=aging", "+test=stale", "+test=records", "+test=resets"]
+# coverage points that no input can reach
+[[coverage.exclude]]
+module = "ibp_mbist"
+text = ["if (mem_mismatch[m]) begin", "if (fail_q == '0 && mem_mismatch != '0) begin"]
+reason = "a March C- read mismatches only on a faulty macro, and the macro's simulation model has no faults"
+
+[[coverage.exclude]]
+module = "ibp_pkg"
+text = ["function automatic int bits_for"]
+reason = "a constant function, evaluated only when CKPT_POINTER_WIDTH is elaborated"

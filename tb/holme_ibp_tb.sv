@@ -4,6 +4,10 @@ module holme_ibp_tb;
   localparam real DRIVE_DELAY = 0.12;
   localparam bit [15:0] RING_BASE = 16'h1c00;
   localparam bit [31:0] ID_VALUE = 32'h1b1d_0001;
+  localparam bit [31:0] ALLOCATE_OFF = CONTROL_RESET & ~32'h1;
+  localparam bit [31:0] AGING_OFF = 32'h0000_02c3;
+  localparam bit [31:0] AGING_ON = 32'h0000_02c7;
+  localparam bit [31:0] AGING_SATURATED = 32'h0000_0fc7;
 
   localparam int TAP_RESET = 0;
   localparam int TAP_IDLE = 1;
@@ -204,6 +208,15 @@ module holme_ibp_tb;
   ibp_request redirect_request;
   longint anchor_cycle = -1;
 
+  // the directed tests drive the fetch and retire ports themselves
+  bit directed = 0;
+  bit fe_taken = 0;
+  bit rt_taken = 0;
+  longint fe_taken_cycle = -1;
+  longint rt_taken_cycle = -1;
+  ibp_request taken_request;
+  longint answer_cycle[int];
+
   bit forced_retire = 0;
   bit presented_forced = 0;
   bit presented_script = 0;
@@ -365,6 +378,7 @@ module holme_ibp_tb;
     end
     else begin
       ibp_request r = due[0];
+      answer_cycle[r.id] = cycle;
       if (!pr_valid)
         fail($sformatf("no answer for %s %0d accepted in cycle %0d", r.redirect ? "redirect" : "lookup", r.id,
                        r.accepted));
@@ -416,6 +430,8 @@ module holme_ibp_tb;
     if (rt_valid && rt_ready) begin
       model.retire(cycle, rt_record, rt_target);
       retires_accepted++;
+      rt_taken = 1;
+      rt_taken_cycle = cycle;
       first_retire |= cycle == readies_rose_cycle;
       if (presented_forced)
         forced_retire = 0;
@@ -426,9 +442,17 @@ module holme_ibp_tb;
       ibp_request r;
       bit [45:0] outcome;
       bit scripted = presented_script;
-      outcome = scripted ? script[0].resolved : site_outcome(current_site, previous_site);
+      if (scripted)
+        outcome = script[0].resolved;
+      else if (directed)
+        outcome = '0;
+      else
+        outcome = site_outcome(current_site, previous_site);
       r = model.lookup(cycle, fe_pc, fe_kind, outcome);
       lookups_accepted++;
+      fe_taken = 1;
+      fe_taken_cycle = cycle;
+      taken_request = r;
       first_lookup |= cycle == readies_rose_cycle;
       lookup_cycles.push_back(cycle);
       if (cycle >= window_from && (window_to < 0 || cycle < window_to))
@@ -442,11 +466,14 @@ module holme_ibp_tb;
         script_done.push_back(r);
         script_taken++;
       end
-      else
+      else if (!directed)
         program_advance(outcome);
     end
     if (fe_valid && fe_redirect && fe_redirect_ready) begin
-      redirect_request = model.redirect(cycle, fe_pc, fe_kind, fe_ckpt, fe_record, redirect_resolved);
+      redirect_request = model.redirect(cycle, fe_pc, fe_kind, fe_ckpt, fe_record, directed ? '0 : redirect_resolved);
+      fe_taken = 1;
+      fe_taken_cycle = cycle;
+      taken_request = redirect_request;
       redirect_offered = 0;
       redirect_open = 1;
       redirects_accepted++;
@@ -497,53 +524,55 @@ module holme_ibp_tb;
     if (fill_known < 3)
       fill_known++;
 
-    // fetch port
-    fe_valid = 1'b0;
-    fe_redirect = 1'b0;
-    presented_script = 0;
-    if (redirect_offered && cycle + 1 >= redirect_at) begin
-      fe_valid = 1'b1;
-      fe_redirect = 1'b1;
-      fe_pc = redirect_pc;
-      fe_kind = redirect_kind;
-      fe_ckpt = redirect_ckpt;
-      fe_record = redirect_record;
-    end
-    else if (script.size() != 0) begin
-      presented_script = 1;
-      fe_valid = 1'b1;
-      fe_pc = script[0].pc;
-      fe_kind = script[0].kind;
-    end
-    else if (offer_lookups && !redirect_offered) begin
-      program_peek(pc, kind);
-      fe_valid = 1'b1;
-      fe_pc = pc;
-      fe_kind = kind;
-    end
-    if (!fe_redirect) begin
-      fe_ckpt = 8'($urandom());
-      fe_record = 5'($urandom());
-    end
+    // fetch and retire ports, left to the directed tests while they run
+    if (!directed) begin
+      fe_valid = 1'b0;
+      fe_redirect = 1'b0;
+      presented_script = 0;
+      if (redirect_offered && cycle + 1 >= redirect_at) begin
+        fe_valid = 1'b1;
+        fe_redirect = 1'b1;
+        fe_pc = redirect_pc;
+        fe_kind = redirect_kind;
+        fe_ckpt = redirect_ckpt;
+        fe_record = redirect_record;
+      end
+      else if (script.size() != 0) begin
+        presented_script = 1;
+        fe_valid = 1'b1;
+        fe_pc = script[0].pc;
+        fe_kind = script[0].kind;
+      end
+      else if (offer_lookups && !redirect_offered) begin
+        program_peek(pc, kind);
+        fe_valid = 1'b1;
+        fe_pc = pc;
+        fe_kind = kind;
+      end
+      if (!fe_redirect) begin
+        fe_ckpt = 8'($urandom());
+        fe_record = 5'($urandom());
+      end
 
-    // retire port
-    rt_valid = 1'b0;
-    presented_forced = forced_retire;
-    if (forced_retire) begin
-      rt_valid = 1'b1;
-      rt_record = forced_record;
-      rt_target = forced_target;
-    end
-    else if (retiring && cycle + 1 >= next_retire && retire_allowed()) begin
-      rt_valid = 1'b1;
-      rt_record = 5'(model.head);
-      rt_target = model.records[model.head].resolved;
-      if (wrong_target && $urandom_range(0, 9) == 0)
+      // retire port
+      rt_valid = 1'b0;
+      presented_forced = forced_retire;
+      if (forced_retire) begin
+        rt_valid = 1'b1;
+        rt_record = forced_record;
+        rt_target = forced_target;
+      end
+      else if (retiring && cycle + 1 >= next_retire && retire_allowed()) begin
+        rt_valid = 1'b1;
+        rt_record = 5'(model.head);
+        rt_target = model.records[model.head].resolved;
+        if (wrong_target && $urandom_range(0, 9) == 0)
+          rt_target = random_pc();
+      end
+      if (!rt_valid) begin
+        rt_record = 5'($urandom());
         rt_target = random_pc();
-    end
-    if (!rt_valid) begin
-      rt_record = 5'($urandom());
-      rt_target = random_pc();
+      end
     end
 
     // prefetch port
@@ -756,8 +785,36 @@ module holme_ibp_tb;
     return address <= 8'h02 || (address >= 8'h10 && address <= 8'h1e);
   endfunction
 
+  // packets streamed through the node across ring_rst_n, judged one edge after they were sent
+  bit ring_streaming = 0;
+  bit ring_sent_valid [longint];
+  bit [15:0] ring_sent_addr [longint];
+  bit [31:0] ring_sent_data [longint];
+  longint ring_lost_from = -1;
+  longint ring_lost_to = -1;
+  int ring_packets_seen = 0;
+
   always @(posedge ring_clk) begin
+    longint sampled;
+    bit lost;
+    bit expect_valid;
+    bit ours;
     ring_cycle++;
+    sampled = ring_cycle - 1;
+    if (ring_streaming && ring_sent_valid.exists(sampled)) begin
+      lost = ring_lost_from >= 0 && sampled >= ring_lost_from && (ring_lost_to < 0 || sampled <= ring_lost_to);
+      expect_valid = ring_sent_valid[sampled] && !lost;
+      ours = ring_sent_addr[sampled][15:8] == RING_BASE[15:8];
+      if (ring_out_valid !== expect_valid)
+        fail($sformatf("ring edge %0d: ring_out_valid %0b, expected %0b", ring_cycle, ring_out_valid, expect_valid));
+      else if (expect_valid) begin
+        ring_packets_seen++;
+        if (ring_out_addr !== ring_sent_addr[sampled] || ring_out_ack !== ours ||
+            ring_out_data !== (ours ? ID_VALUE : ring_sent_data[sampled]))
+          fail($sformatf("ring edge %0d: packet %h ack %0b data %h", ring_cycle, ring_out_addr, ring_out_ack,
+                         ring_out_data));
+      end
+    end
     if (ring_judge) begin
       if (ring_expect.size() != 0 && ring_expect_cycle[0] == ring_cycle) begin
         packet_t expected;
@@ -917,7 +974,7 @@ module holme_ibp_tb;
     tap_step(0, 0, out);
   endtask
 
-  task automatic tap_dr(int length, bit [31:0] data, output bit [31:0] captured);
+  task automatic tap_dr(int length, bit [63:0] data, output bit [63:0] captured);
     bit out;
     captured = '0;
     tap_step(1, 0, out);
@@ -932,7 +989,7 @@ module holme_ibp_tb;
   endtask
 
   task automatic read_idcode(string where);
-    bit [31:0] value;
+    bit [63:0] value;
     tap_dr(32, 32'h0, value);
     if (value !== ID_VALUE)
       fail($sformatf("%s: IDCODE reads %h", where, value));
@@ -940,7 +997,7 @@ module holme_ibp_tb;
 
   task automatic mbist_start(bit start, output bit previous);
     bit [3:0] captured;
-    bit [31:0] value;
+    bit [63:0] value;
     tap_ir(4'h8, captured);
     if (captured !== 4'b0001)
       fail($sformatf("instruction register captured %b", captured));
@@ -950,7 +1007,7 @@ module holme_ibp_tb;
 
   task automatic mbist_status(output bit [23:0] status);
     bit [3:0] captured;
-    bit [31:0] value;
+    bit [63:0] value;
     tap_ir(4'h9, captured);
     if (captured !== 4'b0001)
       fail($sformatf("instruction register captured %b", captured));
@@ -1215,6 +1272,7 @@ module holme_ibp_tb;
     bit [31:0] value;
     bit out;
     int guard;
+    longint sweep_cycles;
 
     // rst_n in mid-traffic; a lookup and a retire in the first ready cycle
     run_program(900, 1);
@@ -1345,6 +1403,24 @@ module holme_ibp_tb;
     tap_state = TAP_RESET;
     tap_step(0, 0, out);
     read_idcode("first access after trst_n");
+    run_program(200, 1);
+
+    // test_mode bypasses the reset synchronizer, so the readies rise two cycles sooner after rst_n
+    settle();
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_ready();
+    sweep_cycles = readies_rose_cycle - reset_release_cycle;
+    test_mode = 1'b1;
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_ready();
+    test_mode = 1'b0;
+    if (readies_rose_cycle - reset_release_cycle != sweep_cycles - 2)
+      fail($sformatf("readies rose %0d cycles after rst_n with test_mode high, %0d without",
+                     readies_rose_cycle - reset_release_cycle, sweep_cycles));
     run_program(200, 1);
     settle();
     check_counters("reset");
@@ -1519,7 +1595,7 @@ module holme_ibp_tb;
 
   task automatic test_mbist();
     bit [3:0] captured;
-    bit [31:0] value;
+    bit [63:0] value;
     bit [23:0] status;
     bit previous;
 
@@ -1649,16 +1725,1054 @@ module holme_ibp_tb;
     check_counters("random");
   endtask
 
-  // watchdog
+  // directed tests: each task below starts and ends just after the drive point of a cycle
+  task automatic tick();
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_ticks(int count);
+    repeat (count)
+      tick();
+  endtask
+
+  task automatic fe_send(bit redirect, bit [45:0] pc, bit [2:0] kind, bit [7:0] ckpt, bit [4:0] record,
+                         output ibp_request request);
+    int guard = 0;
+    fe_valid = 1'b1;
+    fe_redirect = redirect;
+    fe_pc = pc;
+    fe_kind = kind;
+    fe_ckpt = ckpt;
+    fe_record = record;
+    fe_taken = 0;
+    do begin
+      tick();
+      guard++;
+    end while (!fe_taken && guard < 3000);
+    if (!fe_taken)
+      fail($sformatf("%s never accepted", redirect ? "redirect" : "lookup"));
+    fe_valid = 1'b0;
+    fe_redirect = 1'b0;
+    request = taken_request;
+  endtask
+
+  task automatic rt_send(bit [4:0] record, bit [45:0] target);
+    int guard = 0;
+    rt_valid = 1'b1;
+    rt_record = record;
+    rt_target = target;
+    rt_taken = 0;
+    do begin
+      tick();
+      guard++;
+    end while (!rt_taken && guard < 3000);
+    if (!rt_taken)
+      fail("retire never accepted");
+    rt_valid = 1'b0;
+  endtask
+
+  task automatic send_lookup(bit [45:0] pc, bit [2:0] kind, output ibp_request request);
+    fe_send(0, pc, kind, '0, '0, request);
+  endtask
+
+  task automatic send_redirect(bit [45:0] pc, bit [2:0] kind, bit [7:0] ckpt, bit [4:0] record,
+                               output ibp_request request);
+    fe_send(1, pc, kind, ckpt, record, request);
+  endtask
+
+  function automatic bit pending(ibp_request request);
+    if (model.waiting == request)
+      return 1;
+    foreach (model.inflight[i])
+      if (model.inflight[i] == request)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_answer(ibp_request request);
+    int guard = 0;
+    while (pending(request) && guard < 3000) begin
+      tick();
+      guard++;
+    end
+    if (guard >= 3000)
+      fail("request never answered");
+  endtask
+
+  task automatic wait_quiet();
+    int guard = 0;
+    while (model.busy() && guard < 3000) begin
+      tick();
+      guard++;
+    end
+    if (guard >= 3000)
+      fail("traffic did not drain");
+    wait_ticks(2);
+  endtask
+
+  task automatic retire_all();
+    int guard = 0;
+    wait_quiet();
+    while (model.allocated != 0 && guard < 64) begin
+      rt_send(5'(model.head), random_pc());
+      guard++;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic core_reset();
+    core_reset_assert();
+    fe_valid = 1'b0;
+    rt_valid = 1'b0;
+    wait_ticks(3);
+    core_reset_release();
+    wait_ready();
+    tick();
+  endtask
+
+  // history contexts
+  function automatic bit [45:0] call_pc(bit [9:0] entry);
+    bit [45:0] pc = quiet_pc(random_pc());
+    logic [13:0] folded = fold({114'b0, pc}, 46, 10);
+    pc[19:10] = pc[19:10] ^ folded[9:0] ^ entry;
+    return pc;
+  endfunction
+
+  function automatic bit [45:0] jump_pc(bit [1:0] bits);
+    bit [45:0] pc = quiet_pc(random_pc());
+    pc[1:0] = pc[1:0] ^ bits;
+    return pc;
+  endfunction
+
+  function automatic history_t random_context();
+    history_t h;
+    h.path = {$urandom(), $urandom()};
+    for (int e = 0; e < 16; e++)
+      h.stack[e * 10 +: 10] = 10'($urandom());
+    return h;
+  endfunction
+
+  // a redirect to a checkpoint that is not held brings the history back to zero
+  task automatic clear_history();
+    ibp_request request;
+    send_redirect(random_pc(), KIND_NONE, model.checkpoint_next + 8'd128, 5'(model.tail()), request);
+  endtask
+
+  // calls build the stack from its deepest entry, then jumps build the path
+  task automatic play_context(history_t h);
+    ibp_request request;
+    int calls = 0;
+    int shifts = 0;
+    for (int e = 0; e < 16; e++)
+      if (h.stack[e * 10 +: 10] != 0)
+        calls = e + 1;
+    for (int q = 0; q < 32; q++)
+      if (h.path[q * 2 +: 2] != 0)
+        shifts = q + 1;
+    for (int e = calls - 1; e >= 0; e--)
+      send_lookup(call_pc(h.stack[e * 10 +: 10]), KIND_CALL, request);
+    for (int q = shifts - 1; q >= 0; q--)
+      send_lookup(jump_pc(h.path[q * 2 +: 2]), KIND_JUMP, request);
+    if (model.history !== h)
+      fail("scenario: history context not reached");
+  endtask
+
+  task automatic lookup_at(history_t h, bit [45:0] pc, bit [2:0] kind, output ibp_request request,
+                           output ibp_record record);
+    wait_quiet();
+    clear_history();
+    play_context(h);
+    send_lookup(pc, kind, request);
+    record = model.record_at(request.record);
+    wait_answer(request);
+  endtask
+
+  task automatic probe(history_t h, bit [45:0] pc);
+    ibp_request request;
+    ibp_record record;
+    lookup_at(h, pc, KIND_NONE, request, record);
+  endtask
+
+  // one indirect lookup and its retire, confirming the prediction when correct is set
+  task automatic train(history_t h, bit [45:0] pc, bit [45:0] target, bit correct, output ibp_record record);
+    ibp_request request;
+    lookup_at(h, pc, KIND_INDIRECT_JUMP, request, record);
+    if (correct && !request.hit)
+      fail("scenario: nothing to confirm");
+    rt_send(request.record, correct ? request.target : target);
+    wait_quiet();
+  endtask
+
+  task automatic miss(history_t h, bit [45:0] pc);
+    ibp_record record;
+    train(h, pc, random_pc(), 0, record);
+  endtask
+
+  task automatic confirm(history_t h, bit [45:0] pc);
+    ibp_record record;
+    train(h, pc, '0, 1, record);
+  endtask
+
+  // way + 1 of the entry of this branch in table t, or 0
+  function automatic int holds(history_t h, bit [45:0] pc, int t);
+    logic [4:0][7:0] index;
+    logic [4:0][13:0] tag;
+    logic [63:0] word;
+    hash(h, pc, index, tag);
+    for (int w = 0; w < 2; w++) begin
+      word = model.memory[2 * t + w][index[t]];
+      if (word[63:50] == tag[t] && ^word == 1'b0)
+        return w + 1;
+    end
+    return 0;
+  endfunction
+
+  // mispredicts until the branch owns an entry in table t
+  task automatic climb(history_t h, bit [45:0] pc, int t);
+    int tries = 0;
+    while (holds(h, pc, t) == 0 && tries < 8) begin
+      miss(h, pc);
+      tries++;
+    end
+    if (holds(h, pc, t) == 0)
+      fail($sformatf("scenario: branch %h never reached table %0d", pc, t));
+  endtask
+
+  // {tag, index} change from one input bit of operand 0 (address), 1 (path) or 2 (call stack)
+  function automatic bit [21:0] contribution(int t, int operand, int j);
+    bit [13:0] tag = '0;
+    bit [7:0] index = '0;
+    index[j % 8] = 1'b1;
+    if (operand == 0 && t == 0) begin
+      if (j >= 8)
+        tag[(j - 8) % 14] = 1'b1;
+    end
+    else if (operand == 1) begin
+      tag[j % 14] = 1'b1;
+      tag[(j % 13) + 1] = tag[(j % 13) + 1] ^ 1'b1;
+    end
+    else
+      tag[j % 14] = 1'b1;
+    return {tag, index};
+  endfunction
+
+  // input bits 45:0 are the address, 109:46 the path and 269:110 the call stack
+  function automatic bit [21:0] input_contribution(int t, int v);
+    if (v < 46)
+      return contribution(t, 0, v);
+    if (v < 110)
+      return contribution(t, 1, v - 46);
+    return contribution(t, 2, v - 110);
+  endfunction
+
+  function automatic bit [269:0] table_inputs(int t);
+    bit [269:0] inputs = '0;
+    inputs[45:0] = '1;
+    if (t > 0) begin
+      for (int j = 0; j < (8 << (t - 1)); j++)
+        inputs[46 + j] = 1'b1;
+      for (int j = 0; j < (20 << (t - 1)); j++)
+        inputs[110 + j] = 1'b1;
+    end
+    return inputs;
+  endfunction
+
+  // input bits that feed tag bit b of table t
+  function automatic bit [269:0] tag_class(int t, int b);
+    bit [269:0] inputs = table_inputs(t);
+    bit [21:0] vector;
+    for (int v = 0; v < 270; v++) begin
+      vector = input_contribution(t, v);
+      if (vector[8 + b])
+        inputs[v] = 1'b0;
+    end
+    return ~inputs;
+  endfunction
+
+  // input bits, from those allowed, whose change in table t is exactly goal
+  function automatic bit solve_inputs(int t, bit [269:0] allowed, bit [21:0] goal, output bit [269:0] delta);
+    bit [21:0] basis [22];
+    bit [269:0] mix [22];
+    bit used [22];
+    bit [21:0] vector;
+    bit [269:0] bits;
+    foreach (used[p])
+      used[p] = 0;
+    allowed = allowed & table_inputs(t);
+    for (int v = 0; v < 270; v++) begin
+      if (!allowed[v])
+        continue;
+      vector = input_contribution(t, v);
+      bits = 270'b1 << v;
+      for (int p = 21; p >= 0; p--)
+        if (vector[p]) begin
+          if (used[p]) begin
+            vector = vector ^ basis[p];
+            bits = bits ^ mix[p];
+          end
+          else begin
+            basis[p] = vector;
+            mix[p] = bits;
+            used[p] = 1;
+            break;
+          end
+        end
+    end
+    delta = '0;
+    vector = goal;
+    for (int p = 21; p >= 0; p--)
+      if (vector[p]) begin
+        if (!used[p])
+          return 0;
+        vector = vector ^ basis[p];
+        delta = delta ^ mix[p];
+      end
+    return 1;
+  endfunction
+
+  function automatic void apply_inputs(bit [269:0] delta, inout history_t h, inout bit [45:0] pc);
+    pc = pc ^ delta[45:0];
+    h.path = h.path ^ delta[109:46];
+    h.stack = h.stack ^ delta[269:110];
+  endfunction
+
+  // a branch that shares the index and differs in tag bit b, through input bit v and bits outside that tag bit
+  task automatic tag_probe(int t, history_t h, bit [45:0] pc, int v, int b);
+    history_t other = h;
+    bit [45:0] other_pc = pc;
+    bit [269:0] delta;
+    logic [4:0][7:0] index_x;
+    logic [4:0][13:0] tag_x;
+    logic [4:0][7:0] index_y;
+    logic [4:0][13:0] tag_y;
+    if (!solve_inputs(t, ~tag_class(t, b), input_contribution(t, v) ^ {14'b1 << b, 8'b0}, delta)) begin
+      fail($sformatf("scenario: no pair for table %0d bit %0d", t, b));
+      return;
+    end
+    delta[v] = ~delta[v];
+    apply_inputs(delta, other, other_pc);
+    hash(h, pc, index_x, tag_x);
+    hash(other, other_pc, index_y, tag_y);
+    if (index_x[t] != index_y[t] || (tag_x[t] ^ tag_y[t]) != (14'b1 << b))
+      fail($sformatf("scenario: pair for table %0d bit %0d is not one tag bit apart", t, b));
+    probe(other, other_pc);
+  endtask
+
+  task automatic test_alias_tag();
+    history_t h;
+    history_t zero_h;
+    history_t one_h;
+    bit [45:0] pc;
+    bit [45:0] zero_pc;
+    bit [45:0] one_pc;
+    bit [269:0] delta;
+    bit [269:0] used;
+    logic [4:0][7:0] index;
+    logic [4:0][13:0] tag;
+    int path_length;
+    for (int t = 0; t <= 4; t++) begin
+      h = (t == 0) ? '0 : random_context();
+      pc = random_pc();
+      path_length = (t == 0) ? 0 : 8 << (t - 1);
+      core_reset();
+      climb(h, pc, t);
+
+      // one tag bit apart, through the lowest input bit of each chain into that tag bit
+      for (int b = 0; b < 14; b++) begin
+        tag_probe(t, h, pc, (t == 0) ? b + 8 : b, b);
+        if (t == 0)
+          continue;
+        if (b < path_length)
+          tag_probe(t, h, pc, 46 + b, b);
+        if (b >= 1 && b - 1 < path_length)
+          tag_probe(t, h, pc, 46 + b - 1, b);
+        tag_probe(t, h, pc, 110 + b, b);
+      end
+
+      // raw tags 0 and 1 both store tag 1, so they alias
+      zero_h = h;
+      zero_pc = pc;
+      hash(h, pc, index, tag);
+      if (tag[t] == 14'd1)
+        zero_pc[13] = ~zero_pc[13];
+      hash(h, zero_pc, index, tag);
+      if (!solve_inputs(t, '1, {tag[t], 8'b0}, delta))
+        fail("scenario: raw tag 0 not reachable");
+      apply_inputs(delta, zero_h, zero_pc);
+      climb(zero_h, zero_pc, t);
+      used = '0;
+      for (int i = 0; i < 2; i++) begin
+        one_h = zero_h;
+        one_pc = zero_pc;
+        if (!solve_inputs(t, ~used, {14'd1, 8'b0}, delta))
+          continue;
+        used = used | delta;
+        apply_inputs(delta, one_h, one_pc);
+        probe(one_h, one_pc);
+      end
+    end
+    check_counters("alias tag");
+  endtask
+
+  // pairs one index bit apart, or sharing an index through two operands, each trained into table t
+  task automatic alias_index_group(int t, int variant);
+    history_t h = random_context();
+    bit [45:0] pc = random_pc();
+    history_t other;
+    bit [45:0] other_pc;
+    core_reset();
+    climb(h, pc, t);
+    if (t > 0)
+      confirm(h, pc);
+    for (int c = 0; c < 8; c++) begin
+      other = h;
+      other_pc = pc;
+      case (variant)
+        0: other_pc[c] = ~other_pc[c];
+        1: other.path[c] = ~other.path[c];
+        2: other.stack[c] = ~other.stack[c];
+        3: begin
+          other.path[c] = ~other.path[c];
+          other_pc[c] = ~other_pc[c];
+        end
+        default: begin
+          other.stack[c] = ~other.stack[c];
+          other_pc[c] = ~other_pc[c];
+        end
+      endcase
+      climb(other, other_pc, t);
+      probe((t == 0) ? random_context() : h, pc);
+    end
+  endtask
+
+  task automatic test_alias_index(int first, int last);
+    for (int t = first; t <= last; t++)
+      for (int variant = 0; variant < ((t == 0) ? 1 : 5); variant++)
+        alias_index_group(t, variant);
+  endtask
+
+  // every instruction code; unlisted codes select the one-bit BYPASS register
+  task automatic test_tap();
+    bit out;
+    bit [3:0] captured;
+    bit [63:0] pattern;
+    bit [63:0] seen;
+    bit [63:0] expected;
+    int length;
+    bit [31:0] value;
+    ibp_request request;
+    tap_judge = 1;
+    tap_reset();
+    for (int code = 0; code < 16; code++) begin
+      tap_ir(4'(code), captured);
+      if (captured !== 4'b0001)
+        fail($sformatf("code %h: instruction register captured %b", code, captured));
+      pattern = {$urandom(), $urandom()};
+      pattern[39] = 1'b0;
+      case (code)
+        1: begin
+          length = 32;
+          value = ID_VALUE;
+        end
+        9: begin
+          length = 24;
+          value = '0;
+        end
+        default: begin
+          length = 1;
+          value = '0;
+        end
+      endcase
+      expected = (pattern << length) | 64'(value);
+      tap_dr(40, pattern, seen);
+      if (seen[39:0] !== expected[39:0])
+        fail($sformatf("code %h: data register shifted out %h, expected %h", code, seen[39:0], expected[39:0]));
+    end
+
+    // IDCODE read in two halves through Pause-DR, left through Exit2-DR to Update-DR
+    tap_ir(4'h1, captured);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 0, out);
+      seen[i] = out;
+      if (i == 15 || i == 31) begin
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 0, out);
+        tap_step(i == 31, 0, out);
+      end
+    end
+    tap_step(0, 0, out);
+    if (seen[31:0] !== ID_VALUE)
+      fail($sformatf("IDCODE through Pause-DR reads %h", seen[31:0]));
+
+    // a capture straight to Exit1-DR
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+
+    // IDCODE loaded over BYPASS in two halves through Pause-IR, then read
+    tap_ir(4'hf, captured);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(0, 0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, i == 0, out);
+      if (i == 1 || i == 3) begin
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 0, out);
+        tap_step(i == 3, 0, out);
+      end
+    end
+    tap_step(0, 0, out);
+    read_idcode("after an instruction scan through Pause-IR");
+
+    // Capture-IR straight to Exit1-IR and Update-IR loads the captured IDCODE
+    tap_ir(4'hf, captured);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    tap_step(1, 0, out);
+    tap_step(1, 0, out);
+    tap_step(0, 0, out);
+    read_idcode("after an instruction capture without a shift");
+    tick();
+    for (int i = 0; i < 8; i++)
+      send_lookup(random_pc(), KIND_JUMP, request);
+    wait_quiet();
+    if (fe_ready !== 1'b1)
+      fail("fe_ready low after the instruction scans");
+  endtask
+
+  // T(k) at CONTROL.throttle is skipped, so the allocation lands in the next table up
+  task automatic throttle_case(int k);
+    history_t h = '0;
+    history_t window = '0;
+    history_t other = 64'h1;
+    bit [45:0] x = random_pc();
+    bit [45:0] z = random_pc();
+    int guard = 0;
+    core_reset();
+
+    // branch x, provided by table k - 1 with confidence 1
+    if (k == 1)
+      miss(other, x);
+    else
+      climb(h, x, k - 1);
+    confirm(h, x);
+
+    // branch z mispredicts in table k until its counter reaches the throttle
+    climb(h, z, k);
+    write_control(ALLOCATE_OFF);
+    while (model.mispredict_count[k] < model.throttle && guard < 20) begin
+      miss(h, z);
+      guard++;
+    end
+    write_control(CONTROL_RESET);
+    for (int t = 1; t <= 4; t++)
+      if ((t == k) != (model.mispredict_count[t] >= model.throttle))
+        fail($sformatf("scenario: table %0d counter %0d", t, model.mispredict_count[t]));
+
+    miss(h, x);
+    if (k < 4 && holds(h, x, k + 1) == 0)
+      fail($sformatf("scenario: no allocation above throttled table %0d", k));
+    if (k < 4)
+      window.path[8 << (k - 1)] = 1'b1;
+    probe(window, x);
+    probe(h, x);
+  endtask
+
+  // with both ways of T(k) to T4 useful, the blocked counts age T(k) only while CONTROL.aging is set
+  task automatic aging_case(int k, int blocks, bit [31:0] aging_on);
+    history_t h = '0;
+    history_t window = '0;
+    history_t other = 64'h1;
+    bit [45:0] x = random_pc();
+    bit [45:0] owners [2];
+    logic [4:0][7:0] index;
+    logic [4:0][13:0] tag;
+    int blocked_before;
+    core_reset();
+    write_control(AGING_OFF);
+    owners[0] = x ^ 46'h101;
+    owners[1] = x ^ 46'h202;
+    hash(h, x, index, tag);
+
+    foreach (owners[i]) begin
+      climb(h, owners[i], k);
+      write_control(AGING_OFF & ~32'h1);
+      miss(h, owners[i]);
+      write_control(AGING_OFF);
+      confirm(h, owners[i]);
+      for (int t = k + 1; t <= 4; t++) begin
+        miss(h, owners[i]);
+        confirm(h, owners[i]);
+      end
+    end
+    for (int t = k; t <= 4; t++)
+      if (!(model.memory[2 * t][index[t]][1] && model.memory[2 * t + 1][index[t]][1]))
+        fail($sformatf("scenario: set %0d of table %0d not useful in both ways", index[t], t));
+
+    // branch x, provided by table k - 1 with confidence 2
+    if (k == 1)
+      miss(other, x);
+    else
+      climb(h, x, k - 1);
+    confirm(h, x);
+    confirm(h, x);
+
+    // blocked with aging off, then aged
+    blocked_before = model.counter[5];
+    repeat (blocks)
+      miss(h, x);
+    if (model.counter[5] != blocked_before + blocks || model.blocked_count[k] != (blocks > 15 ? 15 : blocks))
+      fail($sformatf("scenario: table %0d blocked count %0d", k, model.blocked_count[k]));
+    probe(h, x);
+    confirm(h, x);
+    write_control(aging_on);
+    miss(h, x);
+    if (holds(h, x, k) == 0)
+      fail($sformatf("scenario: no aging allocation in table %0d", k));
+    if (k < 4)
+      window.path[8 << (k - 1)] = 1'b1;
+    probe(window, x);
+    probe(h, x);
+  endtask
+
+  // allocation over a provider while a lookup or redirect of it reads the macros
+  task automatic stale_case(int offset, bit by_redirect);
+    history_t h = '0;
+    bit [45:0] x = random_pc();
+    bit [45:0] y = x ^ 46'h101;
+    ibp_request request;
+    ibp_record record;
+    ibp_request x_request;
+    bit [4:0] y_record;
+    core_reset();
+    miss(h, x);
+    lookup_at(h, y, KIND_INDIRECT_JUMP, request, record);
+    y_record = request.record;
+    wait_quiet();
+    if (!by_redirect)
+      clear_history();
+    wait_ticks(3);
+    fork
+      if (by_redirect)
+        send_redirect(x, KIND_INDIRECT_JUMP, model.checkpoint_next + 8'd128, 5'(model.tail()), x_request);
+      else
+        send_lookup(x, KIND_INDIRECT_JUMP, x_request);
+      begin
+        wait_ticks(offset);
+        rt_send(y_record, random_pc());
+      end
+    join
+    if (rt_taken_cycle - x_request.accepted != offset)
+      fail($sformatf("scenario: retire %0d cycles after the request, planned %0d", rt_taken_cycle - x_request.accepted,
+                     offset));
+    wait_answer(x_request);
+    if (!model.records[x_request.record].stale)
+      fail("scenario: record not stale");
+    record = model.records[x_request.record];
+    rt_send(x_request.record, record.target);
+    wait_quiet();
+    probe(h, x);
+    probe(h, y);
+  endtask
+
+  task automatic test_stale();
+    for (int offset = 0; offset <= 2; offset++)
+      stale_case(offset, 0);
+    for (int offset = 1; offset <= 2; offset++)
+      stale_case(offset, 1);
+    check_counters("stale");
+  endtask
+
+  // redirects with the record queue full, a lost checkpoint with a cut, and retires around a redirect answer
+  task automatic test_records();
+    ibp_request requests[$];
+    ibp_request request;
+    ibp_request answer;
+    bit [4:0] cut;
+    longint accepted;
+
+    // a non-indirect redirect with 31 records goes at once
+    clear_history();
+    for (int i = 0; i < MAX_ALLOCATED; i++) begin
+      send_lookup(random_pc(), (i % 2 == 0) ? KIND_INDIRECT_JUMP : KIND_INDIRECT_CALL, request);
+      requests.push_back(request);
+    end
+    wait_quiet();
+    request = requests[requests.size() - 1];
+    send_redirect(random_pc(), KIND_JUMP, request.ckpt, 5'(model.tail()), answer);
+    accepted = fe_taken_cycle;
+    wait_answer(answer);
+    if (answer_cycle[answer.id] - accepted != 5)
+      fail($sformatf("non-indirect redirect with 31 records answered %0d cycles after acceptance",
+                     answer_cycle[answer.id] - accepted));
+    send_redirect(random_pc(), KIND_CALL, answer.ckpt, 5'(model.tail()), answer);
+    wait_answer(answer);
+
+    // an indirect one waits until a retire frees a record
+    send_redirect(random_pc(), KIND_INDIRECT_JUMP, answer.ckpt, 5'(model.tail()), answer);
+    wait_ticks(12);
+    if (model.waiting != answer)
+      fail("scenario: indirect redirect with 31 records did not wait");
+    rt_send(5'(model.head), random_pc());
+    wait_answer(answer);
+    retire_all();
+
+    // a lost checkpoint, with the records from the mispredicted block on cut
+    requests.delete();
+    clear_history();
+    for (int i = 0; i < 8; i++) begin
+      send_lookup(random_pc(), KIND_INDIRECT_JUMP, request);
+      requests.push_back(request);
+    end
+    for (int i = 0; i < 30; i++)
+      send_lookup(random_pc(), KIND_JUMP, request);
+    wait_quiet();
+    cut = requests[3].record;
+    send_redirect(requests[3].pc, KIND_INDIRECT_JUMP, requests[2].ckpt, cut, answer);
+    wait_answer(answer);
+    if (model.covered("restore_lost") == 0 || model.allocated != 4)
+      fail($sformatf("scenario: lost checkpoint cut left %0d records", model.allocated));
+    for (int i = 0; i < 4; i++)
+      rt_send(5'(model.head), random_pc());
+    rt_send(cut + 5'd1, random_pc());
+    wait_quiet();
+    for (int i = 0; i < 4; i++)
+      send_lookup(random_pc(), KIND_INDIRECT_CALL, request);
+    retire_all();
+
+    // a redirect's record retired in its P3 cycle is dropped, in its answer cycle it is applied
+    for (int early = 1; early >= 0; early--) begin
+      clear_history();
+      send_lookup(random_pc(), KIND_INDIRECT_JUMP, request);
+      wait_answer(request);
+      send_redirect(request.pc, KIND_INDIRECT_JUMP, request.ckpt - 8'd1, request.record, answer);
+      while (pending(answer) && !(model.inflight.size() != 0 && cycle + 1 == answer.p1 + 3 - early))
+        tick();
+      rt_send(answer.record, random_pc());
+      if (rt_taken_cycle != answer.p1 + 3 - early)
+        fail($sformatf("scenario: retire in cycle %0d, answer in %0d", rt_taken_cycle, answer.p1 + 3));
+      wait_quiet();
+      retire_all();
+    end
+    check_counters("records");
+  endtask
+
+  task automatic ring_stream(int count);
+    for (int i = 0; i < count; i++) begin
+      @(posedge ring_clk);
+      #0.3;
+      ring_in_valid = 1'($urandom_range(0, 3) != 0);
+
+      // packets flow without a gap from the assertion to the release, so a stray one would show
+      if (ring_lost_from >= 0 && (ring_lost_to < 0 || ring_cycle + 1 <= ring_lost_to))
+        ring_in_valid = 1'b1;
+      ring_in_write = 1'($urandom());
+      ring_in_ack = 1'b0;
+      ring_in_addr = 16'h5a00 | 16'(i);
+      ring_in_data = $urandom();
+      if (ring_lost_to >= 0 && ring_cycle + 1 == ring_lost_to + 1) begin
+        ring_in_valid = 1'b1;
+        ring_in_write = 1'b0;
+        ring_in_addr = RING_BASE;
+      end
+      ring_sent_valid[ring_cycle + 1] = ring_in_valid;
+      ring_sent_addr[ring_cycle + 1] = ring_in_addr;
+      ring_sent_data[ring_cycle + 1] = ring_in_data;
+    end
+    @(posedge ring_clk);
+    #0.3;
+    ring_in_valid = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    bit [45:0] x [4];
+    bit [45:0] first [4];
+    history_t h = '0;
+    ibp_request request;
+    ibp_record record;
+
+    // low-confidence providers whose alternates lie in other lines
+    foreach (x[i]) begin
+      x[i] = random_pc();
+      first[i] = random_pc();
+      train(h, x[i], first[i], 0, record);
+    end
+    write_control(ALLOCATE_OFF);
+    foreach (x[i])
+      miss(h, x[i]);
+    pf_mode = 0;
+    foreach (x[i])
+      lookup_at(h, x[i], KIND_INDIRECT_JUMP, request, record);
+    wait_ticks(4);
+    if (pf_valid !== 1'b1 || model.queue.size() == 0)
+      fail("scenario: prefetch queue empty before the reset");
+
+    // rst_n with lines queued; a lookup and a retire wait for the first ready cycle
+    core_reset_assert();
+    #0.05;
+    if (pf_valid !== 1'b0 || pr_valid !== 1'b0 || fe_ready !== 1'b0 || rt_ready !== 1'b0 ||
+        fe_redirect_ready !== 1'b0)
+      fail("pf_valid, pr_valid or a ready still high as rst_n falls");
+    wait_ticks(3);
+    core_reset_release();
+    fork
+      send_lookup(random_pc(), KIND_INDIRECT_JUMP, request);
+      rt_send(5'd0, random_pc());
+    join
+    if (request.accepted != readies_rose_cycle || rt_taken_cycle != readies_rose_cycle)
+      fail("the first ready cycle took no lookup or no retire");
+    pf_mode = 1;
+    wait_answer(request);
+    retire_all();
+
+    // ring_rst_n while packets flow, and an ID read in the first cycle after it
+    ring_judge = 0;
+    ring_streaming = 1;
+    fork
+      ring_stream(60);
+      begin
+        repeat (20) @(posedge ring_clk);
+        #1.3;
+        ring_rst_n = 1'b0;
+        ring_control = CONTROL_RESET;
+        ring_lost_from = ring_cycle;
+        #0.1;
+        if (ring_out_valid !== 1'b0)
+          fail("ring_out_valid high as ring_rst_n falls");
+        repeat (6) @(posedge ring_clk);
+        #1.1;
+        ring_lost_to = ring_cycle + 2;
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(posedge ring_clk);
+    ring_streaming = 0;
+    ring_judge = 1;
+    if (ring_packets_seen < 20)
+      fail($sformatf("scenario: only %0d ring packets passed", ring_packets_seen));
+    repeat (6) @(posedge ring_clk);
+    tick();
+    wait_ticks(12);
+    model.set_control(CONTROL_RESET);
+    for (int i = 0; i < 20; i++)
+      send_lookup(random_pc(), KIND_CALL, request);
+    retire_all();
+    check_counters("resets");
+  endtask
+
+  // watchdog, restarted by every test of the run
+  realtime deadline = 400_000;
+
   initial begin
-    #400_000;
+    while ($realtime < deadline)
+      #(deadline - $realtime);
     fail("watchdog: run did not finish");
     $display("BENCH FAIL");
     $finish;
   end
 
+  task automatic test_throttle();
+    for (int k = 1; k <= 4; k++)
+      throttle_case(k);
+    check_counters("throttle");
+  endtask
+
+  // the last case blocks T2 to T4 sixteen times, so only a count held at 15 reaches CONTROL.blocked of 15
+  task automatic test_aging();
+    for (int k = 1; k <= 4; k++)
+      aging_case(k, 2, AGING_ON);
+    aging_case(2, 16, AGING_SATURATED);
+    check_counters("aging");
+  endtask
+
+  // Every test waits in a process of its own. Called from one case statement, all of them were inlined into one
+  // function of about 650,000 lines of C++, which took the compiler over half an hour. The forever loop stops
+  // version 5.046 of Verilator from splitting a test's body, which left the forks in it without their join.
+  typedef enum {
+    NO_TEST,
+    WORKLOAD,
+    FULL_RATE,
+    REDIRECT,
+    RESET,
+    UPDATE,
+    PREFETCH,
+    MBIST,
+    RING,
+    RANDOM,
+    // directed tests, which drive the fetch and retire ports themselves
+    ALIAS_TAG,
+    ALIAS_INDEX_LOW,
+    ALIAS_INDEX_HIGH,
+    TAP,
+    THROTTLE,
+    AGING,
+    STALE,
+    RECORDS,
+    RESETS
+  } test_t;
+
+  test_t running = NO_TEST;
+
+  initial forever begin
+    wait (running == WORKLOAD);
+    test_workload();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == FULL_RATE);
+    test_full_rate();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == REDIRECT);
+    test_redirect();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == RESET);
+    test_reset();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == UPDATE);
+    test_update();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == PREFETCH);
+    test_prefetch();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == MBIST);
+    test_mbist();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == RING);
+    test_ring();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == RANDOM);
+    test_random();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == ALIAS_TAG);
+    test_alias_tag();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == ALIAS_INDEX_LOW);
+    test_alias_index(0, 2);
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == ALIAS_INDEX_HIGH);
+    test_alias_index(3, 4);
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == TAP);
+    test_tap();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == THROTTLE);
+    test_throttle();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == AGING);
+    test_aging();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == STALE);
+    test_stale();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == RECORDS);
+    test_records();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == RESETS);
+    test_resets();
+    running = NO_TEST;
+  end
+
+  task automatic run_test(string name);
+    test_t test = NO_TEST;
+    while (test.name() != name.toupper() && test != test.last())
+      test = test.next();
+    if (test.name() != name.toupper() || test == NO_TEST) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    directed = test >= ALIAS_TAG;
+    if (directed)
+      tick();
+    running = test;
+    wait (running == NO_TEST);
+    directed = 0;
+  endtask
+
+  // the next test of a run starts, as in a run of its own, from a reset of the core and the usual settings
+  task automatic restart();
+    quiesce();
+    pf_mode = 1;
+    fill_percent = 30;
+    retire_gap = 8;
+    wrong_target = 0;
+    allow_indirect = 1;
+    tap_judge = 0;
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_ready();
+  endtask
+
+  // +test= takes one test or a list separated by commas
+  string tests[$];
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    for (int i = 0, from = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
@@ -1678,18 +2792,12 @@ module holme_ibp_tb;
     core_reset_release();
     wait_ready();
 
-    case (test_name)
-      "workload": test_workload();
-      "full_rate": test_full_rate();
-      "redirect": test_redirect();
-      "reset": test_reset();
-      "update": test_update();
-      "prefetch": test_prefetch();
-      "mbist": test_mbist();
-      "ring": test_ring();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0)
+        restart();
+      deadline = $realtime + 400_000;
+      run_test(tests[i]);
+    end
 
     $display("cycles %0d lookups %0d retires %0d redirects %0d errors %0d", cycle, lookups_accepted,
              retires_accepted, redirects_accepted, errors);

@@ -69,7 +69,4 @@ with the ASAP7 platform, and the `signoff` command, which is the project's sign-
 - Clock tree balance between gated and free branches, hold repair, routing, GDS, and the whole sign-off run in every mode
   (runs/clock_tree.rst). The tree builder left one checkpoint clock gate unclocked in every run, and `flow/cts_gates.tcl`
   joins it to the nearest gate's net.
-- Mutants are caught by the main bench and the directed bench together (30 of 30 over all modules, 20 of 20 in control logic,
-  on the testbench of d963f4b). The main bench alone catches 24 of 30, and signoff counts only the main bench at a release, so
-  the directed runs must move into the main bench before then.
 - Coverage is not yet measured; it joins CI at RTL freeze.
