@@ -24,6 +24,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_sw
 PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_detach.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/clock_trim.tcl flow/clock_arrivals.tcl
 GRT_INPUTS       := flow/route.mk flow/grt_report.tcl flow/final_layers.tcl
+ECO_INPUTS       := flow/eco.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts grt route final ci-flow ir-floorplan check-floorplan-bad picture FORCE
 
@@ -63,8 +64,15 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# the routed repair reads 5_3_fillcell.odb and writes 5_route.odb
+IBP_ECO_SETUP_MARGIN ?= 5
+IBP_ECO_HOLD_MARGIN  ?= 5
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		IBP_ECO_SETUP_MARGIN=$(IBP_ECO_SETUP_MARGIN) IBP_ECO_HOLD_MARGIN=$(IBP_ECO_HOLD_MARGIN)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
@@ -82,10 +90,108 @@ ir-floorplan: $(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_floorplan.tcl RUN_LOG_NAME_STEM=ir_floorplan \
 		IBP_LOGIC_MW=$(IBP_LOGIC_MW) IBP_IR_DIR=$(WORK)/ir_floorplan
 
-# placement picture for the run records, coloured by unit
-picture: $(RESULTS)/3_place.odb
-	PICTURE_SHAPES=$(WORK)/place_shapes.txt $(OPENROAD) -db $< flow/picture_shapes.tcl
-	$(PYTHON_EXE) flow/picture.py $(WORK)/place_shapes.txt runs/holme_ibp_place.png
+# layout picture for the run records, coloured by unit, fill left out
+PICTURE_DB ?= $(RESULTS)/6_final.odb
+picture:
+	PICTURE_SHAPES=$(WORK)/layout_shapes.txt $(OPENROAD) -db $(PICTURE_DB) flow/picture_shapes.tcl
+	$(PYTHON_EXE) flow/picture.py $(WORK)/layout_shapes.txt runs/holme_ibp_layout.png
+
+# Figures that sign-off does not judge, on the routed database unless DB names
+# another. Utilization is judged on the placed database, before the clock
+# tree, and only reported on a later one. Each corner runs in its own session.
+DB        ?= $(RESULTS)/6_final.odb
+SPEF      ?= $(DB:.odb=.spef)
+PLACED_DB ?= $(RESULTS)/3_place.odb
+FIGURES   ?= $(WORK)/figures
+FIGURE_THREADS := 4
+FIGURE_OPENROAD = openroad -threads $(FIGURE_THREADS) -no_splash -exit
+FIGURE_RUN = $(ORFS) run NUM_CORES=$(FIGURE_THREADS) LOG_DIR=$(abspath $(FIGURES)) IBP_SPEF=$(abspath $(SPEF))
+
+.PHONY: figures ir-loads utilization-bad aspect-bad slvt-bad clock-figures-bad ir-loads-bad
+
+figures:
+	status=0; \
+	$(FIGURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_ss CORNERS=slow \
+		IBP_DB=$(abspath $(DB)) || status=1; \
+	$(FIGURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_ff CORNERS=fast \
+		IBP_DB=$(abspath $(DB)) || status=1; \
+	IBP_DB=$(DB) $(FIGURE_OPENROAD) scripts/layout_figures.tcl || status=1; \
+	IBP_DB=$(PLACED_DB) $(FIGURE_OPENROAD) scripts/layout_figures.tcl || status=1; \
+	exit $$status
+
+# Activity of the bench's full_rate and mbist runs, traced on the RTL. The
+# trace is compiled without optimization, in minutes rather than a quarter
+# of an hour.
+TRACE := $(abspath $(FIGURES))/trace
+CORE_PERIOD_NS := 1.111
+TRACE_SOURCES := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tb/fakeram_256x64_model.sv \
+	scripts/icg_model.sv model/ibp_model.sv tb/holme_ibp_tb.sv scripts/bench_trace.sv
+
+$(TRACE)/obj/bench_trace: $(TRACE_SOURCES)
+	mkdir -p $(TRACE)
+	verilator --binary --timing --trace --trace-max-width 8192 --trace-max-array 64 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module bench_trace --timescale 1ns/1ps -j $(FIGURE_THREADS) --output-split 20000 \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(TRACE)/obj -o bench_trace $^
+
+$(TRACE)/%.vcd: $(TRACE)/obj/bench_trace
+	$< +test=$* +period_ns=$(CORE_PERIOD_NS) +vcd=$@.part > $(TRACE)/$*.log
+	grep -q "BENCH PASS" $(TRACE)/$*.log
+	mv $@.part $@
+
+$(TRACE)/full_rate.activity: $(TRACE)/full_rate.vcd scripts/vcd_activity.py
+	$(PYTHON_EXE) scripts/vcd_activity.py $< $(TRACE)/full_rate.log full_rate_from_ns full_rate_to_ns $(CORE_PERIOD_NS) $@
+
+$(TRACE)/mbist.activity: $(TRACE)/mbist.vcd scripts/vcd_activity.py
+	$(PYTHON_EXE) scripts/vcd_activity.py $< $(TRACE)/mbist.log mbist_from_ns mbist_to_ns $(CORE_PERIOD_NS) $@ \
+		--while u_mbist.running
+
+# static drop at 1.25 times the full-rate lookup and the all-macro MBIST loads
+IBP_MACRO_MW   ?= 4
+IBP_LOAD_SCALE ?= 1.25
+IR_RUN = $(FIGURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/ir_loads.tcl CORNERS=slow IBP_IR_DIR=$(abspath $(FIGURES))/ir \
+	IBP_MACRO_MW=$(IBP_MACRO_MW) IBP_LOAD_SCALE=$(IBP_LOAD_SCALE)
+
+ir-loads: $(TRACE)/full_rate.activity $(TRACE)/mbist.activity
+	status=0; \
+	$(IR_RUN) RUN_LOG_NAME_STEM=ir_full_rate IBP_DB=$(abspath $(DB)) IBP_LOAD=full_rate \
+		IBP_ACTIVITY=$(TRACE)/full_rate.activity || status=1; \
+	$(IR_RUN) RUN_LOG_NAME_STEM=ir_mbist IBP_DB=$(abspath $(DB)) IBP_LOAD=mbist \
+		IBP_ACTIVITY=$(TRACE)/mbist.activity || status=1; \
+	exit $$status
+
+# each of these passes only when its check fails on the bad input
+utilization-bad:
+	mkdir -p $(FIGURES)
+	CORE_CUT_X=0.1 CORE_CUT_Y=0.1 BAD_DB=$(FIGURES)/core_cut.odb $(FIGURE_OPENROAD) -db $(PLACED_DB) tests/cases/core_cut.tcl
+	! IBP_DB=$(FIGURES)/core_cut.odb $(FIGURE_OPENROAD) scripts/layout_figures.tcl > $(FIGURES)/utilization_bad.log
+	grep "utilization at placement .* FAIL" $(FIGURES)/utilization_bad.log
+
+aspect-bad:
+	mkdir -p $(FIGURES)
+	CORE_CUT_X=0 CORE_CUT_Y=0.2 BAD_DB=$(FIGURES)/core_squat.odb $(FIGURE_OPENROAD) -db $(PLACED_DB) tests/cases/core_cut.tcl
+	! IBP_DB=$(FIGURES)/core_squat.odb $(FIGURE_OPENROAD) scripts/layout_figures.tcl > $(FIGURES)/aspect_bad.log
+	grep "aspect ratio .* FAIL" $(FIGURES)/aspect_bad.log
+
+slvt-bad:
+	mkdir -p $(FIGURES)
+	BAD_DB=$(FIGURES)/slvt_swap.odb $(FIGURE_OPENROAD) -db $(PLACED_DB) tests/cases/slvt_swap.tcl
+	! IBP_DB=$(FIGURES)/slvt_swap.odb $(FIGURE_OPENROAD) scripts/layout_figures.tcl > $(FIGURES)/slvt_bad.log
+	grep "SLVT share .* FAIL" $(FIGURES)/slvt_bad.log
+
+clock-figures-bad:
+	mkdir -p $(FIGURES)
+	BAD_DB=$(abspath $(FIGURES))/unclocked_gate.odb $(FIGURE_OPENROAD) -db $(DB) tests/cases/unclocked_gate.tcl
+	! $(FIGURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_bad CORNERS=slow \
+		IBP_DB=$(abspath $(FIGURES))/unclocked_gate.odb > $(FIGURES)/clock_bad.out
+	grep "clock_insertion: FAIL .* registers with no clock arrival" $(FIGURES)/clock_bad.out
+
+ir-loads-bad: $(TRACE)/full_rate.activity
+	mkdir -p $(FIGURES)
+	BAD_DB=$(abspath $(FIGURES))/lost_bumps.odb $(FIGURE_OPENROAD) -db $(DB) tests/cases/lost_bumps.tcl
+	! $(IR_RUN) RUN_LOG_NAME_STEM=ir_bad IBP_IR_DIR=$(abspath $(FIGURES))/ir_bad \
+		IBP_DB=$(abspath $(FIGURES))/lost_bumps.odb IBP_LOAD=full_rate IBP_ACTIVITY=$(TRACE)/full_rate.activity \
+		> $(FIGURES)/ir_bad.out
+	grep "| full_rate | VDD .* FAIL" $(FIGURES)/ir_bad.out
 
 # check_floorplan.tcl must reject a placed database with one macro turned to R0
 check-floorplan-bad: $(RESULTS)/3_place.odb
@@ -100,7 +206,145 @@ SIGNOFF_JOBS := 8
 bench:
 	signoff run signoff/holme_ibp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
+# four-state simulation in Icarus from unknown registers through the reset of all three domains. Icarus does not
+# read the RTL's selects of packed structures in arrays, so Yosys first writes the RTL as plain Verilog, with its
+# processes turned into multiplexers and flip-flops and nothing optimized.
+XCHECK_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+XCHECK_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_DIR    ?= build/xcheck
+XCHECK_RTL    ?= $(RTL)
+
+.PHONY: xcheck xcheck-bad
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	yosys -q -l $(XCHECK_DIR)/yosys.log -p "read_liberty -lib $(XCHECK_LIB); \
+		read_slang --top holme_ibp $(XCHECK_RTL) tb/fakeram_256x64_model.sv; proc; \
+		write_verilog -noattr $(XCHECK_DIR)/holme_ibp.v"
+	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s holme_ibp_xcheck_tb \
+		tb/holme_ibp_xcheck_tb.sv $(XCHECK_DIR)/holme_ibp.v $(XCHECK_MODELS)
+	vvp -n $(XCHECK_DIR)/xcheck.vvp > $(XCHECK_DIR)/xcheck.log
+	@grep -v '\$$finish' $(XCHECK_DIR)/xcheck.log
+	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# xcheck must fail on a copy of the RTL whose prefetch queue has no reset
+xcheck-bad:
+	rm -rf build/xcheck/bad
+	mkdir -p build/xcheck/bad/rtl
+	cp $(RTL) build/xcheck/bad/rtl/
+	patch -s -d build/xcheck/bad -p1 < tests/cases/prefetch_queue_unreset.patch
+	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=build/xcheck/bad XCHECK_RTL="$(addprefix build/xcheck/bad/,$(RTL))"
+	grep -q 'pf_valid is unknown' build/xcheck/bad/xcheck.log
+
 ci:
-	signoff run signoff/holme_ibp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	signoff run signoff/holme_ibp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-ci
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
+
+# The whole rebuild, outside CI: every stage to GDS, the sign-off run, and
+# the project's own checks. Every check runs even when one before it fails.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/holme_ibp.toml -j $(NUM_CORES) --out build/signoff/holme_ibp || status=1; \
+	for check in scan-sim mbist-sim figures ir-loads xcheck; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Scan shift and MBIST on a netlist written from SIM_DB. Verilator runs the
+# kit's combinational models with tb/asap7_sequential_cells.v in about a
+# minute, and since it has no X every run repeats from all-zero, all-one and
+# random starting states. SIM_TOOL=icarus runs the kit's own models in four
+# states instead, once, in about 20 minutes for the shift.
+SIM_DB      ?= $(RESULTS)/6_final.odb
+SIM_DIR     ?= build/scan_helper/$(basename $(notdir $(SIM_DB)))
+SIM_TOOL    ?= verilator
+SIM_THREADS := 4
+KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+ifeq ($(SIM_TOOL),icarus)
+SIM_STARTS := 0
+SIM_BUILD = iverilog -g2012 -s $(1) -o $(2)/sim $(3) $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
+SIM_RUN = vvp -n $(1)/sim
+else
+SIM_STARTS := 0 1 2
+SIM_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
+	--x-initial unique --x-assign unique -j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	--top-module $(1) -Mdir $(2) -o sim $(3) tb/asap7_sequential_cells.v \
+	$(addprefix $(KIT_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+SIM_RUN = $(1)/sim +verilator+rand+reset+$$start +verilator+seed+$$((start + 1))
+endif
+
+# the kit models exist in RVT only, and the other flavours share their functions
+RVT_NETLIST = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g'
+
+SCAN_NETLIST ?= $(SIM_DIR)/holme_ibp.v
+SCAN_WORK = $(dir $(SCAN_NETLIST))
+SCAN_CHAINS = $(PYTHON_EXE) scripts/scan_chains.py $(SCAN_NETLIST) --models $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) \
+	tb/fakeram_256x64_model.sv --chains 16 --balance 1.02 --branch-root clk_core \
+	--exempt 'u_tap.*' 'u_core_reset.*' 'u_ring_reset.*'
+
+MBIST_MACRO_MODEL ?= tb/fakeram_256x64_model.sv
+MBIST_WORK ?= $(SIM_DIR)/mbist
+
+.PHONY: sim-netlist scan-sim scan-check scan-sim-bad mbist-sim mbist-check mbist-sim-bad
+
+sim-netlist:
+	mkdir -p $(SIM_DIR)
+	NETLIST=$(SIM_DIR)/holme_ibp.v openroad -threads $(SIM_THREADS) -no_splash -exit -db $(SIM_DB) scripts/write_netlist.tcl
+	$(RVT_NETLIST) $(SIM_DIR)/holme_ibp.v > $(SIM_DIR)/holme_ibp_rvt.v
+
+scan-sim: sim-netlist
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/holme_ibp.v
+
+# chains traced in the netlist, shifted, then held to the scan targets
+scan-check:
+	$(SCAN_CHAINS) --chain-file $(SCAN_WORK)chains.hex
+	$(RVT_NETLIST) $(SCAN_NETLIST) > $(SCAN_WORK)holme_ibp_rvt.v
+	mkdir -p $(SCAN_WORK)scan
+	$(call SIM_BUILD,holme_ibp_scan_tb,$(SCAN_WORK)scan,tb/holme_ibp_scan_tb.sv $(SCAN_WORK)holme_ibp_rvt.v \
+		tb/fakeram_256x64_model.sv) > $(SCAN_WORK)scan/build.log 2>&1 \
+		|| { grep -A2 -i "error" $(SCAN_WORK)scan/build.log | head -n 30; exit 1; }
+	for start in $(SIM_STARTS); do \
+		$(call SIM_RUN,$(SCAN_WORK)scan) +chains=$(SCAN_WORK)chains.hex > $(SCAN_WORK)scan/run_$$start.log 2>&1; \
+		grep "shift cycles\|^SCAN" $(SCAN_WORK)scan/run_$$start.log; \
+		grep -q "^SCAN PASS" $(SCAN_WORK)scan/run_$$start.log || exit 1; \
+	done
+	$(SCAN_CHAINS) --figures
+
+# one SI rewired past a flop must fail the chain figures, and one SE tied low
+# must fail the shift
+scan-sim-bad: sim-netlist
+	mkdir -p $(SIM_DIR)/skip $(SIM_DIR)/scan_enable
+	$(PYTHON_EXE) tests/cases/scan_rewire.py skip $(SIM_DIR)/holme_ibp.v $(SIM_DIR)/skip/holme_ibp.v
+	! $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/skip/holme_ibp.v > $(SIM_DIR)/skip/check.log 2>&1
+	grep "is on no chain" $(SIM_DIR)/skip/check.log
+	$(PYTHON_EXE) tests/cases/scan_rewire.py scan-enable $(SIM_DIR)/holme_ibp.v $(SIM_DIR)/scan_enable/holme_ibp.v
+	! $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/scan_enable/holme_ibp.v \
+		> $(SIM_DIR)/scan_enable/check.log 2>&1
+	grep "^SCAN FAIL" $(SIM_DIR)/scan_enable/check.log
+
+mbist-sim: sim-netlist
+	$(MAKE) --no-print-directory mbist-check
+
+# MBIST started and read through the TAP, at just under 900 MHz
+mbist-check:
+	mkdir -p $(MBIST_WORK)
+	$(call SIM_BUILD,holme_ibp_mbist_tb,$(MBIST_WORK),tb/holme_ibp_mbist_tb.sv $(SIM_DIR)/holme_ibp_rvt.v \
+		$(MBIST_MACRO_MODEL)) > $(MBIST_WORK)/build.log 2>&1 \
+		|| { grep -A2 -i "error" $(MBIST_WORK)/build.log | head -n 30; exit 1; }
+	for start in $(SIM_STARTS); do \
+		$(call SIM_RUN,$(MBIST_WORK)) > $(MBIST_WORK)/run_$$start.log 2>&1; \
+		grep "^status\|^macro\|MBIST" $(MBIST_WORK)/run_$$start.log; \
+		grep -q "^MBIST PASS" $(MBIST_WORK)/run_$$start.log || exit 1; \
+	done
+
+# macro 5 inverts bit 17 on reads of 0x5A, which the status must report
+mbist-sim-bad: sim-netlist
+	! $(MAKE) --no-print-directory mbist-check MBIST_MACRO_MODEL=tests/cases/fakeram_256x64_corrupt.sv \
+		MBIST_WORK=$(SIM_DIR)/mbist_corrupt > $(SIM_DIR)/mbist_corrupt.log 2>&1
+	grep "^status .* done 1 fail 0x020 address 0x5a macro 5" $(SIM_DIR)/mbist_corrupt.log
+	grep "^MBIST FAIL" $(SIM_DIR)/mbist_corrupt.log

@@ -167,7 +167,30 @@ are expected at sign-off.
 Area. The plan's estimate of about 17,700 flops at 0.36 um2 and 32,000 other cells at 0.095 um2 gave 9,400 um2 of cells, and the
 ten macros take 10 x 16.72 x 42 = 7,022 um2. The placed design of run r6 measures 16,677 um2 of cells, taps and macros. At 52%
 utilization that needs a core of 32,071 um2, which at 1.6:1 and on the site grid is 226.53 by 141.48 um (4,195 sites by 524
-rows), in a die of 228.69 by 143.64 um. The outline is fixed at RTL freeze from the measured area.
+rows), in a die of 228.69 by 143.64 um.
+
+RTL freeze. The RTL is frozen at commit c64f899, the RTL of runs r5 to r8. Later RTL changes need a reason from a report, a
+review or a failing test. Run r8 places the frozen RTL on the outline above with 16,888 um2 of cells, taps and macros, 211 um2
+more than r6, which is the 992 scan lockup latches that the clock-net stitching adds. That is 52.7% of the core, within one
+point of 52%, so the outline derived from r6 stands and is fixed from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 226.53 um (4,195 sites)
+     - 141.48 um (524 rows)
+     - 32,049 um2
+   * - Die
+     - 228.69 um
+     - 143.64 um
+     - 32,849 um2
+
+The macro channels that follow are 11.87 um wide (see Floorplan).
 
 Clocks, resets and modes
 ------------------------
@@ -269,8 +292,10 @@ Test
 ----
 
 Sixteen mux-D scan chains of SDFH flops, of equal length within 2%, are stitched by placement in sixteen vertical strips, each
-between its ``scan_in`` and ``scan_out`` pin on the south edge. A DLLx1 lockup latch is placed where a chain passes between
-``ring_clk`` and ``clk_core`` registers or between top-level branches of the ``clk_core`` tree. The TAP and the reset
+between its ``scan_in`` and ``scan_out`` pin on the south edge. Within a strip, the flops of each clock net (a clock gate's
+output, or the free net of ``clk_core`` or ``ring_clk``) are visited together, and a DLLx1 lockup latch is placed wherever a
+chain passes from one clock net to another. That covers every change between ``ring_clk`` and ``clk_core`` and every change
+between branches of the ``clk_core`` tree, since the tree builder can clock gated and free branches well apart. The TAP and the reset
 synchronizers are not scanned. Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the reset synchronizers
 are bypassed.
 

@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   if {[$master getType] eq "BLOCK"} {
     emit $out macro [$inst getBBox] $dbu
   } elseif {[string match TAPCELL* [$master getName]]} {
