@@ -67,11 +67,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# the routed repair reads 5_3_fillcell.odb and writes 5_route.odb
+# The routed repair reads 5_3_fillcell.odb and writes 5_route.odb. Its repair
+# is off by default (see flow/eco.tcl), so it renames and extracts only.
+IBP_ECO_REPAIR       ?= 0
 IBP_ECO_SETUP_MARGIN ?= 5
 IBP_ECO_HOLD_MARGIN  ?= 5
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco IBP_ECO_REPAIR=$(IBP_ECO_REPAIR) \
 		IBP_ECO_SETUP_MARGIN=$(IBP_ECO_SETUP_MARGIN) IBP_ECO_HOLD_MARGIN=$(IBP_ECO_HOLD_MARGIN)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb

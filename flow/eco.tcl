@@ -46,6 +46,17 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set margin_setup [expr {$::env(IBP_ECO_SETUP_MARGIN) * 1e-12}]
 set margin_hold [expr {$::env(IBP_ECO_HOLD_MARGIN) * 1e-12}]
+# The repair below is off unless IBP_ECO_REPAIR is 1. In run r8 its sizing
+# and hold buffers closed the flow's own view to -8 ps of setup (scan_en
+# into ring_clk registers) and -2.4 ps of hold, but the detailed route that
+# followed found 1.12 million violations in its first pass, with and without
+# the old guides, and was stopped. The database then goes on as routed.
+if {!$::env(IBP_ECO_REPAIR)} {
+  puts "eco: repair switched off"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
 if {$setup_before >= $margin_setup && $hold_before >= $margin_hold} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
