@@ -250,7 +250,7 @@ ci:
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/holme_ibp.toml -j $(NUM_CORES) --out build/signoff/holme_ibp || status=1; \
+	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) --out build/signoff/holme_ibp || status=1; \
 	for check in scan-sim mbist-sim figures ir-loads xcheck; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -26,6 +26,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from their driving instances"
 
+# Extraction orders every net's wires, and the GDS streamed from a DEF of
+# ordered wires lost 12 M2 segments in run r8. Without the repair the
+# database is therefore written before it is extracted.
+if {!$::env(IBP_ECO_REPAIR)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+
 set ::clock_tree_built 1
 source $::env(IBP_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -53,8 +61,6 @@ set margin_hold [expr {$::env(IBP_ECO_HOLD_MARGIN) * 1e-12}]
 # the old guides, and was stopped. The database then goes on as routed.
 if {!$::env(IBP_ECO_REPAIR)} {
   puts "eco: repair switched off"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 if {$setup_before >= $margin_setup && $hold_before >= $margin_hold} {

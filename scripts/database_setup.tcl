@@ -45,7 +45,11 @@ proc load_parasitics {script block corner spef} {
     set bare {}
     foreach line [split $annotation "\n"] {
       set pin [get_pins -quiet [string trim $line]]
-      if {[llength $pin] == 1 && [llength [get_property $pin clocks]]} {
+      # the tree builder's dummy loads drive no net, so they have nothing to annotate
+      if {[llength $pin] != 1 || ![llength [get_nets -quiet -of_objects $pin]]} {
+        continue
+      }
+      if {[llength [get_property $pin clocks]]} {
         lappend bare [get_full_name $pin]
       }
     }

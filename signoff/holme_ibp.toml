@@ -1,10 +1,14 @@
 include = "signoff/holme_ibp.limits.toml"
 design = "design.json"
 
+# the flow's build folder, build/flow/RUN (make RUN=...)
+[vars]
+run = "main"
+
 [files]
-synth = "build/flow/main/results/asap7/holme_ibp/base/1_2_yosys.v"
-odb = "build/flow/main/results/asap7/holme_ibp/base/6_final.odb"
-gds = "build/flow/main/results/asap7/holme_ibp/base/6_final.gds"
+synth = "build/flow/$run/results/asap7/holme_ibp/base/1_2_yosys.v"
+odb = "build/flow/$run/results/asap7/holme_ibp/base/6_final.odb"
+gds = "build/flow/$run/results/asap7/holme_ibp/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -76,6 +80,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps plain flops for mux-D scan flops and stitches the chains after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching places wherever a chain passes from one clock net to another"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -130,13 +139,6 @@ reason = "the counter snapshot is held in clk_core and reaches the ring data onl
 scheme = "qualified"
 from = ["u_mbist.fail", "u_mbist.fail_addr", "u_mbist.fail_macro"]
 reason = "the MBIST result is held while done is set, and the TAP captures it only through the synchronized done"
-
-# scan
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node*"]
-to = ["scan_out"]
-reason = "a chain that ends on a ring_clk flop drives its scan_out port, which is observed only in shift, when clk_core and ring_clk run in phase from one source"
 
 [power]
 mode = "func"
