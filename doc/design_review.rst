@@ -52,7 +52,9 @@ First review
      - high
      - Each bump is modelled as its pad on the M9 straps, with a bump row over the macro row, and M8 and M9 are widened until the
        measured load reads 2.4% or less.
-     - IR-drop run at the floorplan with 4 mW a macro, then the sign-off drop and the project's full-rate and MBIST drop runs
+     - IR-drop run at the floorplan with 4 mW a macro, then the sign-off drop and the project's full-rate and MBIST drop runs.
+       Run r8 passes the sign-off drop at the workload and misses 3% at the full-rate load (3.31% VDD, 4.39% VSS, estimates,
+       listed as pending)
    * - 7
      - Adding 4 mW to each macro on top of its Liberty energy counts about 6.5 mW a macro.
      - medium
@@ -64,7 +66,9 @@ First review
      - medium
      - In capture the clocks are asynchronous and each pulse clocks one domain. Only shift times them together, through lockup
        latches.
-     - sign-off capture and shift timing, and crossings in every mode
+     - sign-off capture and shift timing, and crossings in every mode. Run r8 misses hold in shift by 299 ps on
+       ``ring_clk`` registers into ``clk_core`` synchronizer first stages, because the ``ring_clk`` tree is about 300 ps
+       shorter (listed as pending)
    * - 9
      - A record cannot tell whether the alternate agreed with the provider, so the useful bit cannot be decided.
      - medium
@@ -84,7 +88,8 @@ First review
      - Fill stages behind a clock gate break the port-register skew target.
      - medium
      - No clock gate on any port register, and port-register arrivals are checked at SS and FF after the tree.
-     - port-register skew script at SS and FF after the clock tree
+     - port-register arrivals from the flow at SS and FF after the tree and after routing, ``make figures``, and signoff's
+       ``clocks`` check (run r8: -13.9 to +29.6 ps at SS from the register mean)
    * - 13
      - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
      - medium

@@ -9,3 +9,7 @@ r5 RTL c64f899 CKPT_DEPTH 24 on an estimated outline,detailed placement,-0.037,-
 r6 RTL c64f899 on the outline derived from r5,detailed placement and trial global route,-0.016,-0.471,-0.009 ideal clocks,0 (global route),not routed,16671,checkpoint_depth_24.rst
 r7 commit 7a76b21 clock tree and repair,clock tree (hold repair stopped at RSZ-0060),0.002,0.000,-0.053,not routed,not routed,18186,clock_tree.rst
 r7 global route of the r7 tree (clocks on M5 to M7 and on M4 to M7),global route (stopped with overflow),not read,not read,not read,not cleared after 30 to 90 extra iterations,not routed,18186,clock_tree.rst
+r8 commit 292348a clock tree with stitching by clock net,clock tree,0.0015,0.000,0.0045,not routed,not routed,17723,first_route.rst
+r8 global route,global route,-0.0351,-1.782,-0.0069,0 after 5 extra iterations,not routed,17723,first_route.rst
+r8 detailed route (RCX extraction before repair),detailed route,-0.0962,-3.404,-0.0234,0,0 after 4 iterations,17723,first_route.rst
+r8 sign-off run on the GDS (commit 55fb749),final,-0.0962,not read,-0.0234 (func FF); -0.299 (shift SS),0,routing and drc fail on the database written after extraction,17723,first_route.rst

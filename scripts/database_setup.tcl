@@ -46,7 +46,7 @@ proc load_parasitics {script block corner spef} {
     foreach line [split $annotation "\n"] {
       set pin [get_pins -quiet [string trim $line]]
       # the tree builder's dummy loads drive no net, so they have nothing to annotate
-      if {[llength $pin] != 1 || ![llength [get_nets -quiet -of_objects $pin]]} {
+      if {[llength $pin] != 1 || [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
         continue
       }
       if {[llength [get_property $pin clocks]]} {
