@@ -156,7 +156,8 @@ On the routed netlist of r8, ``make scan-sim`` shifts all 16 chains clean from t
 lockup latches, 34 clock or branch changes between registers) and ``make mbist-sim`` reads a clean March C- pass on all ten
 macros through the TAP. ``make figures`` gives 52.7% utilization at placement (55.3% after the tree), a 1.601 aspect ratio,
 10.3% SLVT and the insertion delays below. ``make ir-loads`` misses 3% at the full-rate lookup, 3.31% on VDD and 4.39% on VSS at
-1.25 times 60.6 mW, with the worst nodes at the south end of the base pair's channel (estimates).
+1.25 times 60.6 mW, with the worst nodes at the south end of the base pair's channel. The all-macro MBIST load at 1.25 times
+54.2 mW reads 2.64% on VDD and 2.27% on VSS. All four figures are estimates.
 
 =============================  ==========  ==========
 Clock insertion, registers     SS          FF

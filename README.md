@@ -8,13 +8,14 @@ MBIST engine and an IEEE 1149.1 TAP. Being flat, its own timing is the flat timi
 
 ![Routed layout of run r8](runs/holme_ibp_layout.png)
 
-Routed layout of run r8 (RTL c64f899, flow 55fb749), fill left out: macros in orange, one row with the base table's pair in the
+Routed layout of run r8 (RTL c64f899), fill left out: macros in orange, one row with the base table's pair in the
 centre and a single macro at each edge, the record entries in yellow, the checkpoints in green, the lookup pipeline in purple, the
 fill bus stages at the west and east edges.
 
-**The block is not signed off.** Run r8 took the frozen RTL through every stage to a routed database with no DRC violation and a
-GDS, and a whole `signoff` run was made on it. Setup, hold, removal and slew misses remain (signoff/pending), because the routed
-repair stage could not route its changes (runs/first_route.rst). `make signoff` has not yet been run from a clean checkout.
+**The block is not signed off.** Run r8 took the frozen RTL through every stage to a routed database, whose detailed route
+ended with no violation, and a GDS, and a whole `signoff` run was made on it. Setup, hold, removal and slew misses remain
+(signoff/pending), because the routed repair stage could not route its changes (runs/first_route.rst). `make signoff` has not
+yet been run from a clean checkout.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ repair stage could not route its changes (runs/first_route.rst). `make signoff` 
 | Outline | 1.6:1 | 226.53 x 141.48 um core, 1.601 | r8, `make figures` |
 | Placed cells | about 50,000 (ceiling 100,000) | 49,786 placed, 55,098 after the tree and repair (taps, fill and macros aside) | r8 |
 | SLVT share | at most 25% of cells | 10.3% | r8, `make figures` |
-| Static IR drop at 1.25 times the load | at most 3% per rail | full-rate lookup 3.31% VDD, 4.39% VSS (estimate); signoff's drop at the workload passes 2.4% | r8, `make ir-loads` and sign-off run |
+| Static IR drop at 1.25 times the load | at most 3% per rail | full-rate lookup 3.31% VDD, 4.39% VSS; all-macro MBIST 2.64% VDD, 2.27% VSS (estimates); signoff's drop at the workload passes 2.4% | r8, `make ir-loads` and sign-off run |
 | Scan chains | 16, lengths within 2% | 1,039 to 1,040 flops, 992 lockup latches, shift clean on the routed netlist | r8, `make scan-sim` |
 | MBIST | full pass on all ten macros through the TAP | pass on the routed netlist | r8, `make mbist-sim` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 30/30 and 20/20 | r8 sign-off run |
