@@ -127,13 +127,24 @@ electrical     fail      210 pins over the 320 ps slew limit at SS, worst 417 ps
 routing        fail      9,351 spacing and end-of-line markers, mostly corner spacing on M3 and M4
 drc            fail      12 M2 segments lost from the GDS, 15,975 V1 enclosure and 1,796 corner-spacing markers
 lvs            fail      the same 12 M2 segments
+sdc,           pass
+constrained,
+exceptions
+clocks         fail      one lockup latch's clock pin at 80.8 ps of slew at TT (limit 60); port registers within the bar
+goals          pass      7.0 lookups in 8 cycles, latency 4
+record         error     ``runs/signoff.csv`` has no row yet
 =============  ========  ====================================================================================================
+
+The verdict was SIGNOFF FAIL: 20 checks passed, and structure, crossings, routing, drc, lvs, slack, clocks, electrical and record
+failed.
 
 The routing, drc and lvs failures come from the database, not from the routes. An earlier sign-off run of the same routes, from
 a database written before any extraction, passed routing, drc and lvs (its netlist checks failed on the duplicate names, so it
 is not the record). OpenRCX orders every net's wires when it extracts, and the DEF written from ordered wires streamed to a GDS
 without 12 M2 segments. The routed stage now writes the database before it extracts. With that stage, the same routes give a GDS
-that passes lvs in a run of that check alone (``build/signoff-fix-lvs``).
+that passes lvs and routing in runs of those checks alone. The sign-off command notes the cause itself::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 
 ====================  ===========  ===========  ===========================================================================
 Slack item            SS           FF           Path
