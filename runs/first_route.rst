@@ -142,7 +142,7 @@ The routing, drc and lvs failures come from the database, not from the routes. A
 a database written before any extraction, passed routing, drc and lvs (its netlist checks failed on the duplicate names, so it
 is not the record). OpenRCX orders every net's wires when it extracts, and the DEF written from ordered wires streamed to a GDS
 without 12 M2 segments. The routed stage now writes the database before it extracts. With that stage, the same routes give a GDS
-that passes lvs and routing in runs of those checks alone. The sign-off command notes the cause itself::
+that passes lvs, routing and drc in runs of those checks alone (the deck on 69 of 345 windows, as in every run). The sign-off command notes the cause itself::
 
     note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 

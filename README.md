@@ -37,7 +37,7 @@ yet been run from a clean checkout.
 | Scan chains | 16, lengths within 2% | 1,039 to 1,040 flops, 992 lockup latches, shift clean on the routed netlist | r8, `make scan-sim` |
 | MBIST | full pass on all ten macros through the TAP | pass on the routed netlist | r8, `make mbist-sim` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 30/30 and 20/20 | r8 sign-off run |
-| Routing, DRC, LVS | clean | detailed route ended with no violation; the r8 database written after extraction fails all three, the same routes written before extraction pass routing and lvs | r8, runs/first_route.rst |
+| Routing, DRC, LVS | clean | detailed route ended with no violation; the r8 database written after extraction fails all three, the same routes written before extraction, as the routed stage now does, pass routing, drc and lvs in runs of those checks alone | r8, runs/first_route.rst |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, 9 failed (signoff/pending) | r8 sign-off run, 55fb749 |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
