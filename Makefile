@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -threads $(NUM_CORES) -no_splash -exit
 
-FLOW_SDC := $(addprefix constraints/holme_ibp_,flow.sdc common.sdc ports_at_speed.sdc crossings.sdc)
+FLOW_SDC := $(addprefix constraints/holme_ibp_,flow.sdc common.sdc ports_at_speed.sdc)
 
 # stage inputs, compared by content
 SYNTH_INPUTS     := $(RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_sw
 PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_detach.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/clock_trim.tcl flow/clock_arrivals.tcl
 GRT_INPUTS       := flow/route.mk flow/grt_report.tcl flow/final_layers.tcl
-ECO_INPUTS       := flow/eco.tcl $(FLOW_SDC)
+ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts grt route final ci-flow ir-floorplan check-floorplan-bad picture FORCE
 
@@ -67,12 +67,16 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The routed repair reads 5_3_fillcell.odb and writes 5_route.odb. Its repair
-# is off by default (see flow/eco.tcl), so it renames and extracts only.
-IBP_ECO_REPAIR       ?= 0
+# The routed stage runs in two sessions. flow/eco_extract.tcl names nets apart
+# from instances, writes 5_4_eco_in.odb and extracts it; flow/eco.tcl repairs
+# what that extraction shows, routes the changes and writes 5_route.odb.
+IBP_ECO_REPAIR       ?= 1
 IBP_ECO_SETUP_MARGIN ?= 5
 IBP_ECO_HOLD_MARGIN  ?= 5
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+$(RESULTS)/5_4_eco_in.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_in.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco IBP_ECO_REPAIR=$(IBP_ECO_REPAIR) \
 		IBP_ECO_SETUP_MARGIN=$(IBP_ECO_SETUP_MARGIN) IBP_ECO_HOLD_MARGIN=$(IBP_ECO_HOLD_MARGIN)
 
@@ -247,14 +251,28 @@ ci:
 
 # The whole rebuild, outside CI: every stage to GDS, the sign-off run, and
 # the project's own checks. Every check runs even when one before it fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) --out build/signoff/holme_ibp || status=1; \
-	for check in scan-sim mbist-sim figures ir-loads xcheck; do \
+	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp || status=1; \
+	for check in scan-sim mbist-sim figures ir-loads xcheck views; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Hand-off views of the routed block: a timing model for each corner, each in
+# a session of its own, and the abstract, netlist, parasitics and constraints
+VIEWS ?= $(WORK)/views
+.PHONY: views
+views:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS=slow \
+		IBP_VIEW_CORNER=SS IBP_VIEW_DIR=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS=fast \
+		IBP_VIEW_CORNER=FF IBP_VIEW_DIR=$(abspath $(VIEWS))
+	test -s $(VIEWS)/holme_ibp_SS.lib && test -s $(VIEWS)/holme_ibp_FF.lib && test -s $(VIEWS)/holme_ibp.lef \
+		&& test -s $(VIEWS)/holme_ibp.v && test -s $(VIEWS)/holme_ibp.spef && test -s $(VIEWS)/holme_ibp_func.sdc
 
 # Scan shift and MBIST on a netlist written from SIM_DB. Verilator runs the
 # kit's combinational models with tb/asap7_sequential_cells.v in about a

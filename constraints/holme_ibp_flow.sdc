@@ -24,4 +24,38 @@ source $constraints/holme_ibp_ports_at_speed.sdc
 set_multicycle_path -setup 9 -from [get_ports scan_en]
 # hold stays on the launch edge
 set_multicycle_path -hold 8 -from [get_ports scan_en]
-source $constraints/holme_ibp_crossings.sdc
+
+# resets
+# rst_n and ring_rst_n clear their synchronizers and trst_n the TAP
+# asynchronously, so each is bounded to one clk_core period
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
+# trst_n has no clock edge to hold against
+set_false_path -hold -from [get_ports trst_n]
+# In shift and capture the tester releases rst_n and ring_rst_n as ports of
+# the test clocks, with no minimum delay, and removal is timed at the reset
+# synchronizers. The same minimum here lets hold repair delay both resets.
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+
+# Crossings as in holme_ibp_crossings.sdc, except that the hold of clk_core
+# and ring_clk is timed with both clocks in phase, as shift times it, so that
+# hold repair covers shift's crossing paths too.
+
+# core to ring
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+# ring to core
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+# scan_en is a port of clk_core here, and the core to ring bound would hold
+# its paths into ring_clk registers to one clk_core period instead of the
+# nine that its multicycle path gives it
+set_max_delay 9999 -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# tap to core, mbist start and control
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
+# tap to core, no common edge for hold
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+
+# core to tap, mbist status
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
+# core to tap, no common edge for hold
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]

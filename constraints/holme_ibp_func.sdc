@@ -18,4 +18,5 @@ set_case_analysis 1 [get_pins u_mbist.mbist_enable*/QN]
 set constraints [file dirname [info script]]
 source $constraints/holme_ibp_common.sdc
 source $constraints/holme_ibp_ports_at_speed.sdc
+source $constraints/holme_ibp_resets_async.sdc
 source $constraints/holme_ibp_crossings.sdc

@@ -14,4 +14,5 @@ set_case_analysis 0 [get_ports scan_en]
 set constraints [file dirname [info script]]
 source $constraints/holme_ibp_common.sdc
 source $constraints/holme_ibp_ports_at_speed.sdc
+source $constraints/holme_ibp_resets_async.sdc
 source $constraints/holme_ibp_crossings.sdc

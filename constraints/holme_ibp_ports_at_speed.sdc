@@ -29,10 +29,3 @@ set_input_delay {*}$core_outside -max 555 [get_ports {scan_en test_mode scan_in[
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core_outside -max 555 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
-
-# resets
-# rst_n and ring_rst_n clear their synchronizers and trst_n the TAP
-# asynchronously, so each is bounded to one clk_core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
-# the same resets have no clock edge to hold against
-set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]

@@ -1,7 +1,7 @@
 # tester side, half of the 10 ns test clock
 set core_outside [at_mean_arrival clk_core]
-set core_inputs [get_ports {rst_n fe_valid fe_pc[*] fe_kind[*] fe_redirect fe_ckpt[*] fe_record[*] fill_in_valid fill_in_data[*] rt_valid rt_record[*] rt_target[*] pf_ready scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {fe_ready fe_redirect_ready pr_* fill_out_valid fill_out_data[*] rt_ready pf_valid pf_line[*] scan_out[*]}]
+set core_inputs [get_ports {rst_n fe_valid fe_pc[*] fe_kind[*] fe_redirect fe_ckpt[*] fe_record[*] fill_in_valid fill_in_data[*] rt_valid rt_record[*] rt_target[*] pf_ready scan_en test_mode}]
+set core_outputs [get_ports {fe_ready fe_redirect_ready pr_* fill_out_valid fill_out_data[*] rt_ready pf_valid pf_line[*]}]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
@@ -13,6 +13,40 @@ set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_rst_n ring_in_*}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_rst_n ring_in_*}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# scan ports
+# Each scan input and output is timed against the clock of the register at
+# its end of the chain: the chains keep to their clock nets, and some start
+# or end on ring_clk registers. Against clk_core, capture would bound those
+# with the crossing's one clk_core period.
+# the clock port found by walking back from a register's clock pin through
+# the buffers, inverters and clock gates of its tree
+proc scan_port_clock {register_pins} {
+  set pin [get_pins "[get_full_name [get_cells -of_objects [lindex $register_pins 0]]]/CLK"]
+  for {set level 0} {$level < 100} {incr level} {
+    set net [get_nets -of_objects $pin]
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      return [get_full_name $port]
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set pin [get_pins -quiet "[get_full_name $driver]/A"]
+    if {$pin eq ""} {
+      set pin [get_pins "[get_full_name $driver]/CLK"]
+    }
+  }
+  error "scan_port_clock: no clock port behind [get_full_name [lindex $register_pins 0]]"
+}
+foreach port [get_ports scan_in[*]] {
+  set outside [at_mean_arrival [scan_port_clock [get_fanout -from $port -endpoints_only -flat]]]
+  set_input_delay {*}$outside -max 5000 $port
+  set_input_delay {*}$outside -min 0 $port
+}
+foreach port [get_ports scan_out[*]] {
+  set outside [at_mean_arrival [scan_port_clock [get_fanin -to $port -startpoints_only -flat]]]
+  set_output_delay {*}$outside -max 5000 $port
+  set_output_delay {*}$outside -min 0 $port
+}
 
 # resets
 # In test mode the reset bypass joins rst_n and ring_rst_n combinationally to

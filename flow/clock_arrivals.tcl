@@ -11,8 +11,8 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
-# clock pins of clk_core registers, clock gates and macros aside
-proc core_register_pins {} {
+# clock pins of one clock's registers, clock gates and macros aside
+proc clock_register_pins {clock} {
   set pins {}
   foreach pin [sta::all_registers -clock_pins] {
     set master [[$pin instance] cell]
@@ -20,12 +20,16 @@ proc core_register_pins {} {
       continue
     }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path ne "NULL" && [lindex [split [$path tag]] 3] ne "clk_core"} {
+    if {$path ne "NULL" && [lindex [split [$path tag]] 3] ne $clock} {
       continue
     }
     lappend pins $pin
   }
   return $pins
+}
+
+proc core_register_pins {} {
+  return [clock_register_pins clk_core]
 }
 
 proc port_register_pins {} {

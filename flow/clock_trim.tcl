@@ -64,7 +64,7 @@ dict for {name driver} $drivers {
   lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
   insert_buffer -buffer_cell $::env(IBP_MACRO_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
     -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
-    -buffer_name macro_clock -net_name macro_clock
+    -buffer_name macro_clock -net_name macro_clock_net
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -103,7 +103,7 @@ dict for {name target} $targets {
     set pin_x [expr {[[$macro getBBox] xMin] / double($dbu) - 1.0}]
     set pin_y [expr {([[$macro getBBox] yMin] + [[$macro getBBox] yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell $::env(IBP_CLOCK_DELAY_CELL) -load_pins $pin -location [list $pin_x $pin_y] \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay
+      -buffer_name macro_clock_delay -net_name macro_clock_delay_net
     incr delayed
   }
 }
@@ -115,3 +115,76 @@ dict for {name target} $targets {
   puts [format "clock_trim: %s clocked at %.1f ps for a target of %.1f" $name [clock_arrival [get_pins $name/clk] max] $target]
 }
 report_clock_arrivals "macros hung"
+
+# ring_clk drives about a hundred registers through a tree of two levels,
+# about 325 ps ahead of clk_core's registers at SS in run r8's estimate. Shift runs both
+# clocks in phase, and its hold then failed by 299 ps from ring_clk registers
+# into clk_core synchronizers. A chain of delay buffers at the root of ring_clk
+# brings its registers' mean to clk_core's. Functional ring ports count from
+# ring_clk's own mean, so they move with it.
+proc ring_gap {} {
+  sta::worst_slack_cmd max
+  set ring {}
+  foreach pin [clock_register_pins ring_clk] {
+    set arrival [clock_arrival $pin max]
+    if {$arrival ne ""} {
+      lappend ring $arrival
+    }
+  }
+  return [expr {[register_mean max] - [mean $ring]}]
+}
+proc ring_port_loads {} {
+  set net [[[ord::get_db_block] findBTerm ring_clk] getNet]
+  return [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+}
+set ring_root [ring_port_loads]
+lassign [[sta::sta_to_db_inst [[lindex $ring_root 0] instance]] getLocation] root_x root_y
+set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set gap [ring_gap]
+puts [format "clock_trim: %d ring_clk registers %.1f ps ahead of clk_core's at SS" \
+  [llength [clock_register_pins ring_clk]] $gap]
+# one buffer first, to learn its delay, then as many as the gap holds
+set added 0
+set step 0
+while {$gap > 15 && $added < 40} {
+  set count 1
+  if {$step > 0} {
+    set count [expr {max(1, int($gap / $step))}]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(IBP_RING_DELAY_CELL) -load_pins [ring_port_loads] -location $root_location \
+      -buffer_name ring_clk_delay -net_name ring_clk_delay_net
+  }
+  incr added $count
+  estimate_parasitics -placement
+  set new_gap [ring_gap]
+  set step [expr {($gap - $new_gap) / $count}]
+  set gap $new_gap
+}
+puts [format "clock_trim: %d delay buffers at the root of ring_clk, its registers then %.1f ps ahead of clk_core's" \
+  $added $gap]
+
+# A register or latch that the tree left at the end of a long wire gets a
+# buffer of its own beside it. In run r8 two lockup latches read 99 and 80 ps
+# of clock slew here at SS, where every other register read 58 ps or less,
+# and one of them failed the 60 ps clock slew limit at TT after routing.
+set slow_sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[$pin instance] cell] ne "" && [[[$pin instance] cell] name] eq $::env(IBP_MACRO_MASTER)} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::env(IBP_CLOCK_SINK_SLEW)} {
+    lappend slow_sinks $pin
+  }
+}
+foreach pin $slow_sinks {
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] sink_x sink_y
+  puts [format "clock_trim: %s at %.1f ps of clock slew gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell $::env(IBP_CLOCK_SINK_BUFFER) -load_pins $pin \
+    -location [list [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]] \
+    -buffer_name clock_sink_buffer -net_name clock_sink_buffer_net
+}
+if {[llength $slow_sinks]} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}

@@ -22,6 +22,10 @@ export IBP_MACRO_LEAD         = 50
 export IBP_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export IBP_PORT_GROUPS        = fe_* pr_* fill_* rt_* pf_*
 export IBP_CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_L
+export IBP_RING_DELAY_CELL    = BUFx4_ASAP7_75t_L
+# clock pins above this slew at SS in the tree's estimate get a buffer
+export IBP_CLOCK_SINK_SLEW    = 70
+export IBP_CLOCK_SINK_BUFFER  = BUFx4_ASAP7_75t_L
 
 # Hold for every mode of the merged constraints. A margin of 15 ps left 14,202
 # endpoints to repair, most of them scan inputs, and took 11,349 buffers

@@ -1,70 +1,33 @@
-# run through the flow's own environment, on the routed and filled database:
+# Second session of the routed stage, run through the flow's environment:
 #   make -C $FLOW_HOME run RUN_SCRIPT=flow/eco.tcl ...
-# It repairs what extraction shows and writes 5_route.odb and 5_route.sdc,
-# from which the finishing stage goes on.
+# It repairs what extraction showed on 5_4_eco_in.odb, routes the changes,
+# and writes 5_route.odb and 5_route.sdc, from which the finishing stage goes on.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 source $::env(IBP_FLOW_DIR)/clock_arrivals.tcl
-
-# The incremental global route starts from the guides that the detailed
-# route followed, read before any net is renamed. Without them it routed
-# every net again, and the detailed route then found over a million
-# violations against the old wires.
-read_guides $::env(RESULTS_DIR)/route.guide
-
-# insert_buffer gives a buffer and its new net the same name when both
-# prefixes are equal, as the macro clock buffers of clock_trim.tcl have, and
-# the Verilog netlist then declares one name twice
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from their driving instances"
-
-# Extraction orders every net's wires, and the GDS streamed from a DEF of
-# ordered wires lost 12 M2 segments in run r8. Without the repair the
-# database is therefore written before it is extracted.
-if {!$::env(IBP_ECO_REPAIR)} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-}
 
 set ::clock_tree_built 1
 source $::env(IBP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# extracted parasitics, the same set at both corners
-proc extract_all {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# the parasitics that flow/eco_extract.tcl extracted from the same routes
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
-extract_all 5_4_eco_before
-report_stage_figures "routed"
+
+# The incremental global route starts from the guides that the detailed
+# route followed, renamed as the nets were. Without them it routed every net
+# again.
+read_guides $::env(RESULTS_DIR)/5_4_eco_in.guide
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set margin_setup [expr {$::env(IBP_ECO_SETUP_MARGIN) * 1e-12}]
 set margin_hold [expr {$::env(IBP_ECO_HOLD_MARGIN) * 1e-12}]
-# The repair below is off unless IBP_ECO_REPAIR is 1. In run r8 its sizing
-# and hold buffers closed the flow's own view to -8 ps of setup (scan_en
-# into ring_clk registers) and -2.4 ps of hold, but the detailed route that
-# followed found 1.12 million violations in its first pass, with and without
-# the old guides, and was stopped. The database then goes on as routed.
-if {!$::env(IBP_ECO_REPAIR)} {
-  puts "eco: repair switched off"
-  exit
-}
-if {$setup_before >= $margin_setup && $hold_before >= $margin_hold} {
-  puts "eco: nothing to repair"
+# With IBP_ECO_REPAIR at 0 the routes go on unrepaired.
+if {!$::env(IBP_ECO_REPAIR) || ($setup_before >= $margin_setup && $hold_before >= $margin_hold)} {
+  puts "eco: no repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -80,9 +43,11 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Setup is mended by sizing alone. Buffer removal crashed on extracted
-# parasitics (a segmentation fault in UnbufferMove), and rebuffering stops
-# on nets whose guides reach only some of their pins (RSZ-0074).
+# Slew, capacitance and fanout first, then setup by sizing alone. Buffer
+# removal crashed on extracted parasitics (a segmentation fault in
+# UnbufferMove), and rebuffering stopped on nets whose guides reach only some
+# of their pins (RSZ-0074).
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(IBP_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(IBP_ECO_HOLD_MARGIN) -verbose
@@ -103,36 +68,108 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the wires of every net on a new, resized or moved cell are routed again
-set touched [dict create]
+# The wires of every net on a new, resized or moved cell are routed again,
+# and those of the cells within two sites of them in their row. On run r8's
+# routes, with the changed cells' nets alone, the detailed route stopped at a
+# pin without an access point (DRT-1231) on a flop that the repair had not
+# touched.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+}
+# cells by row and 5 um column
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set column [expr {5 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend buckets [list [$box yMin] [expr {[$box xMin] / $column}]] $inst
+}
+set touched [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set key_column [expr {[$box xMin] / $column}]
+  set cells [list $inst]
+  foreach step {-1 0 1} {
+    set key [list [$box yMin] [expr {$key_column + $step}]]
+    if {![dict exists $buckets $key]} {
+      continue
+    }
+    foreach other [dict get $buckets $key] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - 2 * $site_width && [$other_box xMin] <= [$box xMax] + 2 * $site_width} {
+        lappend cells $other
+      }
+    }
+  }
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
+destroy_wires [dict values $touched]
+puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1
+# A pin that still has no access point stops the route. Its net's wires are
+# then destroyed too, and the route runs again, up to four times.
+set DRT_ARGS [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$DRT_ARGS} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 5 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  set nets {}
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: route attempt $attempt stopped at $pin without an access point; [$net getName] is routed again"
+    lappend nets $net
+  }
+  destroy_wires $nets
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-extract_all 5_4_eco_after
-report_stage_figures "after the routed repair"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# extracted after the database is written, for the report only
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+report_stage_figures "after the routed repair"
