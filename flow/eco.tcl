@@ -68,11 +68,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new, resized or moved cell are routed again,
-# and those of the cells within two sites of them in their row. On run r8's
-# routes, with the changed cells' nets alone, the detailed route stopped at a
-# pin without an access point (DRT-1231) on a flop that the repair had not
-# touched.
+# Every signal wire is routed again from the guides. On run r8's routes,
+# rerouting only the nets of the changed cells (and, in a second trial, of
+# the cells within two sites of them) stopped twice at pins without an access
+# point (DRT-1231) on flops that the repair had not touched, and the second
+# trial's route then kept 320 violations (shorts and spacing between new and
+# old wires) through 60 passes.
 proc destroy_wires {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -81,50 +82,21 @@ proc destroy_wires {nets} {
     }
   }
 }
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  lappend changed $inst
-}
-# cells by row and 5 um column
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set column [expr {5 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend buckets [list [$box yMin] [expr {[$box xMin] / $column}]] $inst
-}
-set touched [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set key_column [expr {[$box xMin] / $column}]
-  set cells [list $inst]
-  foreach step {-1 0 1} {
-    set key [list [$box yMin] [expr {$key_column + $step}]]
-    if {![dict exists $buckets $key]} {
-      continue
-    }
-    foreach other [dict get $buckets $key] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - 2 * $site_width && [$other_box xMin] <= [$box xMax] + 2 * $site_width} {
-        lappend cells $other
-      }
-    }
-  }
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-destroy_wires [dict values $touched]
-puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets routed again"
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend signal_nets $net
+  }
+}
+destroy_wires $signal_nets
+puts "eco: $changed cells new, resized or moved; all [llength $signal_nets] signal nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # A pin that still has no access point stops the route. Its net's wires are
@@ -158,6 +130,16 @@ for {set attempt 1} {1} {incr attempt} {
     lappend nets $net
   }
   destroy_wires $nets
+}
+
+# antennas, as the flow's own detailed route checks them: one round of
+# repair and route where any net breaks the rule
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+  repair_antennas
+  detailed_route {*}$DRT_ARGS
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+    puts "eco: antenna violations remain after one round of repair"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

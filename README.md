@@ -65,6 +65,7 @@ block off.
 | `make ir-loads` | static drop at 1.25 times the full-rate lookup and the all-macro MBIST loads |
 | `make xcheck` | four-state Icarus run in which no control output may be unknown after reset |
 | `make ir-floorplan`, `make picture` | static drop at the floorplan; the layout picture in `runs/` |
+| `make views` | hand-off views of the routed block in `build/flow/main/views`: a timing model of the func mode at SS and at FF, each written in a session of its own and without the inputs' driving cells, the abstract LEF, the netlist without physical-only cells, the SPEF and the func SDC as read |
 | `make *-bad` | each project check on its bad input from `tests/cases/`, passing only when the check fails |
 
 `build/` is a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
