@@ -268,7 +268,7 @@ within 10 um of the west edge and stage 2 within 10 um of the east edge. The fil
 Power grid
 ----------
 
-Signals use M1 to M7. Cell rails on M2 are strapped on M5 and M6, then M7, and wide straps on M8 and M9 carry the supply from
+Signals use M1 to M7. Cell rails on M2 are strapped on M5 (a VDD and VSS pair every 2.7 um) and M6 (every 5.4 um), then M7, and wide straps on M8 and M9 carry the supply from
 bumps on a 50 um array, VDD and VSS alternating, with a bump row over the macro row. Straps on M5 over every macro join its M4
 rails. Each bump is modelled as its pad on the M9 straps beneath it.
 
@@ -288,6 +288,11 @@ the registers that launch their inputs. That keeps the macro's hold (50 ps plus 
 buffer chains, and gives P2 the 50 ps that P1 can spare. Clock gates sit on each checkpoint and record entry, the history and the
 counters.
 
+``ring_clk`` clocks the ring node's registers through a tree of its own. Shift runs ``clk_core`` and ``ring_clk`` in phase from
+one tester clock, and data and chains pass between them there, so a chain of delay buffers at the root of ``ring_clk`` brings its
+registers' mean arrival to that of ``clk_core``'s registers at SS. Functional ring ports count from ``ring_clk``'s own mean, so
+they follow it.
+
 Test
 ----
 
@@ -301,3 +306,13 @@ are bypassed.
 
 MBIST is started and read through the TAP. The engine runs March C- on all ten macros in parallel at 900 MHz, in 2,560 cycles,
 and reports done, a fail flag per macro and the first failing address and macro.
+
+Hand-off views
+--------------
+
+``make views`` writes what a chip team needs from the routed block: a timing model of the func mode at SS and at FF, the
+abstract LEF, the netlist without physical-only cells, the extracted SPEF and the func constraints as read. Each corner's model
+is written in a session of its own, since with both corners loaded the fast model takes the slow delays. The model is written
+from the func constraints without their driving cells, which it would otherwise count into every arc from an input; the top
+counts its own drivers. The model's clock-to-output and its setup and hold times include the block's own tree, so the top balances
+its clock to the block's port timing, not to an ideal clock.

@@ -13,3 +13,6 @@ r8 commit 292348a clock tree with stitching by clock net,clock tree,0.0015,0.000
 r8 global route,global route,-0.0351,-1.782,-0.0069,0 after 5 extra iterations,not routed,17723,first_route.rst
 r8 detailed route (RCX extraction before repair),detailed route,-0.0962,-3.404,-0.0234,0,0 after 4 iterations,17723,first_route.rst
 r8 sign-off run on the GDS (commit 55fb749),final,-0.0962,not read,-0.0234 (func FF); -0.299 (shift SS),0,routing and drc fail on the database written after extraction,17723,first_route.rst
+r9 commit 1a99a17 clean clone; clock tree with ring_clk balanced and reset removal timed,clock tree,-0.0012,-0.001,0.0050 in the clk_core group; the flow SDC's scan_en into ring_clk hold reads -31.1 ns (see second_route.rst),not routed,not routed,17763,second_route.rst
+r9 global route,global route,-0.0292,-0.395,not read (same scan_en check),0 at 29.4% usage,not routed,17763,second_route.rst
+r9 detailed route (RCX extraction before the routed repair),detailed route,-0.0670,-1.496,not read (same scan_en check),0,0 after 8 passes,17763,second_route.rst
