@@ -53,8 +53,9 @@ First review
      - Each bump is modelled as its pad on the M9 straps, with a bump row over the macro row, and M8 and M9 are widened until the
        measured load reads 2.4% or less.
      - IR-drop run at the floorplan with 4 mW a macro, then the sign-off drop and the project's full-rate and MBIST drop runs.
-       Run r8 passes the sign-off drop at the workload and misses 3% at the full-rate load (3.31% VDD, 4.39% VSS, estimates,
-       listed as pending)
+       Run r8 passed the sign-off drop at the workload and missed 3% at the full-rate load (3.31% VDD, 4.39% VSS), in the
+       rails midway between M5 pairs; with M5 pairs every 2.7 um, run r9 reads 2.57% VDD and 2.20% VSS at the full-rate load
+       and 2.46% and 1.92% at the MBIST load (estimates), and passes the sign-off drop
    * - 7
      - Adding 4 mW to each macro on top of its Liberty energy counts about 6.5 mW a macro.
      - medium
@@ -66,9 +67,10 @@ First review
      - medium
      - In capture the clocks are asynchronous and each pulse clocks one domain. Only shift times them together, through lockup
        latches.
-     - sign-off capture and shift timing, and crossings in every mode. Run r8 misses hold in shift by 299 ps on
-       ``ring_clk`` registers into ``clk_core`` synchronizer first stages, because the ``ring_clk`` tree is about 300 ps
-       shorter (listed as pending)
+     - sign-off capture and shift timing, and crossings in every mode. Run r8 missed hold in shift by 299 ps on
+       ``ring_clk`` registers into ``clk_core`` synchronizer first stages, because the ``ring_clk`` tree was about 330 ps
+       shorter. Run r9 delays ``ring_clk`` at its root to ``clk_core``'s mean and times that hold in phase in the flow;
+       crossings pass, and shift and capture hold miss only on three scan inputs, by 39.8 ps (listed as pending)
    * - 9
      - A record cannot tell whether the alternate agreed with the provider, so the useful bit cannot be decided.
      - medium
@@ -89,7 +91,8 @@ First review
      - medium
      - No clock gate on any port register, and port-register arrivals are checked at SS and FF after the tree.
      - port-register arrivals from the flow at SS and FF after the tree and after routing, ``make figures``, and signoff's
-       ``clocks`` check (run r8: -13.9 to +29.6 ps at SS from the register mean)
+       ``clocks`` check (run r9: -11.7 to +36.3 ps at SS and -7.0 to +27.8 ps at FF from the port registers' own mean, a miss at
+       SS; the trim after the tree is not built)
    * - 13
      - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
      - medium

@@ -61,3 +61,78 @@ Global route finished with no overflow at 29.4% usage (r8: 28.5%); M5 carried 16
 With global-route parasitics, setup was -29.2 ps at SS (TNS -0.39 ns). The detailed route took 82 minutes on eight threads (peak
 15.3 GB) and ended with no violation after eight passes (36,510, 7,089, 5,758, 277, 41, 1, 1, 0), with no antenna violation.
 Extracted, before the routed repair, setup was -67.0 ps at SS (TNS -1.50 ns).
+
+Routed repair
+-------------
+
+The routed stage runs in two sessions. ``flow/eco_extract.tcl`` writes ``5_4_eco_in.odb`` before anything is extracted, then
+extracts it and writes the SPEF; ``flow/eco.tcl`` reads that database and SPEF in a session of its own. Three trials on r8's
+routes led to this shape:
+
+=========================================================  ==========================================================
+Trial on r8's routes                                       Result
+=========================================================  ==========================================================
+Repair and route in the session that extracted (r8)        1.12 million violations in the first pass, on wires that
+                                                           extraction had already reordered in that session
+Repair on the SPEF, reroute the changed cells' nets        stopped at a pin without an access point (DRT-1231) on an
+                                                           untouched flop, 4 minutes into the first pass
+Also the nets of cells within two sites of changed ones    the same stop in the third pass; after destroying that net's
+                                                           wires and routing again, 320 violations (shorts and spacing
+                                                           between new and old wires) held through 60 passes
+=========================================================  ==========================================================
+
+The stage therefore routes every signal wire again from the guides after the repair, as the first detailed route did. On r9
+the repair found 15 nets over the slew limit (20 buffers), sized 19 cells for setup (17 of them to a faster threshold voltage),
+which took setup from -67.0 ps to +5.3 ps in its view, and inserted 218 hold buffers. The detailed route then took 77 minutes
+(peak 16.8 GB, shared with the unrepaired comparison below) and ended with no violation and no antenna violation. Extracted again, setup read -24.9 ps at SS (TNS -0.15 ns): the new
+wires moved the critical nets' parasitics away from those the repair had used::
+
+    eco: 255 cells new, resized or moved; all 55507 signal nets routed again
+    stage_figures: after the routed repair setup WNS -24.9 ps, TNS -148.7 ps, hold WNS -31118.9 ps
+    stage_figures: after the routed repair 55693 cells (8300 buffers), 10.2% SLVT, area 30421 um2
+
+The hold figure is the flow's ``scan_en`` check described above.
+
+Sign-off
+--------
+
+@SIGNOFF@
+
+To see what the repair gained, the same routes before the repair (``5_4_eco_in.odb``) were finished in a folder of their own
+and given a whole sign-off run (not recorded): SIGNOFF FAIL, 25 checks passed. Setup was -67.0 ps at SS (38 endpoints), hold
+-19.9 ps at FF and -8.0 ps at TT (56 endpoints at FF, checkpoint history scan inputs), and 215 pins were over the slew limit
+(131 of them B2 pins behind the lookup's select nets, 35 scan enables); shift and capture missed only those same functional
+hold paths. The repair mended the hold and 208 of the slew misses and took 42 ps off the setup miss.
+
+Project checks on the routed netlist
+------------------------------------
+
+============================  ====================================================================================
+Check                         Result (run r9)
+============================  ====================================================================================
+``make scan-sim``             16 chains of 1,039 or 1,040 flops, 992 lockup latches, shift clean from three starting
+                              states
+``make mbist-sim``            full pass on all ten macros, started and read through the TAP
+``make figures``              utilization 52.7% at placement (55.5% after the tree and repairs), aspect 1.601, SLVT
+                              10.2%; clock insertion 413.5 ps at SS and 210.2 ps at FF; port registers -11.7 to
+                              +36.3 ps from their mean at SS and -7.0 to +27.8 ps at FF
+``make ir-loads``             full-rate lookup at 1.25 times (75.9 mW): 2.57% VDD, 2.20% VSS; all-macro MBIST
+                              (67.8 mW): 2.46% VDD, 1.92% VSS; all under 3% (estimates)
+============================  ====================================================================================
+
+These figures come from the same targets run on r9's database ahead of ``make signoff``'s own run of them, which writes the
+same reports in the clone's build folder.
+
+Weaknesses
+----------
+
+- Setup misses by 24.9 ps after the repair's reroute; the repair needs a margin for it, or a second round on the new routes.
+- The flow's constraints time ``scan_in`` as ports of ``clk_core``, so the inputs of the three chains that start on
+  ``ring_clk`` registers cross into ``ring_clk`` within one ``clk_core`` period there. The routed repair's setup sizing then
+  swapped their hold delay cells for fast buffers (``scan_in[9]``: HB4xp67 to BUFx4 SLVT), and they miss hold by 26 to 40 ps
+  in shift and capture, where the same routes before the repair passed at +23 ps.
+- The flow's ``scan_en`` hold check into ``ring_clk`` registers reads -31.1 ns (no common period), and can send hold repair
+  after paths that do not exist in any sign-off mode.
+- Two macros are clocked late against their targets after the tree (u_bank_t0.u_way0 at 433.9 ps for 362.5, u_bank_t0.u_way1
+  at 400.0 for 362.5); timing met at their paths, but the hang-up rule did not hold.
+- Port registers spread to +36.3 ps at SS against the 30 ps target.

@@ -6,39 +6,39 @@ ITTAGE scheme: a PC-indexed base table and four tagged tables hashed with growin
 instruction cache's 528-bit fill bus. The block `holme_ibp` is one flat level in ASAP7 at 900 MHz, with mux-D scan, a March C-
 MBIST engine and an IEEE 1149.1 TAP. Being flat, its own timing is the flat timing of the block.
 
-![Routed layout of run r8](runs/holme_ibp_layout.png)
+![Routed layout of run r9](runs/holme_ibp_layout.png)
 
-Routed layout of run r8 (RTL c64f899), fill left out: macros in orange, one row with the base table's pair in the
-centre and a single macro at each edge, the record entries in yellow, the checkpoints in green, the lookup pipeline in purple, the
-fill bus stages at the west and east edges.
+Routed layout of run r9 (RTL c64f899, flow 0a23fcd), fill left out: macros in orange, one row with the base table's pair in
+the centre and a single macro at each edge, the record entries in yellow, the checkpoints in green, the lookup pipeline in
+purple, the fill bus stages at the west and east edges.
 
-**The block is not signed off.** Run r8 took the frozen RTL through every stage to a routed database, whose detailed route
-ended with no violation, and a GDS, and a whole `signoff` run was made on it. Setup, hold, removal and slew misses remain
-(signoff/pending), because the routed repair stage could not route its changes (runs/first_route.rst). `make signoff` has not
-yet been run from a clean checkout.
+**The block is not signed off.** Run r9 rebuilt the frozen RTL from a clean clone with one `make signoff`: every stage to a
+routed, repaired database and a GDS, the whole `signoff` run with `--record`, and the project's checks (runs/second_route.rst).
+@VERDICT@ Setup at SS misses by 24.9 ps on one record bit, three scan input paths miss hold in shift and capture, and seven pins
+miss the slew limit; each stands in signoff/pending with its cause.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `workload`, r8 sign-off run |
-| Latency, fetch address to target | at most 5 cycles | 4 | bench `workload`, r8 sign-off run |
-| clk_core setup at SS, func and mbist | no negative slack | -96.2 ps, 42 endpoints, one record bit | r8 sign-off run, 55fb749 |
-| Hold at FF, func and mbist | no negative slack | -23.4 ps, 44 endpoints | r8 sign-off run, 55fb749 |
-| Shift and capture at SS and FF | no negative slack | hold -299 ps (ring_clk into clk_core synchronizers in shift), removal -69.6 ps, capture recovery -4.34 ns | r8 sign-off run, 55fb749 |
-| Slew | at most 320 ps | 210 pins over, worst 417 ps | r8 sign-off run, 55fb749 |
-| Port-register skew | within 30 ps of their mean at SS and FF | -13.9 to +29.6 ps at SS, -8.5 to +25.4 ps at FF from the register mean | r8 routed, `make figures` |
-| Clock insertion at the registers | | 419.8 ps mean at SS, 213.2 ps at FF | r8 routed, `make figures` |
-| Utilization | 52% | 52.7% at placement, 55.3% after the tree | r8, `make figures` |
-| Outline | 1.6:1 | 226.53 x 141.48 um core, 1.601 | r8, `make figures` |
-| Placed cells | about 50,000 (ceiling 100,000) | 49,786 placed, 55,098 after the tree and repair (taps, fill and macros aside) | r8 |
-| SLVT share | at most 25% of cells | 10.3% | r8, `make figures` |
-| Static IR drop at 1.25 times the load | at most 3% per rail | full-rate lookup 3.31% VDD, 4.39% VSS; all-macro MBIST 2.64% VDD, 2.27% VSS (estimates); signoff's drop at the workload passes 2.4% | r8, `make ir-loads` and sign-off run |
-| Scan chains | 16, lengths within 2% | 1,039 to 1,040 flops, 992 lockup latches, shift clean on the routed netlist | r8, `make scan-sim` |
-| MBIST | full pass on all ten macros through the TAP | pass on the routed netlist | r8, `make mbist-sim` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 30/30 and 20/20 | r8 sign-off run |
-| Routing, DRC, LVS | clean | detailed route ended with no violation; the r8 database written after extraction fails all three, the same routes written before extraction, as the routed stage now does, pass routing, drc and lvs in runs of those checks alone | r8, runs/first_route.rst |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed, 9 failed (signoff/pending) | r8 sign-off run, 55fb749 |
+| Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `workload`, r9 sign-off run |
+| Latency, fetch address to target | at most 5 cycles | 4 | bench `workload`, r9 sign-off run |
+| clk_core setup at SS, func and mbist | no negative slack | -24.9 ps, 5 endpoints, one record bit (r8: -96.2 ps) | r9 sign-off run, 0a23fcd |
+| Hold, func and mbist | no negative slack | +1.7 ps at FF, +10.5 ps at TT, +13.4 ps at SS (r8: -23.4 ps at FF) | r9 sign-off run, 0a23fcd |
+| Shift and capture at SS, TT and FF | no negative slack | hold -39.8 ps at SS on three scan inputs (r8: -299 ps), setup met, reset removal +80.5 ps (r8: -69.6 ps) | r9 sign-off run, 0a23fcd |
+| Slew and capacitance | at most 320 ps; Liberty's capacitance | 7 pins over, worst 410 ps (r8: 210 pins); one wire buffer at 24.2 fF against 23.0 fF | r9 sign-off run, 0a23fcd |
+| Port-register skew | within 30 ps of their mean at SS and FF | -11.7 to +36.3 ps at SS, -7.0 to +27.8 ps at FF from their mean (miss at SS) | r9 routed, `make figures` |
+| Clock insertion at the registers | | 413.5 ps mean at SS, 210.2 ps at FF | r9 routed, `make figures` |
+| Utilization | 52% | 52.7% at placement, 55.5% after the tree and repair | r9, `make figures` |
+| Outline | 1.6:1 | 226.53 x 141.48 um core, 1.601 | r9, `make figures` |
+| Placed cells | about 50,000 (ceiling 100,000) | 49,817 placed, 55,721 after the tree and the repairs (taps, fill and macros aside) | r9 |
+| SLVT share | at most 25% of cells | 10.2% | r9, `make figures` |
+| Static IR drop at 1.25 times the load | at most 3% per rail | full-rate lookup 2.57% VDD, 2.20% VSS (r8: 3.31%, 4.39%); all-macro MBIST 2.46% VDD, 1.92% VSS (estimates); signoff's drop at the workload passes 2.4% | r9, `make ir-loads` and sign-off run |
+| Scan chains | 16, lengths within 2% | 1,039 to 1,040 flops, 992 lockup latches, shift clean on the routed netlist | r9, `make scan-sim` |
+| MBIST | full pass on all ten macros through the TAP | pass on the routed netlist | r9, `make mbist-sim` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 30/30 and 20/20 | r9 sign-off run |
+| Routing, DRC, LVS | clean | @ROUTING@ | r9 sign-off run, 0a23fcd |
+| Whole sign-off run | SIGNOFF PASS | @WHOLE@ | r9 sign-off run, 0a23fcd |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
 
@@ -88,11 +88,17 @@ block off.
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- The routed repair (`flow/eco.tcl`) sizes and buffers well, but its detailed route found 1.12 million violations in its first
-  pass, so it is switched off and the setup, hold and slew misses it would mend remain.
-- Shift mode times `ring_clk` against `clk_core` with about 300 ps between their trees, and the reset synchronizers miss
-  removal in shift and capture. Both need work in the tree and the flow constraints.
-- Static drop at the full-rate lookup misses 3% at the south end of the base pair's channel.
-- The clock tree is the stock tree builder's, not the plan's trunk, and `flow/clock_trim.tcl` names each macro clock buffer
-  and its net alike (the routed stage renames the nets).
-- The r8 stages ran with stops and restarts in one build folder; `make signoff` from a clean checkout has not been run.
+- Setup at SS misses by 24.9 ps on one record bit. The routed repair closed it in its own view (+5.3 ps) on the extracted
+  routes, but it then routes every wire again, which moved the parasitics; the next repair needs a setup margin for that.
+- Three scan inputs of chains that start on `ring_clk` registers miss hold by up to 39.8 ps in shift and capture: the flow's
+  constraints bound them as `clk_core` ports crossing into `ring_clk` within one `clk_core` period, and the routed repair's
+  setup sizing swapped their hold delay cells for fast buffers.
+- Seven pins miss the slew limit and one wire buffer its capacitance limit; the routed repair's `repair_design` did not see them
+  in its own view.
+- Port registers spread to +36.3 ps from their mean at SS against 30 ps; the plan's trim after the tree is not built, and the
+  clock tree is the stock tree builder's, not the plan's trunk.
+- The flow's own constraints time `scan_en` into `ring_clk` registers with a multicycle hold whose clocks have no common period,
+  which reads -31.1 ns in the flow's reports; sign-off holds `scan_en` constant, so only the flow's reports and hold repair see
+  it (runs/second_route.rst).
+- Run r9's routed stage ran the script of commit 0a23fcd in a clone made at 1a99a17; the earlier stages read no file that
+  0a23fcd changed.
