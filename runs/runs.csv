@@ -16,3 +16,4 @@ r8 sign-off run on the GDS (commit 55fb749),final,-0.0962,not read,-0.0234 (func
 r9 commit 1a99a17 clean clone; clock tree with ring_clk balanced and reset removal timed,clock tree,-0.0012,-0.001,0.0050 in the clk_core group; the flow SDC's scan_en into ring_clk hold reads -31.1 ns (see second_route.rst),not routed,not routed,17763,second_route.rst
 r9 global route,global route,-0.0292,-0.395,not read (same scan_en check),0 at 29.4% usage,not routed,17763,second_route.rst
 r9 detailed route (RCX extraction before the routed repair),detailed route,-0.0670,-1.496,not read (same scan_en check),0,0 after 8 passes,17763,second_route.rst
+r9 sign-off run on the repaired routes and GDS (flow 0a23fcd; make signoff with --record),final,-0.0249,-0.149,+0.0017 (func FF); -0.0398 (shift SS on three scan inputs),0,routing drc and lvs pass,17787,second_route.rst

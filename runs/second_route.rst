@@ -96,7 +96,34 @@ The hold figure is the flow's ``scan_en`` check described above.
 Sign-off
 --------
 
-@SIGNOFF@
+The whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record`` on r9 ended::
+
+    SIGNOFF FAIL holme_ibp (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+=====================  ========================================================================================
+Check                  Result
+=====================  ========================================================================================
+slack                  setup -24.9 ps at SS in func and mbist (24 endpoints, one record bit from
+                       ``u_lookup.p3_way_hit[9]`` through an OR tree and a BUFx3 with a fanout of 32); hold met in
+                       func and mbist at every corner (+1.7 ps at FF); shift and capture hold -39.8 ps at SS,
+                       -32.0 ps at TT, -26.0 ps at FF on ``scan_in[7]``, ``[8]`` and ``[9]``; setup met in shift
+                       and capture; reset removal +80.5 ps
+electrical             7 pins over the 320 ps slew limit at SS (worst 410 ps, the inputs of four placement
+                       buffers on one net and a wire buffer's output) and that wire buffer, ``wire14556``, at
+                       24.2 fF against 23.0 fF at FF
+clocks                 every item passed but the r8 pending row for clock slew, which no longer matched a failure
+record                 21 figures written to runs/signoff.csv; failed only on the r8 pending row for the record
+routing, drc, lvs      pass (drc on 69 of the 345 windows that signoff draws)
+ir, power, grid        pass
+bench, coverage,       pass: 7.0 lookups in 8 cycles, latency 4; coverage 100% lines and branches with two
+mutants, gatesim,      written exclusions; mutants 30/30 and 20/20
+equiv, rtl
+crossings,             pass
+exceptions,
+constrained, sdc
+=====================  ========================================================================================
+
+The pending list of the run was r8's; it is now r9's (signoff/pending), without the rows that no longer fail.
 
 To see what the repair gained, the same routes before the repair (``5_4_eco_in.odb``) were finished in a folder of their own
 and given a whole sign-off run (not recorded): SIGNOFF FAIL, 25 checks passed. Setup was -67.0 ps at SS (38 endpoints), hold
@@ -120,8 +147,9 @@ Check                         Result (run r9)
                               (67.8 mW): 2.46% VDD, 1.92% VSS; all under 3% (estimates)
 ============================  ====================================================================================
 
-These figures come from the same targets run on r9's database ahead of ``make signoff``'s own run of them, which writes the
-same reports in the clone's build folder.
+``make signoff`` ran these after the sign-off run, with ``make xcheck`` (pass) and ``make views`` (timing models at SS and FF,
+abstract, netlist, SPEF and SDC written), and ended with exit status 2 from the failed sign-off after 339 minutes in all; the
+same targets run on r9's database from the main checkout while the sign-off ran gave the same figures.
 
 Weaknesses
 ----------

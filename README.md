@@ -14,8 +14,10 @@ purple, the fill bus stages at the west and east edges.
 
 **The block is not signed off.** Run r9 rebuilt the frozen RTL from a clean clone with one `make signoff`: every stage to a
 routed, repaired database and a GDS, the whole `signoff` run with `--record`, and the project's checks (runs/second_route.rst).
-@VERDICT@ Setup at SS misses by 24.9 ps on one record bit, three scan input paths miss hold in shift and capture, and seven pins
-miss the slew limit; each stands in signoff/pending with its cause.
+Its whole sign-off run ended SIGNOFF FAIL with 25 checks passed. Slack and electrical fail on the misses below; clocks and
+record failed only on pending rows left from run r8 that no longer matched a failure, and those rows are gone from the list.
+Setup at SS misses by 24.9 ps on one record bit, three scan input paths miss hold in shift and capture, seven pins miss the
+slew limit and one wire buffer its capacitance limit; each stands in signoff/pending with its cause.
 
 ## Targets and results
 
@@ -23,7 +25,7 @@ miss the slew limit; each stands in signoff/pending with its cause.
 |---|---|---|---|
 | Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `workload`, r9 sign-off run |
 | Latency, fetch address to target | at most 5 cycles | 4 | bench `workload`, r9 sign-off run |
-| clk_core setup at SS, func and mbist | no negative slack | -24.9 ps, 5 endpoints, one record bit (r8: -96.2 ps) | r9 sign-off run, 0a23fcd |
+| clk_core setup at SS, func and mbist | no negative slack | -24.9 ps, 24 endpoints, one record bit (r8: -96.2 ps) | r9 sign-off run, 0a23fcd |
 | Hold, func and mbist | no negative slack | +1.7 ps at FF, +10.5 ps at TT, +13.4 ps at SS (r8: -23.4 ps at FF) | r9 sign-off run, 0a23fcd |
 | Shift and capture at SS, TT and FF | no negative slack | hold -39.8 ps at SS on three scan inputs (r8: -299 ps), setup met, reset removal +80.5 ps (r8: -69.6 ps) | r9 sign-off run, 0a23fcd |
 | Slew and capacitance | at most 320 ps; Liberty's capacitance | 7 pins over, worst 410 ps (r8: 210 pins); one wire buffer at 24.2 fF against 23.0 fF | r9 sign-off run, 0a23fcd |
@@ -37,8 +39,8 @@ miss the slew limit; each stands in signoff/pending with its cause.
 | Scan chains | 16, lengths within 2% | 1,039 to 1,040 flops, 992 lockup latches, shift clean on the routed netlist | r9, `make scan-sim` |
 | MBIST | full pass on all ten macros through the TAP | pass on the routed netlist | r9, `make mbist-sim` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 30/30 and 20/20 | r9 sign-off run |
-| Routing, DRC, LVS | clean | @ROUTING@ | r9 sign-off run, 0a23fcd |
-| Whole sign-off run | SIGNOFF PASS | @WHOLE@ | r9 sign-off run, 0a23fcd |
+| Routing, DRC, LVS | clean | routing, drc and lvs pass (drc on 69 of the die's 345 windows, as signoff draws them); the detailed route and the routed repair's reroute both ended with no violation | r9 sign-off run, 0a23fcd |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: slack and electrical (signoff/pending), and clocks and record on stale pending rows only; figures recorded in runs/signoff.csv | r9 sign-off run, 0a23fcd |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
 
