@@ -61,7 +61,7 @@ block off.
 | `make ci` | the test command: testbench, mutants and coverage under `signoff`, the four-state reset check and its bad input, the flow through placement with its checks, the early sign-off run, and the floorplan check on a bad input |
 | `make signoff` | outside CI: every stage to GDS from a clean checkout, the whole `signoff` run, and the project's own checks below |
 | `make bench` | the testbench alone under `signoff` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under `build/flow/main`; `route` includes the routed repair (`flow/eco.tcl`) and `final` writes the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under `build/flow/main`; `route` includes the routed repair (`flow/eco_extract.tcl` and `flow/eco.tcl`) and `final` writes the GDS |
 | `make scan-sim`, `make mbist-sim` | shift through all 16 chains, and a full MBIST pass started and read through the TAP, on a netlist written from `SIM_DB` (the routed database by default) |
 | `make figures` | utilization, outline, SLVT share and clock insertion at SS and FF |
 | `make ir-loads` | static drop at 1.25 times the full-rate lookup and the all-macro MBIST loads |
