@@ -123,7 +123,10 @@ exceptions,
 constrained, sdc
 =====================  ========================================================================================
 
-The pending list of the run was r8's; it is now r9's (signoff/pending), without the rows that no longer fail.
+The pending list of the run was r8's; it is now r9's (signoff/pending), without the rows that no longer fail. A run of
+``signoff --only slack,clocks,electrical,record`` on r9's database with the new list (not recorded) read slack and electrical
+OPEN, every miss on a pending row; its clocks and record checks wait on the timing audits, which had not ended when this was
+written, so the new list is not yet confirmed for those two.
 
 To see what the repair gained, the same routes before the repair (``5_4_eco_in.odb``) were finished in a folder of their own
 and given a whole sign-off run (not recorded): SIGNOFF FAIL, 25 checks passed. Setup was -67.0 ps at SS (38 endpoints), hold
