@@ -23,7 +23,7 @@ SYNTH_INPUTS     := $(RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/fill_fences.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_detach.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/clock_trim.tcl flow/clock_arrivals.tcl
-GRT_INPUTS       := flow/route.mk flow/grt_report.tcl flow/final_layers.tcl
+GRT_INPUTS       := flow/route.mk flow/grt_repair.tcl flow/final_layers.tcl
 ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts grt route final ci-flow ir-floorplan check-floorplan-bad picture FORCE
@@ -72,7 +72,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # what that extraction shows, routes the changes and writes 5_route.odb.
 IBP_ECO_REPAIR       ?= 1
 IBP_ECO_SETUP_MARGIN ?= 5
-IBP_ECO_HOLD_MARGIN  ?= 5
+IBP_ECO_HOLD_MARGIN  ?= 0
 $(RESULTS)/5_4_eco_in.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
@@ -249,16 +249,25 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
 
-# The whole rebuild, outside CI: every stage to GDS, the sign-off run, and
-# the project's own checks. Every check runs even when one before it fails.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The whole rebuild, outside CI: every stage to GDS, then the sign-off run and
+# the project's own checks side by side. Every check runs even when one
+# before it fails. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+PROJECT_CHECKS := scan-sim mbist-sim figures ir-loads xcheck views
+.PHONY: signoff project-checks
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory project-checks > $(WORK)/project_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp || status=1; \
-	for check in scan-sim mbist-sim figures ir-loads xcheck views; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
+	wait $$checks || status=1; \
+	cat $(WORK)/project_checks.log; \
+	exit $$status
+
+project-checks:
+	status=0; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "project-checks: $$check FAILED"; }; \
 	done; \
 	exit $$status
 

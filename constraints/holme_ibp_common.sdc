@@ -14,6 +14,25 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 source /opt/signoff/sdc.tcl
 
+# the clock port found by walking back from a register's clock pin through
+# the buffers, inverters and clock gates of its tree
+proc scan_port_clock {register_pins} {
+  set pin [get_pins "[get_full_name [get_cells -of_objects [lindex $register_pins 0]]]/CLK"]
+  for {set level 0} {$level < 100} {incr level} {
+    set net [get_nets -of_objects $pin]
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      return [get_full_name $port]
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set pin [get_pins -quiet "[get_full_name $driver]/A"]
+    if {$pin eq ""} {
+      set pin [get_pins "[get_full_name $driver]/CLK"]
+    }
+  }
+  error "scan_port_clock: no clock port behind [get_full_name [lindex $register_pins 0]]"
+}
+
 # test access port
 set tck_outside [at_mean_arrival tck]
 set_input_delay {*}$tck_outside -max 10000 [get_ports {tms tdi}]

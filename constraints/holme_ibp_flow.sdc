@@ -21,9 +21,9 @@ source $constraints/holme_ibp_ports_at_speed.sdc
 # scan_en reaches about 16,700 scan flops and clock gates through a buffer
 # tree of about 1 ns at SS. It changes only between shift and capture, while
 # the tester runs clk_core at 100 MHz, so its setup gets nine clk_core periods
-set_multicycle_path -setup 9 -from [get_ports scan_en]
+set_multicycle_path -setup 9 -from [get_ports scan_en] -to [get_clocks clk_core]
 # hold stays on the launch edge
-set_multicycle_path -hold 8 -from [get_ports scan_en]
+set_multicycle_path -hold 8 -from [get_ports scan_en] -to [get_clocks clk_core]
 
 # resets
 # rst_n and ring_rst_n clear their synchronizers and trst_n the TAP
@@ -46,8 +46,10 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # ring to core
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 # scan_en is a port of clk_core here, and the core to ring bound would hold
-# its paths into ring_clk registers to one clk_core period instead of the
-# nine that its multicycle path gives it
+# its paths into ring_clk registers to one clk_core period instead of nine.
+# The multicycle paths above stop at clk_core registers, because across the
+# two periods, which share no common multiple that the timer accepts, their
+# hold check read -31.1 ns. Hold into ring_clk is timed in phase, as in shift.
 set_max_delay 9999 -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # tap to core, mbist start and control

@@ -19,33 +19,22 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # its end of the chain: the chains keep to their clock nets, and some start
 # or end on ring_clk registers. Against clk_core, capture would bound those
 # with the crossing's one clk_core period.
-# the clock port found by walking back from a register's clock pin through
-# the buffers, inverters and clock gates of its tree
-proc scan_port_clock {register_pins} {
-  set pin [get_pins "[get_full_name [get_cells -of_objects [lindex $register_pins 0]]]/CLK"]
-  for {set level 0} {$level < 100} {incr level} {
-    set net [get_nets -of_objects $pin]
-    set port [get_ports -quiet -of_objects $net]
-    if {$port ne ""} {
-      return [get_full_name $port]
-    }
-    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    set pin [get_pins -quiet "[get_full_name $driver]/A"]
-    if {$pin eq ""} {
-      set pin [get_pins "[get_full_name $driver]/CLK"]
-    }
-  }
-  error "scan_port_clock: no clock port behind [get_full_name [lindex $register_pins 0]]"
-}
+array unset scan_outside
 foreach port [get_ports scan_in[*]] {
-  set outside [at_mean_arrival [scan_port_clock [get_fanout -from $port -endpoints_only -flat]]]
-  set_input_delay {*}$outside -max 5000 $port
-  set_input_delay {*}$outside -min 0 $port
+  set clock [scan_port_clock [get_fanout -from $port -endpoints_only -flat]]
+  if {![info exists scan_outside($clock)]} {
+    set scan_outside($clock) [at_mean_arrival $clock]
+  }
+  set_input_delay {*}$scan_outside($clock) -max 5000 $port
+  set_input_delay {*}$scan_outside($clock) -min 0 $port
 }
 foreach port [get_ports scan_out[*]] {
-  set outside [at_mean_arrival [scan_port_clock [get_fanin -to $port -startpoints_only -flat]]]
-  set_output_delay {*}$outside -max 5000 $port
-  set_output_delay {*}$outside -min 0 $port
+  set clock [scan_port_clock [get_fanin -to $port -startpoints_only -flat]]
+  if {![info exists scan_outside($clock)]} {
+    set scan_outside($clock) [at_mean_arrival $clock]
+  }
+  set_output_delay {*}$scan_outside($clock) -max 5000 $port
+  set_output_delay {*}$scan_outside($clock) -min 0 $port
 }
 
 # resets

@@ -4,9 +4,10 @@ export CTS_BUF_LIST   = BUFx12_ASAP7_75t_L
 
 # The 32 record entries have gated trees of one shape over the same rows, and
 # with the tree's default double-spacing rule on their upper levels the
-# global route kept 218,000 tracks of overflow there. Without the rule it had
-# none. CTS_ARGS replaces the flow's own flags, so they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+# global route kept 218,000 tracks of overflow there. The rule is therefore
+# kept to the root nets, the trunk that every register shares. CTS_ARGS
+# replaces the flow's own flags, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr root_only
 export PRE_CTS_TCL    = $(IBP_FLOW_DIR)/cts_detach.tcl
 export POST_CTS_TCL   = $(IBP_FLOW_DIR)/cts_repair.tcl
 

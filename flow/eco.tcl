@@ -25,7 +25,8 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set margin_setup [expr {$::env(IBP_ECO_SETUP_MARGIN) * 1e-12}]
 set margin_hold [expr {$::env(IBP_ECO_HOLD_MARGIN) * 1e-12}]
-# With IBP_ECO_REPAIR at 0 the routes go on unrepaired.
+# IBP_ECO_REPAIR is 0 for no repair, 1 for threshold swaps alone, and 2 to
+# size, buffer and route every wire again after them.
 if {!$::env(IBP_ECO_REPAIR) || ($setup_before >= $margin_setup && $hold_before >= $margin_hold)} {
   puts "eco: no repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -39,8 +40,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# Setup first by threshold swaps alone. The flavours of a cell share its
+# outline and pins, so the routes stand as they are. The global router must
+# follow the changes, or marking their nets crashes it (a segmentation
+# fault in addDirtyNet).
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(IBP_ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+set swapped 0
+foreach inst [$block getInsts] {
+  set old [lindex [dict get $before [$inst getName]] 0]
+  if {$old ne [[$inst getMaster] getName]} {
+    if {[[[ord::get_db] findMaster $old] getWidth] != [[$inst getMaster] getWidth]} {
+      error "eco: [$inst getName] changed its outline from $old to [[$inst getMaster] getName]"
+    }
+    incr swapped
+  }
+}
+set setup_swapped [sta::worst_slack_cmd max]
+set hold_swapped [sta::worst_slack_cmd min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: %d threshold swaps, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  $swapped [expr {$setup_swapped * 1e12}] [expr {$hold_swapped * 1e12}] $electrical]
+if {$::env(IBP_ECO_REPAIR) < 2 || ($setup_swapped >= 0 && $hold_swapped >= 0 && $electrical == 0)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  report_stage_figures "after the routed repair"
+  exit
+}
+
+# What swaps cannot mend is sized and buffered, and every signal wire is
+# routed again, which takes about as long as the first detailed route.
+remove_fillers
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Slew, capacitance and fanout first, then setup by sizing alone. Buffer
