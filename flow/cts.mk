@@ -4,10 +4,11 @@ export CTS_BUF_LIST   = BUFx12_ASAP7_75t_L
 
 # The 32 record entries have gated trees of one shape over the same rows, and
 # with the tree's default double-spacing rule on their upper levels the
-# global route kept 218,000 tracks of overflow there. The rule is therefore
-# kept to the root nets, the trunk that every register shares. CTS_ARGS
-# replaces the flow's own flags, so they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr root_only
+# global route kept 218,000 tracks of overflow there. With the rule on the
+# root nets alone, the global route needed 28 of its 30 extra passes, 11% more
+# wire, and read setup -463.6 ps and hold -220.0 ps at SS, so the tree has no
+# rule. CTS_ARGS replaces the flow's own flags, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export PRE_CTS_TCL    = $(IBP_FLOW_DIR)/cts_detach.tcl
 export POST_CTS_TCL   = $(IBP_FLOW_DIR)/cts_repair.tcl
 
