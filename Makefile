@@ -207,7 +207,7 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 # testbench, mutants and the flow through placement, as CI runs them
 SIGNOFF_JOBS := 8
 
-.PHONY: bench ci
+.PHONY: bench ci ci-simulation
 
 bench:
 	signoff run signoff/holme_ibp.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
@@ -242,12 +242,22 @@ xcheck-bad:
 	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=build/xcheck/bad XCHECK_RTL="$(addprefix build/xcheck/bad/,$(RTL))"
 	grep -q 'pf_valid is unknown' build/xcheck/bad/xcheck.log
 
+# The simulations run beside the flow through placement, each with its own
+# threads, and the simulations' log follows the flow's.
 ci:
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory ci-simulation > build/ci-simulation.log 2>&1 & simulation=$$!; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-bad || status=1; \
+	wait $$simulation || status=1; \
+	cat build/ci-simulation.log; \
+	exit $$status
+
+ci-simulation:
 	signoff run signoff/holme_ibp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-ci
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
-	$(MAKE) ci-flow
-	$(MAKE) check-floorplan-bad
 
 # The whole rebuild, outside CI: every stage to GDS, then the sign-off run and
 # the project's own checks side by side. Every check runs even when one
@@ -272,16 +282,39 @@ project-checks:
 	exit $$status
 
 # Hand-off views of the routed block: a timing model for each corner, each in
-# a session of its own, and the abstract, netlist, parasitics and constraints
+# a session of its own, the abstract, netlist and parasitics, the constraints
+# of every mode, one session a mode, and the scan chain description
 VIEWS ?= $(WORK)/views
-.PHONY: views
+IBP_VIEW_TOLERANCE ?= 5
+VIEW_COMPARE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_views.tcl IBP_VIEW_DIR=$(abspath $(VIEWS))
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl IBP_VIEW_DIR=$(abspath $(VIEWS))
+VIEW_FILES := holme_ibp_SS.lib holme_ibp_FF.lib holme_ibp.lef holme_ibp.v holme_ibp.spef \
+	$(foreach mode,func mbist shift capture,holme_ibp_$(mode).sdc) holme_ibp_scan.json holme_ibp_scan.txt
+.PHONY: views views-bad
 views:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS=slow \
-		IBP_VIEW_CORNER=SS IBP_VIEW_DIR=$(abspath $(VIEWS))
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS=fast \
-		IBP_VIEW_CORNER=FF IBP_VIEW_DIR=$(abspath $(VIEWS))
-	test -s $(VIEWS)/holme_ibp_SS.lib && test -s $(VIEWS)/holme_ibp_FF.lib && test -s $(VIEWS)/holme_ibp.lef \
-		&& test -s $(VIEWS)/holme_ibp.v && test -s $(VIEWS)/holme_ibp.spef && test -s $(VIEWS)/holme_ibp_func.sdc
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ss CORNERS=slow IBP_VIEW_CORNER=SS
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ff CORNERS=fast IBP_VIEW_CORNER=FF
+	for mode in func mbist shift capture; do \
+		$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow IBP_VIEW_CORNER=SS IBP_VIEW_SDC=$$mode || exit 1; \
+	done
+	$(call SCAN_DESCRIPTION,$(VIEWS)/holme_ibp.v,$(VIEWS)/holme_ibp_scan) --source $(RESULTS)/6_final.odb
+	for view in $(VIEW_FILES); do test -s $(VIEWS)/$$view || { echo "views: no $$view"; exit 1; }; done
+	status=0; \
+	$(VIEW_COMPARE) RUN_LOG_NAME_STEM=view_arcs_ss CORNERS=slow IBP_VIEW_TOLERANCE=$(IBP_VIEW_TOLERANCE) || status=1; \
+	$(VIEW_COMPARE) RUN_LOG_NAME_STEM=view_arcs_ff CORNERS=fast IBP_VIEW_TOLERANCE=$(IBP_VIEW_TOLERANCE) || status=1; \
+	exit $$status
+
+# compare_views.tcl must fail on a model with one arc scaled and on one with an arc missing
+views-bad:
+	mkdir -p $(VIEWS)/bad
+	$(PYTHON_EXE) tests/cases/view_arc_change.py scale pr_valid rising_edge 1.25 $(VIEWS)/holme_ibp_SS.lib $(VIEWS)/bad/scaled_SS.lib
+	! $(VIEW_COMPARE) RUN_LOG_NAME_STEM=view_arcs_scaled CORNERS=slow IBP_VIEW_LIB=$(abspath $(VIEWS))/bad/scaled_SS.lib \
+		IBP_VIEW_TOLERANCE=100 > $(VIEWS)/bad/scaled.out
+	grep "compare_views: FAIL at SS, 2 arcs .*pr_valid, rise.*pr_valid, fall" $(VIEWS)/bad/scaled.out
+	$(PYTHON_EXE) tests/cases/view_arc_change.py drop fe_valid setup_rising $(VIEWS)/holme_ibp_SS.lib $(VIEWS)/bad/dropped_SS.lib
+	! $(VIEW_COMPARE) RUN_LOG_NAME_STEM=view_arcs_dropped CORNERS=slow IBP_VIEW_LIB=$(abspath $(VIEWS))/bad/dropped_SS.lib \
+		IBP_VIEW_TOLERANCE=$(IBP_VIEW_TOLERANCE) > $(VIEWS)/bad/dropped.out
+	grep "compare_views: FAIL 1 arcs missing from .*fe_valid setup_rising" $(VIEWS)/bad/dropped.out
 
 # Scan shift and MBIST on a netlist written from SIM_DB. Verilator runs the
 # kit's combinational models with tb/asap7_sequential_cells.v in about a
@@ -316,10 +349,14 @@ SCAN_CHAINS = $(PYTHON_EXE) scripts/scan_chains.py $(SCAN_NETLIST) --models $(wi
 	tb/fakeram_256x64_model.sv --chains 16 --balance 1.02 --branch-root clk_core \
 	--exempt 'u_tap.*' 'u_core_reset.*' 'u_ring_reset.*'
 
+# scan chain description for chip test, from netlist $(1) to $(2).json and $(2).txt
+SCAN_DESCRIPTION = $(PYTHON_EXE) scripts/scan_description.py $(1) --models $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) \
+	tb/fakeram_256x64_model.sv --chains 16 --json $(2).json --summary $(2).txt
+
 MBIST_MACRO_MODEL ?= tb/fakeram_256x64_model.sv
 MBIST_WORK ?= $(SIM_DIR)/mbist
 
-.PHONY: sim-netlist scan-sim scan-check scan-sim-bad mbist-sim mbist-check mbist-sim-bad
+.PHONY: sim-netlist scan-sim scan-check scan-sim-bad scan-description-bad mbist-sim mbist-check mbist-sim-bad
 
 sim-netlist:
 	mkdir -p $(SIM_DIR)
@@ -355,6 +392,14 @@ scan-sim-bad: sim-netlist
 	! $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/scan_enable/holme_ibp.v \
 		> $(SIM_DIR)/scan_enable/check.log 2>&1
 	grep "^SCAN FAIL" $(SIM_DIR)/scan_enable/check.log
+
+# one SI rewired past a flop leaves that flop on no chain, which the scan
+# description must refuse
+scan-description-bad: sim-netlist
+	mkdir -p $(SIM_DIR)/skip
+	$(PYTHON_EXE) tests/cases/scan_rewire.py skip $(SIM_DIR)/holme_ibp.v $(SIM_DIR)/skip/holme_ibp.v
+	! $(call SCAN_DESCRIPTION,$(SIM_DIR)/skip/holme_ibp.v,$(SIM_DIR)/skip/holme_ibp_scan) > $(SIM_DIR)/skip/description.log 2>&1
+	grep "scan_description: FAIL 1 scan flop on no chain" $(SIM_DIR)/skip/description.log
 
 mbist-sim: sim-netlist
 	$(MAKE) --no-print-directory mbist-check

@@ -311,8 +311,12 @@ Hand-off views
 --------------
 
 ``make views`` writes what a chip team needs from the routed block: a timing model of the func mode at SS and at FF, the
-abstract LEF, the netlist without physical-only cells, the extracted SPEF and the func constraints as read. Each corner's model
-is written in a session of its own, since with both corners loaded the fast model takes the slow delays. The model is written
-from the func constraints without their driving cells, which it would otherwise count into every arc from an input; the top
-counts its own drivers. The model's clock-to-output and its setup and hold times include the block's own tree, so the top balances
-its clock to the block's port timing, not to an ideal clock.
+abstract LEF, the netlist without physical-only cells, the extracted SPEF, the constraints of all four modes as signed off, and
+the scan chain description (production test is described in :doc:`test`). Each corner's model and each mode's constraints are
+written in a session of their own, since with both corners loaded the fast model takes the slow delays, and a second mode's
+constraints add to the first's. The database is read without the flow's merged constraints. The model is written from the func
+constraints without their driving cells and port loads, which the top counts with its own: a driving cell would be counted into
+every arc from an input, and a load present while the constraints time the tree stays in every output arc under a table that
+the top reads at its own load. The model's clock-to-output and its setup and hold times include the block's own tree, so the
+top balances its clock to the block's port timing, not to an ideal clock. ``make views`` then compares an input's setup, an
+output's clock-to-output and the tree's arcs of each model with the block's own timing of the same paths, within 5 ps.

@@ -1,0 +1,419 @@
+Holme-IBP integration notes
+===========================
+
+``holme_ibp`` is a hard block, placed once in each core of the chip. It is one flat level in ASAP7 with ten
+``fakeram_256x64`` macros, and it is handed over as its GDS, the abstract LEF, a Liberty timing model of the func mode at SS and
+at FF, the netlist without physical-only cells, the extracted SPEF and the func constraints as read (``make views``). What is
+seen at the ports and in the TAP's MBIST registers is specified in :doc:`interface`, and the reasons for the floorplan, grid and
+clocks are in :doc:`specification`.
+
+The block is not signed off (see `Known limits`_). Every figure below comes from run r9, the rebuild of the frozen RTL (commit
+c64f899) with the flow of commit 0a23fcd, and is kept in the tables marked with a run. The release rebuild will replace them.
+
+Outline and pins
+----------------
+
+The outline is fixed from the RTL freeze. Coordinates are in um from the lower left corner of the die, with the block in R0.
+
+.. list-table:: Outline (run r9, routed database)
+   :header-rows: 1
+
+   * - Box
+     - x
+     - y
+     - Size
+   * - Die, the abstract's ``SIZE``
+     - 0 to 228.69
+     - 0 to 143.64
+     - 228.69 x 143.64 um, 32,849 um2
+   * - Core
+     - 1.08 to 227.61
+     - 1.08 to 142.56
+     - 226.53 x 141.48 um, 1.601:1
+
+Every signal pin is a rectangle 0.032 um wide and 0.2 um deep at the die edge. On the north and south edges the pins are on M5
+at a pitch of 0.192 um. On the west and east edges the fill bus pins alternate between M4 and M6 at a pitch of 0.096 um, lowest
+first ``fill_in_valid`` and then ``fill_in_data[0]`` upward, and ``fill_out_*`` bit *n* lies at exactly the height of
+``fill_in_*`` bit *n*, so the cache team's bus continues straight on both sides. Ports are placed in the order listed below,
+with buses in index order, from west to east on the north edge and outward from the centre on the south edge. The abstract
+gives every pin's rectangle.
+
+.. list-table:: Pins (run r9, routed database)
+   :header-rows: 1
+   :widths: 20 38 8 12 22
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Span of pin centres
+   * - Fetch request
+     - ``fe_valid``, ``fe_redirect``, ``fe_kind``, ``fe_ckpt``, ``fe_record``, ``fe_pc`` (64 pins)
+     - north
+     - M5
+     - x 101.052 to 113.148
+   * - Fetch readies, prediction
+     - ``fe_ready``, ``fe_redirect_ready``, ``pr_valid``, ``pr_hit``, ``pr_conf``, ``pr_ckpt``, ``pr_record``,
+       ``pr_target`` (65 pins)
+     - north
+     - M5
+     - x 115.356 to 127.644
+   * - Prefetch
+     - ``pf_valid``, ``pf_ready``, ``pf_line`` (44 pins)
+     - south
+     - M5
+     - x 114.108 to 105.468
+   * - Retire update
+     - ``rt_valid``, ``rt_ready``, ``rt_record``, ``rt_target`` (53 pins)
+     - south
+     - M5
+     - x 105.276 to 95.292
+   * - Clocks, resets
+     - ``clk_core``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - south
+     - M5
+     - x 114.300 to 114.876
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_addr``, ``ring_in_data``, then the same five of
+       ``ring_out_*`` (102 pins)
+     - south
+     - M5
+     - x 115.068 to 134.844
+   * - TAP
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - south
+     - M5
+     - x 135.036 to 136.188
+   * - Scan control
+     - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - x 136.380 to 136.572
+   * - Scan chains
+     - ``scan_in[n]`` and ``scan_out[n]`` side by side at the middle of the *n*-th of sixteen 14.29 um strips
+     - south
+     - M5
+     - x 7.164 to 221.628
+   * - Fill bus in
+     - ``fill_in_valid``, ``fill_in_data[527:0]``
+     - west
+     - M4, M6
+     - y 13.980 to 64.668
+   * - Fill bus out
+     - ``fill_out_valid``, ``fill_out_data[527:0]``
+     - east
+     - M4, M6
+     - y 13.980 to 64.668
+   * - Supply
+     - ``VDD``, ``VSS``
+     - top
+     - M9
+     - the straps of `Power connection`_
+
+Macro row and blockages
+-----------------------
+
+The ten macros form one row across the core, from y = 79.08 to 121.08 um, in five facing pairs with the base table's pair in the
+centre. In each pair way 0 is placed in R180 on the west and way 1 in MX on the east, with the pair's channel between them.
+Back-to-back macros of neighbouring pairs abut, and the row's ends are flush with the core. Each macro is
+``u_bank_t<table>.u_way<way>.u_sram.u_macro``.
+
+.. list-table:: Macro row (run r9, routed database)
+   :header-rows: 1
+
+   * - Pair
+     - Way 0, R180, x
+     - Channel, x
+     - Way 1, MX, x
+   * - T1 (``u_bank_t1``)
+     - 1.080 to 17.800
+     - 17.800 to 29.666
+     - 29.666 to 46.386
+   * - T2 (``u_bank_t2``)
+     - 46.386 to 63.106
+     - 63.106 to 74.972
+     - 74.972 to 91.692
+   * - base (``u_bank_t0``)
+     - 91.692 to 108.412
+     - 108.412 to 120.278
+     - 120.278 to 136.998
+   * - T3 (``u_bank_t3``)
+     - 136.998 to 153.718
+     - 153.718 to 165.584
+     - 165.584 to 182.304
+   * - T4 (``u_bank_t4``)
+     - 182.304 to 199.024
+     - 199.024 to 210.890
+     - 210.890 to 227.610
+
+Inside the block, the cell rows are cut back 2 um around every macro, the macros block M1 to M4, and signals cross the row on M5
+and M7. Two exclusive fences hold the fill bus stages: ``fill_stage1`` at x 1.08 to 11.07 um and ``fill_stage2`` at x 217.62 to
+227.61 um, both from y 11.88 to 66.69 um. Signals are routed on M2 to M7, and M8 and M9 carry only the supply.
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so the chip routes no signal and no supply across
+the block. Its signals end at the edge pins, and its supply enters through the M9 pins.
+
+Power connection
+----------------
+
+The grid ends in straps on M8 (horizontal) and M9 (vertical), 2.0 um wide at a pitch of 6.0 um, VDD and VSS alternating 3 um
+apart. The M9 straps are the ``VDD`` and ``VSS`` pins and run from y = 1.071 to 142.569 um: 37 for VDD centred at
+x = 6.58 + 6\ *k* um and 38 for VSS centred at x = 3.58 + 6\ *k* um.
+
+The grid was designed and its drop analysed for bumps of the chip's 50 um array landing on the block, VDD and VSS alternating
+in both directions, with one row centred on the macro row and one column on the die centre. Each 16 um bump pad feeds the M9
+straps of its own net beneath it. The chip must place the block so that its array lands on these sites, or the drop figures
+below no longer hold:
+
+.. list-table:: Bump sites in block coordinates (run r9, routed database)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 14.345
+     - 64.345
+     - 114.345
+     - 164.345
+     - 214.345
+   * - 150.08
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 100.08
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 50.08
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 0.08
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The rows at y = 0.08 and 150.08 um lie on the die's south and north edges, and only the part of their pads over the die feeds
+the block.
+
+The block's own share of the static drop is at most 3% per rail at 1.25 times the larger of the full-rate lookup and the
+all-macro MBIST loads, counted from ideal sources at the bump pads to the cells. At the chip the drops of the levels add: the
+package, the bumps and any chip-level grid drop the supply before it reaches the pads, and the chip's budget must hold that
+drop plus the block's. The figures rest on the macro's abstract and on 4 mW for each macro accessed every cycle, so they are
+estimates.
+
+.. list-table:: Static drop at 1.25 times the load, SS (run r9, ``make ir-loads``), estimates
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+     - Limit
+   * - full-rate lookup
+     - 75.9 mW
+     - 2.57% (16.2 mV)
+     - 2.20% (13.9 mV)
+     - 3% per rail
+   * - all-macro MBIST
+     - 67.8 mW
+     - 2.46% (15.5 mV)
+     - 1.92% (12.1 mV)
+     - 3% per rail
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run's power check put the bench ``workload`` run at 61.98 mW, in the func mode at TT with ``clk_core`` at
+1.111 ns, on the routed netlist with its parasitics (run r9 sign-off run). The activity comes from a simulation without cell
+delays, so glitch power is left out, and the macros' power is only what their Liberty states. The figure is an estimate.
+
+Clocks
+------
+
+.. list-table:: Clocks (run r9)
+   :header-rows: 1
+
+   * - Clock
+     - func and mbist
+     - shift and capture
+     - Register clock arrival after the pin
+     - Source
+   * - ``clk_core``
+     - 1.111 ns
+     - 10 ns
+     - mean 413.5 ps at SS (latest), 210.2 ps at FF (earliest)
+     - r9 routed, ``make figures``
+   * - ``ring_clk``
+     - 5 ns
+     - 10 ns
+     - mean 2.3 ps after ``clk_core``'s at SS, through 13 BUFx4 at its root
+     - r9 clock tree stage
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     -
+     -
+
+The arrivals include the delay of the BUFx2 that the constraints place in front of every input, clock pins included: 34.7 ps at
+the ``clk_core`` pin at SS before derates (run r9). The chip's own driver takes its place. The clock pins load their drivers
+with 12.9 fF (``clk_core``), 2.4 fF (``ring_clk``) and 12.1 fF (``tck``) at SS (run r9 models).
+
+The three clocks are asynchronous to each other in func and mbist, and every crossing between them is inside the block, so
+the chip needs no relation between them there. In shift the tester drives ``clk_core`` and ``ring_clk`` in phase from one
+100 MHz source, and chains and data pass between the two domains. The block's own delay at the root of ``ring_clk`` brings its
+registers to ``clk_core``'s mean arrival, so the chip must bring both clocks to the block's pins with the same delay. Any skew
+between the two pins comes straight off the hold margin of the shift paths between the domains.
+
+Every port budget counts from the mean clock arrival of the block's registers, not from the clock pin: the constraints take as
+reference pin the register whose clock arrival is nearest that mean. A budget of 500 ps on ``fe_valid`` therefore leaves the
+fetch unit 500 ps from the moment the block's registers see the edge, which is the insertion above after the edge at the
+``clk_core`` pin. A chip-level tree that delivers ``clk_core`` to the block's pin that much earlier than to the fetch unit's
+registers meets the budgets as they were signed off. The minimum budgets are 0 ps, so an input must hold until the block's
+register mean arrival and an output holds at least until then. The Liberty model's arcs already include the block's tree, and
+its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and latest register clock arrival to a chip-level
+tree builder (see `Timing models`_).
+
+Resets
+------
+
+Each of the three resets is asserted asynchronously and can be asserted and released alone, in any order. No order between
+them is required at power-up or later. Their effect on the other domains is specified under Reset in :doc:`interface`.
+
+- ``rst_n`` is released on the second ``clk_core`` edge after it rises. The initialization sweep then takes 256 cycles, and
+  only after it do ``fe_ready``, ``fe_redirect_ready`` and ``rt_ready`` rise. ``clk_core`` must run for the release to happen.
+- ``ring_rst_n`` is released on the second ``ring_clk`` edge. Packets that arrive during the reset are lost, those for other
+  nodes included, so the ring must carry no packet through the node until the release.
+- ``trst_n`` puts the TAP in Test-Logic-Reset at once. It may be held low throughout functional use. Asserted while MBIST runs,
+  it stops MBIST, and the sweep runs before the readies rise again.
+
+In func and mbist each reset is bounded to one ``clk_core`` period (1.111 ns) from its pin to the synchronizer or the TAP, and
+its removal is handled by the synchronizer. Removal is timed only in shift and capture, where ``test_mode`` bypasses the
+synchronizers and the tester drives ``rst_n`` and ``ring_rst_n`` as ports of the test clocks.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are held low in functional use and during MBIST. The tester raises ``test_mode`` for shift and
+capture only, which bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` act on the registers directly and must be
+held steady through shift and around every capture pulse. ``scan_en`` high selects shift. ``trst_n`` is held low in both, so the
+TAP, which is not scanned, stays in reset. Shift runs ``clk_core`` and ``ring_clk`` together at 100 MHz. In capture each pulse
+clocks one domain.
+
+.. list-table:: Scan chains (run r9, ``make scan-sim``)
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Lockup latches
+     - Port budget
+   * - 16, ``scan_in[n]`` to ``scan_out[n]``
+     - 1,039 or 1,040
+     - 992
+     - 50% of the 10 ns test clock
+
+MBIST needs no test mode. It is started and read through the TAP while the block is in its functional mode, with ``clk_core``
+at 900 MHz, and runs for 2,560 cycles.
+
+Fill bus
+--------
+
+``fill_out_valid`` and ``fill_out_data`` repeat ``fill_in_valid`` and ``fill_in_data`` exactly two ``clk_core`` cycles later, in
+every state of the resets, whenever ``scan_en`` is low. The stage registers are on the scan chains, so shift carries chain data
+through them instead. The stages have no reset and no enable, and their registers hang on ungated
+branches of the tree, balanced with the other port registers. Both sides have a budget of 440 ps. Stage 1 is within 10 um of
+the west edge and stage 2 within 10 um of the east edge, and the bus crosses the block on M4 and M6 south of the macro row.
+
+Test access port
+----------------
+
+The block's TAP is an IEEE 1149.1 controller with a 4-bit instruction register, ``IDCODE`` 0x1B1D0001 and no boundary register.
+It sits on the core's internal TAP chain, not at device pins. ``tdo`` is launched on the rising edge of ``tck``, and both sides
+of the TAP have half a ``tck`` period (10 ns at 50 MHz). The falling-edge retiming of ``tdo`` that IEEE 1149.1 asks at a device
+pin is done by the chip-level TAP at the device pins, so the chip must not wire this block's ``tdo`` to a device pin directly.
+
+Timing models
+-------------
+
+The Liberty model is written for the func mode, one corner per session, from the routed database with its extracted parasitics.
+Its clock-to-output arcs and its setup and hold times include the block's own clock tree, and it has the clock tree path arcs of
+each clock. The tool that writes it sets the constraints' port delays and derates aside, so the model carries no on-chip
+variation, and the chip applies its own. The constraints are read for it without their driving cells and port loads, which the
+chip supplies. Each output table is indexed by the total capacitance on the net, the pin's own capacitance included, as a
+chip-level timer counts it. That capacitance is the block's own on the output net, from 0.1 fF (``pr_hit``) to 29.6 fF
+(``scan_out[6]``) at both corners, and the model gives it for every pin (run r9). Each output arc holds the latest delay, so
+hold at the chip must rest on the 0 ps minimum budgets above.
+
+``scripts/compare_views.tcl`` reads a few arcs of each model and times the same paths in the block, with the func constraints
+read as the model is meant to be written. Run r9's models fail it, for the causes given in the run record *Timing models
+against the block*.
+
+.. list-table:: Model less block, largest difference (run r9, ``scripts/compare_views.tcl``)
+   :header-rows: 1
+   :widths: 34 11 11 44
+
+   * - Arc
+     - SS
+     - FF
+     - Cause
+   * - input setup (``fe_valid``, ``fill_in_data[0]``)
+     - -42.2 ps
+     - -15.9 ps
+     - a BUFx2 driving every input, the clock pins included, is counted in the model
+   * - clock to output (``pr_valid``, ``fill_out_data[0]``, ``ring_out_valid``) at 4 fF
+     - +61.2 ps
+     - +24.8 ps
+     - the same drivers, and the 4 fF port load of the constraints counted twice (+11.7 ps at SS and +5.4 ps at FF with the
+       drivers aside, the tables read at 4 fF plus the pin's own capacitance)
+   * - ``clk_core`` register clock arrival, latest and earliest
+     - +48.1 ps
+     - +18.5 ps
+     - the driver at the ``clk_core`` pin
+
+Models written from r9's database without the driving cells and port loads agree with the block on every compared arc at SS
+and FF, with the output tables read at 4 fF plus the pin's own capacitance. The largest difference is 0.6 ps early, against a
+tolerance of 5 ps (run r9, ``scripts/compare_views.tcl``).
+
+Known limits
+------------
+
+.. list-table:: Open misses and estimates (run r9)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Limit
+     - Figure
+     - Source
+   * - Whole sign-off run
+     - SIGNOFF FAIL, 25 checks passed
+     - r9 sign-off run
+   * - Setup at SS, func and mbist
+     - -24.9 ps on one record bit inside the block (24 endpoints, TNS -0.149 ns)
+     - r9 sign-off run
+   * - Hold in shift and capture
+     - -39.8 ps at SS on the paths from ``scan_in[7]``, ``[8]`` and ``[9]``
+     - r9 sign-off run
+   * - Slew and capacitance
+     - 7 pins over 320 ps (worst 410 ps), one wire buffer at 24.2 fF against 23.0 fF
+     - r9 sign-off run
+   * - Port-register spread from their mean
+     - -11.7 to +36.3 ps at SS and -7.0 to +27.8 ps at FF, against 30 ps
+     - r9 routed, ``make figures``
+   * - Static drop and workload power
+     - estimates, resting on the macro's abstract and typical-only Liberty
+     - r9, ``make ir-loads`` and sign-off run
+   * - Timing model
+     - r9's models count a BUFx2 at every input, clock pins included, which moves their arcs by up to 61.2 ps at SS against
+       the block, and their output arcs are late by the 4 fF load (up to 11.7 ps). Models written without either agree within
+       0.6 ps. No on-chip variation.
+     - r9, ``scripts/compare_views.tcl``
+
+The macro comes with a typical view only, so the block's timing gives it twice the cell derate (10%), and figures that rest on it
+are estimates. The misses stand in the sign-off configuration's pending list with their causes.

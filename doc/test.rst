@@ -1,0 +1,414 @@
+Holme-IBP production test
+=========================
+
+``holme_ibp`` is tested in two ways. Its registers are full scan, with mux-D scan flops (SDFHx1) on 16 chains between the
+``scan_in`` and ``scan_out`` ports on the south edge, shifted by the tester at 100 MHz. Its ten ``fakeram_256x64`` macros are
+not scanned. They are tested at speed by a March C- engine, which the tester starts and reads through the block's IEEE 1149.1
+TAP. The ports and registers named here are specified in :doc:`interface`.
+
+The chain figures below were generated from the routed database of run r9 (RTL c64f899, flow 0a23fcd). The MBIST cycle counts
+come from the RTL and from the MBIST testbench run on the routed netlist of the same run.
+
+Scan chains
+-----------
+
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched after placement in sixteen vertical strips of
+equal flop count. A DLLx1 lockup latch is placed wherever a chain passes from one clock net to another, which covers every
+change between ``ring_clk`` and ``clk_core`` and between branches of the ``clk_core`` tree. The latch is clocked from the net of
+the flop before it and is open while that clock is low, so it holds the bit for the half period in which the next flop
+captures and adds no shift cycle.
+
+.. list-table:: Chains of run r9
+   :header-rows: 1
+
+   * - Chain
+     - Scan flops
+     - Lockup latches
+     - ``ring_clk`` flops
+     - Clock at ``scan_in``
+     - ``scan_out``
+   * - 0
+     - 1,039
+     - 51
+     - 0
+     - ``clk_core``
+     - inverted
+   * - 1
+     - 1,040
+     - 57
+     - 0
+     - ``clk_core``
+     - true
+   * - 2
+     - 1,040
+     - 57
+     - 0
+     - ``clk_core``
+     - true
+   * - 3
+     - 1,039
+     - 57
+     - 0
+     - ``clk_core``
+     - inverted
+   * - 4
+     - 1,040
+     - 57
+     - 0
+     - ``clk_core``
+     - true
+   * - 5
+     - 1,040
+     - 57
+     - 0
+     - ``clk_core``
+     - true
+   * - 6
+     - 1,039
+     - 60
+     - 0
+     - ``clk_core``
+     - inverted
+   * - 7
+     - 1,040
+     - 71
+     - 19
+     - ``ring_clk``
+     - true
+   * - 8
+     - 1,040
+     - 71
+     - 39
+     - ``ring_clk``
+     - true
+   * - 9
+     - 1,039
+     - 73
+     - 10
+     - ``ring_clk``
+     - inverted
+   * - 10
+     - 1,040
+     - 71
+     - 0
+     - ``clk_core``
+     - true
+   * - 11
+     - 1,040
+     - 71
+     - 0
+     - ``clk_core``
+     - true
+   * - 12
+     - 1,039
+     - 67
+     - 0
+     - ``clk_core``
+     - inverted
+   * - 13
+     - 1,040
+     - 64
+     - 0
+     - ``clk_core``
+     - true
+   * - 14
+     - 1,040
+     - 57
+     - 0
+     - ``clk_core``
+     - true
+   * - 15
+     - 1,040
+     - 51
+     - 0
+     - ``clk_core``
+     - true
+   * - all
+     - 16,635
+     - 992
+     - 68
+     -
+     -
+
+Every scan flop passes its bit on from its QN output, so each flop inverts, and a chain with an odd number of flops delivers
+the complement of ``scan_in`` at ``scan_out``. Lockup latches do not invert, and run r9 has no inverter on any chain. Chains 7,
+8 and 9 begin with the ring node's ``ring_clk`` flops and continue on ``clk_core`` after a lockup latch. Every chain ends on a
+``clk_core`` flop.
+
+The 66 registers of the block that are not scanned are the 62 flops of the TAP (``u_tap``), which ``trst_n`` holds in reset
+during scan, and the two flops of each reset synchronizer (``u_core_reset``, ``u_ring_reset``), which ``test_mode`` bypasses.
+The macros are covered by MBIST.
+
+Scan protocol
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``trst_n``
+     - 0
+     - 0
+   * - ``clk_core``, ``ring_clk``
+     - one 100 MHz tester clock, in phase
+     - a pulse of either, never of both
+   * - ``rst_n``, ``ring_rst_n``
+     - 1
+     - steady around every pulse
+   * - ``tck``
+     - free
+     - free
+
+In shift the tester drives ``clk_core`` and ``ring_clk`` in phase from one 100 MHz clock, so chains 7, 8 and 9 shift from one
+domain into the other through their lockup latches. A load or unload takes 1,040 cycles (10.4 us), the length of the longest
+chain. In capture each pulse clocks one domain, because paths between ``clk_core`` and ``ring_clk`` are not timed at the test
+clock.
+
+``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the logic behind them directly. That
+logic resets synchronously, since the scan flops have no reset pin, and a low reset during a capture pulse is captured like
+any other input. Both resets must be steady around every capture pulse, because in test mode each also reaches the ready and
+valid outputs that it gates, a path that the test constraints leave untimed. ``trst_n`` is held low, which keeps the TAP in
+Test-Logic-Reset with ``MBIST_CTRL.start`` clear, so the MBIST engine stays idle and the unscanned TAP flops stay constant.
+
+Every clock gate (72 ICGx1 cells in run r9) takes ``scan_en`` on its test enable. In shift every gated register is therefore
+clocked, and in capture each gate follows its functional enable.
+
+The test constraints give every input, ``scan_in`` included, 50% of the 10 ns period, so it may change from the rising edge
+of its clock until 5 ns after it. Every output, ``scan_out`` included, is valid from 5 ns after a rising edge until the next one.
+Both budgets count from the mean arrival of the clock at the block's registers. Each scan port is timed against the clock of
+the register at its end of the chain, so ``scan_in[7]``, ``scan_in[8]`` and ``scan_in[9]`` are timed against ``ring_clk``. The
+scan testbench changes ``scan_in`` 1 ns after the falling edge and samples ``scan_out`` 1 ns before the rising edge. On the
+routed netlist of run r9 it shifted 4,160 cycles through all 16 chains without a mismatch, from each of three starting states
+(``make scan-sim``). The hand-off views hold the constraints of shift and capture as signed off, as ``holme_ibp_shift.sdc``
+and ``holme_ibp_capture.sdc``.
+
+Scan description
+----------------
+
+``make views`` writes the chain description of the routed block beside the other hand-off views, as ``holme_ibp_scan.json``
+with a short summary in ``holme_ibp_scan.txt``. Both are generated by ``scripts/scan_description.py`` from the netlist ``holme_ibp.v``
+of the same views. The generator follows every chain from ``scan_in`` to ``scan_out`` through buffers and inverters and traces
+the clock of each cell back through the clock tree and clock gates to its port. It writes nothing and stops with an error when
+a chain is broken, a scan flop is on no chain, a cell's clock does not come from ``clk_core`` or ``ring_clk``, or a scan flop's
+enable does not come from ``scan_en``.
+
+.. list-table:: Fields of the description
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Contents
+   * - ``source``
+     - the database that the netlist was written from
+   * - ``shift``, ``capture``
+     - the port values of the protocol above
+   * - ``scan_flop_output``
+     - ``QN``, the inverting output that every scan flop drives the chain from
+   * - ``unscanned``
+     - registers on no chain, counted by unit and cell
+   * - ``chains[].scan_in``, ``scan_out``
+     - the chain's ports
+   * - ``chains[].length``
+     - scan flops on the chain, which is the number of shift cycles
+   * - ``chains[].scan_out_inverted``
+     - true when ``scan_out`` delivers the complement of the bit shifted in
+   * - ``chains[].lockup_latches``
+     - name, ``position`` in the cell order, ``after_flop`` (shift position of the flop before it) and clock of each latch
+   * - ``chains[].segments``
+     - runs of flops on one clock between lockup latches: clock, active edge, first and last shift position and length
+   * - ``chains[].cells``
+     - every flop and latch from ``scan_in`` to ``scan_out`` in order, with its cell, clock, active edge or open phase, and
+       ``inverted`` when it holds the complement of the bit applied at ``scan_in``
+
+Shift position 0 is the flop nearest ``scan_in``. After a load of *L* cycles, counted from 0, the flop at shift position *k*
+holds the bit applied in cycle *L* - 1 - *k*, complemented where its ``inverted`` field is true.
+
+MBIST
+-----
+
+The engine (``u_mbist``) runs March C- on the ten macros in parallel at ``clk_core``, one operation a cycle, through the collars
+in front of every macro input. It is started and read through the TAP, whose instruction register is 4 bits long and captures
+``0b0001``.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - ``0x1B1D0001``, captured in Capture-DR. Test-Logic-Reset selects it
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 1
+     - ``start``. Capture-DR loads its value and Update-DR sets it
+   * - 0x9
+     - ``MBIST_STATUS``
+     - 24
+     - read only, see below
+   * - any other
+     - ``BYPASS``
+     - 1
+     - captures 0
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``done``
+     - the march has ended
+   * - 10:1
+     - ``fail``
+     - bit 1 + *m* is set when a read of macro *m* returned a wrong word
+   * - 18:11
+     - first failing address
+     - address of the first read that failed
+   * - 22:19
+     - first failing macro
+     - the lowest macro number among those that failed that read
+   * - 23
+     - ``running``
+     - high from the start of the drain until ``done``
+
+The status reaches ``tck`` through two-flop synchronizers, and bits 22:1 read zero until ``done`` has arrived there, so the
+failure fields are valid in any word with ``done`` set. A clean pass reads ``0x000001``. The MBIST testbench's bad input, a macro
+5 that inverts bit 17 on reads of address 0x5A, reads ``0x2AD041``: ``done`` 1, ``fail`` 0x020, address 0x5A and macro 5.
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+
+   * - Macro
+     - Table and way
+     - Instance
+   * - 0, 1
+     - base, ways 0 and 1
+     - ``u_bank_t0.u_way0``, ``u_bank_t0.u_way1``
+   * - 2, 3
+     - T1, ways 0 and 1
+     - ``u_bank_t1.u_way0``, ``u_bank_t1.u_way1``
+   * - 4, 5
+     - T2, ways 0 and 1
+     - ``u_bank_t2.u_way0``, ``u_bank_t2.u_way1``
+   * - 6, 7
+     - T3, ways 0 and 1
+     - ``u_bank_t3.u_way0``, ``u_bank_t3.u_way1``
+   * - 8, 9
+     - T4, ways 0 and 1
+     - ``u_bank_t4.u_way0``, ``u_bank_t4.u_way1``
+
+TAP sequences
+~~~~~~~~~~~~~
+
+Instructions and data shift in at ``tdi`` least significant bit first. ``tdo`` changes on the rising edge of ``tck``, so each
+bit is read before the rising edge that shifts in the next. The chip-level TAP retimes ``tdo`` to the falling edge at the
+device pins. Each count below is of ``tck`` rising edges, starting and ending in Run-Test/Idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Step
+     - ``tms``
+     - TCK cycles
+   * - Test-Logic-Reset, then Run-Test/Idle
+     - 1, 1, 1, 1, 1, 0
+     - 6
+   * - instruction scan
+     - 1, 1, 0, 0, four shift cycles with 1 on the last, 1, 0
+     - 10
+   * - data scan of *n* bits
+     - 1, 0, 0, *n* shift cycles with 1 on the last, 1, 0
+     - *n* + 5
+   * - start: ``MBIST_CTRL``, then a data scan of 1 with ``tdi`` 1
+     -
+     - 16
+   * - select ``MBIST_STATUS``
+     -
+     - 10
+   * - one status read
+     -
+     - 29
+   * - end: ``MBIST_CTRL``, then a data scan of 1 with ``tdi`` 0
+     -
+     - 16
+
+``start`` is set at the last rising edge of its data scan, the one that leaves Update-DR. The tester then selects
+``MBIST_STATUS`` and reads it until ``done`` is set. A read captures the status at its third rising edge.
+
+Run length
+~~~~~~~~~~
+
+With the block idle when ``start`` is set, the run takes 2,568 ``clk_core`` cycles, 2.85 us at 900 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - ``clk_core`` cycles
+   * - ``start`` through the synchronizer into ``clk_core``
+     - 2
+   * - enable, drain and the first macro access
+     - 5
+   * - March C-, first macro access to last, 256 + 4 x 512 + 256
+     - 2,560
+   * - last access to ``done``
+     - 1
+   * - total
+     - 2,568
+
+The counts were taken from the engine's registers in the MBIST testbench on the routed netlist of run r9, which runs
+``clk_core`` at 1.112 ns and ``tck`` at 20 ns. ``done`` rose there 142 TCK cycles after the edge that set ``start``. The
+testbench polls, and its sixth status read, the first whose Capture-DR came after ``done`` had passed the synchronizer, returned
+``0x000001``, 200 TCK cycles after the start's instruction scan began. Every macro word was read five times and written five
+times. A tester that reads the status only once must place that read's Capture-DR at least 145 TCK cycles after the edge that
+set ``start``, with ``tck`` at 50 MHz and ``clk_core`` at 900 MHz, and leave a margin for requests in flight.
+
+Requests that the block had accepted before the start finish and are answered, and an update still pending writes first, so a
+busy block adds those cycles before the first macro access.
+
+Writing 0 to ``start`` ends MBIST. The initialization sweep then writes every set of every macro empty in 256 cycles, and the
+readies rise in the cycle after the last write, 260 ``clk_core`` cycles after ``start`` fell in the same run. The status holds
+until ``start`` is set again, which clears it, so a second run needs ``start`` cleared and set again.
+
+Conditions during MBIST
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Port
+     - Held
+   * - ``clk_core``
+     - running at 900 MHz, the rate at which the mbist constraints time the engine and the collars
+   * - ``tck``
+     - running during the scans. It may stop in Run-Test/Idle between them
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - ``trst_n``
+     - 1. A low ``trst_n`` clears ``start``, which stops the engine and runs the sweep
+   * - ``rst_n``
+     - 1. A low ``rst_n`` stops the engine and clears the status. With ``start`` still set, MBIST starts again after the reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - free. The ring node goes on working
+   * - ``fe_*``, ``rt_*``, ``pf_ready``
+     - free. The block holds ``fe_ready``, ``fe_redirect_ready`` and ``rt_ready`` low from the start until the sweep after the
+       run, as described under MBIST in :doc:`interface`
+   * - ``fill_in_*``
+     - free. The fill bus passes with its usual two cycles
