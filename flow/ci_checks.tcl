@@ -16,13 +16,15 @@ proc judge {ok what} {
   }
 }
 
-# every object query in the flow's constraints must match something
+# Every object query in the flow's constraints must match something. A query
+# with -quiet is a probe that may find nothing, such as the clock tree walk
+# behind the scan ports.
 set ::unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command ci_$command
   proc $command {args} [string map [list COMMAND $command] {
     set found [ci_COMMAND {*}$args]
-    if {![llength $found]} {
+    if {![llength $found] && "-quiet" ni $args} {
       lappend ::unmatched "COMMAND $args"
     }
     return $found
