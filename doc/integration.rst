@@ -3,7 +3,8 @@ Holme-IBP integration notes
 
 ``holme_ibp`` is a hard block, placed once in each core of the chip. It is one flat level in ASAP7 with ten
 ``fakeram_256x64`` macros, and it is handed over as its GDS, the abstract LEF, a Liberty timing model of the func mode at SS and
-at FF, the netlist without physical-only cells, the extracted SPEF and the func constraints as read (``make views``). What is
+at FF, the netlist without physical-only cells, the extracted SPEF, the constraints of all four modes and the scan chain
+description (``make views``, production test in :doc:`test`). What is
 seen at the ports and in the TAP's MBIST registers is specified in :doc:`interface`, and the reasons for the floorplan, grid and
 clocks are in :doc:`specification`.
 

@@ -280,8 +280,14 @@ rests on the macro's abstract is an estimate.
 Clock tree
 ----------
 
-``clk_core`` enters at the south centre. A trunk runs north through the base pair's channel, with branches to the west fill
-column, the east fill column, the south band, the channels and the north band. The port registers (P0, P3, ``fe_ready``,
+``clk_core`` enters at the south centre. The plan drew a trunk running north through the base pair's channel, with branches
+to the west fill column, the east fill column, the south band, the channels and the north band. The tree as built is the tree
+builder's own balanced tree of BUFx12 over all registers, with the trims below, and no hand-drawn trunk. Its registers' mean
+arrival is about 410 ps at SS and 210 ps at FF (run r10 after the tree), spread over about 125 ps at SS, and 5% OCV is paid on
+the part that launch and capture do not share. The tree builder clusters nearby sinks, so neighbouring registers share most
+of their path. A hand-drawn trunk has not been built, so whether it would share more has not been measured. Double-spacing
+on the root nets cost 11% more wire in the global route and broke its timing (runs/third_route.rst), so the tree is routed
+without a non-default rule. The port registers (P0, P3, ``fe_ready``,
 ``fe_redirect_ready``, retire, prefetch and both fill stages) sit behind no clock gate and are balanced to within 30 ps of their
 mean at SS and FF. The macros' clock pins are taken off the macro tree, hung on the register tree, and clocked about 50 ps before
 the registers that launch their inputs. That keeps the macro's hold (50 ps plus its 10% typical-view derate) from needing long

@@ -1,0 +1,126 @@
+Third route (run r10)
+=====================
+
+Run r9 (runs/second_route.rst) left setup 24.9 ps short at SS, because its routed repair sized and buffered cells and then
+routed every signal wire again, which moved the parasitics that the repair had judged. It also missed hold on three scan inputs
+and the slew limit on seven pins. Run r10 moves the repair to the global route, where changes cost no reroute, and keeps the
+routed stage to changes that leave every wire in place. Before r10 was started, each change was tried on r9's own databases.
+
+Global route against extraction
+-------------------------------
+
+The global route's parasitics were set against extraction on the same nets of r9: the estimate from r9's global route
+(``5_1_grt.odb``) and the RCX extraction of r9's detailed route before any repair (``5_4_eco_before.spef``). Wire capacitance
+agreed (extracted over estimated, 0.98 in total over 44,404 nets, median 0.89), so the gap is resistance: the estimate uses the
+platform's layer resistance, while the routes add vias and detours. The layer resistance was then scaled, with capacitance as
+the platform gives it, and the setup slack of the 2,416 endpoints that extraction read worst was compared:
+
+==================  ============  =======================================  ===========================
+Layer resistance    Setup WNS     100 worst endpoints, estimate minus       2,416 worst, median
+                    (estimate)    extraction (mean, largest)                estimate minus extraction
+==================  ============  =======================================  ===========================
+platform's          -29.2 ps      +14.7 ps, +53.0 ps                        +1.1 ps
+1.5 times           -99.1 ps      -24.1 ps, +31.8 ps                        -15.4 ps
+2 times             -175.1 ps     -67.3 ps, +15.6 ps                        -42.3 ps
+extraction          -67.0 ps
+==================  ============  =======================================  ===========================
+
+The mean over the 100 worst endpoints crosses zero near 1.2 times the platform's resistance, which ``flow/grt_repair.tcl``
+now uses (``IBP_GRT_RESISTANCE_SCALE``). The spread about that mean is about 30 ps either way, so setup is repaired on the
+global route to a margin of 35 ps (``IBP_GRT_SETUP_MARGIN``). Hold is repaired there to 15 ps, slew and capacitance with a
+20% margin. A trial of the stage on r9's tree (``4_cts.odb``, with r9's constraints, 4 threads) read setup -54.5 ps with the
+scaled estimate, against extraction's -67.0 ps on the same placement. It inserted 121 buffers on 74 nets over the slew limit,
+and setup repair reached +35.8 ps with 17 buffers and 106 resized cells (89 of them to a faster threshold voltage). Hold repair
+then found 3,534 endpoints within its 15 ps margin and inserted about 3,400 delay cells (2.0% of the area) in 40 minutes, but
+could not mend the worst, ``scan_in[9]`` into ``u_ring_node.ring_out_data[28]``, which r9's constraints still timed as a
+``clk_core`` port (-42.3 ps). With the hold cells and their routes, setup ended at +0.7 ps, so hold repair gave back the setup
+margin::
+
+    stage_figures: global route, scaled resistance setup WNS -54.5 ps, TNS -1530.2 ps, hold WNS -15.6 ps
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    stage_figures: global route, repaired setup WNS 0.7 ps, TNS 0.0 ps, hold WNS -42.3 ps
+    stage_figures: global route, repaired 59021 cells (8429 buffers), 9.7% SLVT, area 18137 um2
+
+Hold repair is not told the setup margin (``repair_timing -hold`` without ``-setup_margin``), which is how it spent it. That
+was found after run r10 had started, and is left for the next run.
+
+Threshold swaps on the routes
+-----------------------------
+
+The kit's three threshold flavours of a cell share its outline and pins and differ only in the implant layer, so a swap leaves
+every wire valid. ``flow/eco.tcl`` now repairs setup on the extracted routes by swaps alone and routes nothing. On r9's
+unrepaired routes it took setup from -67.0 ps to +5.3 ps with seven swaps::
+
+    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+    [INFO RSZ-0051] Resized 7 instances: 0 up, 0 up match, 0 down, 7 VT
+    eco: 7 threshold swaps, setup 5.3 ps, hold -19.9 ps, 215 slew and capacitance violations
+
+Hold and slew are left to the repair on the global route. The sizing, buffering and full reroute of r9 stay behind
+``IBP_ECO_REPAIR=2``. A first trial without the global router set up for incremental changes crashed in the router's
+callback (a segmentation fault in ``addDirtyNet``), so the stage starts an incremental global route before the swaps.
+
+The worst path
+--------------
+
+The worst setup path of r9's routes before any repair, read on the same extraction (-67.0 ps at SS), is not long in logic. It
+runs from ``u_lookup.p3_way_hit[9]`` through the way-select AND gates and two placement buffers (fanout 23 and 43), an
+AO221 at the end of the fanout-43 net (188 ps, mostly that net's wire), the XNOR of a tag compare and four levels of OR, and a
+BUFx3 with a fanout of 32 into ``u_records.entry[3477]``. What decides it is the clock: the launching register is clocked at
+428.3 ps and the capturing record entry at 343.2 ps, so 85 ps of skew works against the path::
+
+                      428.3  428.3   clock network delay (propagated)
+     43   47.4   63.8   49.3  718.5 v place10078/Y (BUFx5_ASAP7_75t_SL)
+      1    0.6   29.1  188.3  906.9 v _48410_/Y (AO221x1_ASAP7_75t_SL)
+     32   32.7  113.1   67.6 1416.8 v place8766/Y (BUFx3_ASAP7_75t_L)
+                      343.2 1454.2   clock network delay (propagated)
+                             -67.0   slack (VIOLATED)
+
+Against the registers' mean of 413.5 ps, the launch is 14.8 ps late and the capture 70.3 ps early. The record entries sit
+on gated branches that the tree builder clocked well ahead of the rest. The repairs close the path by speed, and the skew that
+causes it stays. Clocking the record entries' gates no earlier than the registers' mean would remove most of the cause, and
+is the next change to the clock trims.
+
+Constraints
+-----------
+
+The flow's constraints now time each ``scan_in`` and ``scan_out`` against the clock of the register at its end of the chain,
+as shift and capture do. On r9's placement, the clock tree stage then bounded ``scan_in[7]`` to ``[9]`` against
+``ring_clk`` (``4_cts.sdc``), and its hold figure read +0.3 ps where r9's read -31.1 ns: ``scan_en``'s multicycle paths now
+end at ``clk_core`` registers, and its hold into ``ring_clk`` registers is timed in phase as shift times it. The mean clock
+arrival is found once per clock for all scan ports, since each search times the whole tree.
+
+Clock tree
+----------
+
+A first start of r10 (commit 1e81a96) gave the tree's root nets the double-spacing rule, as a production block routes its
+trunk. The global route then needed 28 of its 30 extra passes to clear overflow (r9: 3), laid 874,389 um of wire against
+790,012 um on the same placement without the rule, and read setup -463.6 ps (TNS -74.8 ns) and hold -220.0 ps at SS before any
+repair, where r9's tree read -29.2 ps. The run was stopped there and started again from an empty folder at commit 41aef8a, with
+the rule off (``flow/cts.mk``). Where the rule costs so much is not yet found. The global route's picture of the clock nets
+was not read.
+
+The port registers spread -11.3 to +42.3 ps about their own mean at SS after the tree (r10's database before global route,
+the same as r9's). The late ones sit on five leaf buffers of the lookup's P0 registers (``u_lookup.request_pc``,
+``request_kind``, ``restore_ckpt``) and of ``pr_ckpt``. A trial on that database hung the 47 port registers more than 22 ps
+late one level up the tree, onto two nets. Those nets' buffers then drove far more load, and the spread grew to -12.0 to
++71.3 ps at SS, so the trial was dropped. A trim that gives the late registers a buffer of their own, sized for their load, is
+the next thing to try.
+
+Run r10
+-------
+
+Run r10 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` from a clean clone of commit 41aef8a in an empty build
+folder, with 12 threads throughout. The stages before the global route give the same databases as r9's (the synthesis,
+floorplan and placement inputs did not change), and took 22 minutes at 12 threads.
+
+======================  =========================================================================================
+Stage                   r10
+======================  =========================================================================================
+Clock tree              hold repair inserted 614 buffers as in r9; setup -1.2 ps, hold +0.3 ps (r9: -31.1 ns from the
+                        flow's ``scan_en`` check); 13 minutes
+Global route            no overflow, 29.4% usage, 790,013 um; setup -29.2 ps with the platform's resistance, -54.5 ps
+                        with 1.2 times it; hold -3.7 ps
+Repair on the global    121 slew buffers on 74 nets; setup to +35.8 ps with 17 buffers and 103 resized cells (86 to a
+route                   faster threshold voltage); hold repair on 3,530 endpoints within 15 ps, about 3,400 delay cells;
+                        then setup +0.7 ps, hold +11.8 ps, 59,024 cells, area 18,138 um2 (r9: 17,763); 37 minutes
+======================  =========================================================================================
