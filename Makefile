@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_sw
 PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_detach.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/clock_trim.tcl flow/clock_arrivals.tcl
 GRT_INPUTS       := flow/route.mk flow/grt_repair.tcl flow/final_layers.tcl
-ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl $(FLOW_SDC)
+ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_swap.tcl $(FLOW_SDC)
 
 .PHONY: synth floorplan place cts grt route final ci-flow ir-floorplan check-floorplan-bad picture FORCE
 
@@ -77,8 +77,13 @@ $(RESULTS)/5_4_eco_in.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_in.odb
+	rm -f $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco IBP_ECO_REPAIR=$(IBP_ECO_REPAIR) \
 		IBP_ECO_SETUP_MARGIN=$(IBP_ECO_SETUP_MARGIN) IBP_ECO_HOLD_MARGIN=$(IBP_ECO_HOLD_MARGIN)
+	if [ -f $(RESULTS)/5_4_eco_swaps.txt ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap; \
+	fi
+	test -s $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish

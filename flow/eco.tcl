@@ -43,31 +43,38 @@ foreach inst [$block getInsts] {
 # Setup first by threshold swaps alone. The flavours of a cell share its
 # outline and pins, so the routes stand as they are. The global router must
 # follow the changes, or marking their nets crashes it (a segmentation
-# fault in addDirtyNet).
+# fault in addDirtyNet). In run r10 the swapped cells' nets then lost their
+# wires in this session (15 nets open after five swaps), so the swaps are
+# written to a list, and flow/eco_swap.tcl applies them to the routed
+# database in a session of its own.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(IBP_ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 set swapped 0
+set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt.part w]
 foreach inst [$block getInsts] {
   set old [lindex [dict get $before [$inst getName]] 0]
   if {$old ne [[$inst getMaster] getName]} {
     if {[[[ord::get_db] findMaster $old] getWidth] != [[$inst getMaster] getWidth]} {
       error "eco: [$inst getName] changed its outline from $old to [[$inst getMaster] getName]"
     }
+    puts $swaps "[$inst getName] $old [[$inst getMaster] getName]"
     incr swapped
   }
 }
+close $swaps
 set setup_swapped [sta::worst_slack_cmd max]
 set hold_swapped [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: %d threshold swaps, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   $swapped [expr {$setup_swapped * 1e12}] [expr {$hold_swapped * 1e12}] $electrical]
 if {$::env(IBP_ECO_REPAIR) < 2 || ($setup_swapped >= 0 && $hold_swapped >= 0 && $electrical == 0)} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file rename -force $::env(RESULTS_DIR)/5_4_eco_swaps.txt.part $::env(RESULTS_DIR)/5_4_eco_swaps.txt
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   report_stage_figures "after the routed repair"
   exit
 }
+file delete $::env(RESULTS_DIR)/5_4_eco_swaps.txt.part
 
 # What swaps cannot mend is sized and buffered, and every signal wire is
 # routed again, which takes about as long as the first detailed route.
