@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. A second reading of
 the plan added six cases. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench tests
-are named by their ``+test`` argument.
+are named by their ``+test`` argument. In the release rebuild (run r10, commit 41aef8a) every bench test passed in the sign-off
+run, and sign-off timing passed in every mode at SS, TT and FF, though with 15 nets left open and without wire parasitics
+by the routed stage (runs/third_route.rst). The rows below give its figures where a row rests on a run.
 
 First review
 ------------
@@ -54,8 +56,8 @@ First review
        measured load reads 2.4% or less.
      - IR-drop run at the floorplan with 4 mW a macro, then the sign-off drop and the project's full-rate and MBIST drop runs.
        Run r8 passed the sign-off drop at the workload and missed 3% at the full-rate load (3.31% VDD, 4.39% VSS), in the
-       rails midway between M5 pairs; with M5 pairs every 2.7 um, run r9 reads 2.57% VDD and 2.20% VSS at the full-rate load
-       and 2.46% and 1.92% at the MBIST load (estimates), and passes the sign-off drop
+       rails midway between M5 pairs. With M5 pairs every 2.7 um, the release rebuild (run r10) reads 2.59% VDD and 2.18%
+       VSS at the full-rate load and 2.48% and 1.92% at the MBIST load (estimates), and passes the sign-off drop
    * - 7
      - Adding 4 mW to each macro on top of its Liberty energy counts about 6.5 mW a macro.
      - medium
@@ -69,8 +71,9 @@ First review
        latches.
      - sign-off capture and shift timing, and crossings in every mode. Run r8 missed hold in shift by 299 ps on
        ``ring_clk`` registers into ``clk_core`` synchronizer first stages, because the ``ring_clk`` tree was about 330 ps
-       shorter. Run r9 delays ``ring_clk`` at its root to ``clk_core``'s mean and times that hold in phase in the flow;
-       crossings pass, and shift and capture hold miss only on three scan inputs, by 39.8 ps (listed as pending)
+       shorter. Run r9 delays ``ring_clk`` at its root to ``clk_core``'s mean and times that hold in phase in the flow,
+       and run r10 times the scan ports against their chain end's clock in the flow too. In r10 crossings pass, and shift and
+       capture pass at SS, TT and FF (hold +2.6 ps at FF, reset removal +27.1 ps)
    * - 9
      - A record cannot tell whether the alternate agreed with the provider, so the useful bit cannot be decided.
      - medium
@@ -91,8 +94,8 @@ First review
      - medium
      - No clock gate on any port register, and port-register arrivals are checked at SS and FF after the tree.
      - port-register arrivals from the flow at SS and FF after the tree and after routing, ``make figures``, and signoff's
-       ``clocks`` check (run r9: -11.7 to +36.3 ps at SS and -7.0 to +27.8 ps at FF from the port registers' own mean, a miss at
-       SS; the trim after the tree is not built)
+       ``clocks`` check, which passes. Run r10 reads -13.5 to +35.8 ps at SS and -7.9 to +27.3 ps at FF from the port
+       registers' own mean, a miss at SS against 30 ps (listed as pending). The trim after the tree is not built
    * - 13
      - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
      - medium

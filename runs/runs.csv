@@ -17,3 +17,11 @@ r9 commit 1a99a17 clean clone; clock tree with ring_clk balanced and reset remov
 r9 global route,global route,-0.0292,-0.395,not read (same scan_en check),0 at 29.4% usage,not routed,17763,second_route.rst
 r9 detailed route (RCX extraction before the routed repair),detailed route,-0.0670,-1.496,not read (same scan_en check),0,0 after 8 passes,17763,second_route.rst
 r9 sign-off run on the repaired routes and GDS (flow 0a23fcd; make signoff with --record),final,-0.0249,-0.149,+0.0017 (func FF); -0.0398 (shift SS on three scan inputs),0,routing drc and lvs pass,17787,second_route.rst
+trial on r9's tree (4_cts.odb) with flow 1e81a96: repair on the global route at 1.2 times the layer resistance; 4 threads,global route,+0.0007,0.000,-0.0423 (scan_in[9] timed as a clk_core port by r9's constraints),0 at 29.4% usage,not routed,18137,third_route.rst
+trial on r9's routes (5_4_eco_in.odb) with flow 1e81a96: threshold swaps alone,detailed route,+0.0053,0.000,-0.0199 (FF; not repaired by swaps),0,0 (no wire changed),17763,third_route.rst
+r10 first start commit 1e81a96 (double-spacing rule on the clock root nets); stopped after the global route,global route,-0.4636,-74.823,-0.2200,0 after 28 extra passes; 874389 um,not routed,17763,third_route.rst
+r10 commit 41aef8a clean clone 12 threads; clock tree,clock tree,-0.0012,-0.001,+0.0003,not routed,not routed,17763,third_route.rst
+r10 global route after its repair (1.2 times the layer resistance),global route,+0.0007,0.000,+0.0118,0 at 29.4% usage,not routed,18138,third_route.rst
+r10 detailed route (RCX extraction before the threshold swaps),detailed route,-0.0220,-0.048,+0.0026,0,0 after 6 passes,18138,third_route.rst
+r10 routed after five threshold swaps,detailed route,+0.0081,0.000,+0.0026,0,0 (no wire changed),18138,third_route.rst
+r10 sign-off run on the routed database and GDS (commit 41aef8a; make signoff with --record),final,+0.0080,0.000,+0.0026 (func FF; shift and capture +0.0026),0,drc passes; routing and lvs fail on 15 open nets,18138,third_route.rst

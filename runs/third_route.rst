@@ -123,4 +123,92 @@ Global route            no overflow, 29.4% usage, 790,013 um; setup -29.2 ps wit
 Repair on the global    121 slew buffers on 74 nets; setup to +35.8 ps with 17 buffers and 103 resized cells (86 to a
 route                   faster threshold voltage); hold repair on 3,530 endpoints within 15 ps, about 3,400 delay cells;
                         then setup +0.7 ps, hold +11.8 ps, 59,024 cells, area 18,138 um2 (r9: 17,763); 37 minutes
+Detailed route          no violation after six passes (26,168, 6,191, 5,069, 150, 9, 0), 42 minutes on 12 threads
+                        (r9: 82 minutes on 8), peak 16.0 GB
+Extracted routes        setup -22.0 ps at SS (TNS -47.5 ps), hold +2.6 ps; r9 read -67.0 ps here
+Threshold swaps         five swaps, setup +8.1 ps, hold +2.6 ps, no slew or capacitance violation; nothing routed again
 ======================  =========================================================================================
+
+The routed stage's own lines::
+
+    stage_figures: routed setup WNS -22.0 ps, TNS -47.5 ps, hold WNS 2.6 ps
+    eco: 5 threshold swaps, setup 8.1 ps, hold 2.6 ps, 0 slew and capacitance violations
+    stage_figures: after the routed repair 59024 cells (8426 buffers), 9.7% SLVT, area 30421 um2
+
+The global route read +0.7 ps where extraction read -22.0 ps, within the spread measured on r9 but on the optimistic side,
+because hold repair had spent the setup margin (above). The swaps covered the rest.
+
+Open nets after the swaps
+-------------------------
+
+Run r10's sign-off found 15 nets open in the routing, lvs and parasitics checks::
+
+    fail opens: 15 of 58840 nets open: net8897 (place8892/A on M1 at 145.945 44.082 um does not reach place8896/A), ...
+    fail SS: 15 of 58838 loaded nets have no or partial parasitics (unrouted or open?): net8899, _22603_, ...
+
+The detailed route had left every net routed (``5_4_eco_in.odb``: no net of two or more pins without a wire). In
+``5_route.odb`` the 15 nets of the five swapped cells (``_48573_``, ``_70971_``, ``place8890``, ``place8897``,
+``place8899``) had no wire at all. Swapping the same five masters in a separate session, by ``swapMaster`` or by
+``replace_cell``, with or without the guides and the incremental global route, kept every wire, so the wires were lost in the
+repair's own session and not by the swap. The routed stage now writes the swaps to a list, and ``flow/eco_swap.tcl`` applies
+them to the detailed route's database in a session of its own and stops if any net has lost its wire. On r10's database it
+applied the same five swaps with every wire kept::
+
+    eco_swap: 5 threshold swaps applied, every net keeps its wire
+
+The sign-off timing of r10 saw those 15 nets without wire parasitics, so its slack on the five swapped cells' paths is
+optimistic by their wires.
+
+Sign-off
+--------
+
+The whole sign-off run of r10's ``make signoff SIGNOFF_FLAGS=--record`` took 30 minutes on 12 jobs (r9: about 90 on 8; the
+scan ports' mean clock arrival is now found once a clock, where r9's test constraints searched the whole tree for each of 32
+ports) and ended::
+
+    SIGNOFF FAIL holme_ibp (not signed off): 25 passed; failed: routing, lvs, parasitics; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================================================================================
+Check                       r10
+==========================  ==================================================================================
+slack                       pass in every mode at SS, TT and FF: setup +8.0 ps at SS (func and mbist, from
+                            ``u_lookup.p3_kind[2]`` into ``u_records.head_record[157]``), hold +2.6 ps at FF (a
+                            checkpoint scan path), shift and capture hold +2.6 ps at FF and reset removal
+                            +27.1 ps at FF; read without the wires of the 15 open nets
+electrical                  pass: no pin over 320 ps (worst 310 ps at SS) or over its capacitance (17.4 fF)
+clocks                      pass: clock slew 56.1 ps at TT; port skew 40.1 to 43.5 ps against signoff's bars
+routing, lvs, parasitics    fail on the 15 open nets described above
+drc, ir, power, grid        pass
+bench, coverage, mutants,   pass: 7.0 lookups in 8 cycles, latency 4; coverage 100% and 100%; mutants 30/30 and
+gatesim, equiv, rtl         20/20
+sdc, constrained,           pass
+exceptions, crossings
+==========================  ==================================================================================
+
+The project's checks ran beside it and all passed: scan shift through all 16 chains from three starting states, MBIST through
+the TAP from three starting states, the four-state reset check, the figures (utilization 52.7% at placement and 56.6% after the
+tree and repairs, aspect 1.601, SLVT 9.7%, insertion 414.5 ps at SS and 210.7 ps at FF, port registers -13.5 to +35.8 ps at
+SS and -7.9 to +27.3 ps at FF from their own mean), the static drop (full-rate lookup 2.59% VDD and 2.18% VSS, MBIST 2.48% and
+1.92%, estimates), and the views, whose timing models agreed with the block's own timing within 0.6 ps on every compared arc.
+``make signoff`` ended with status 2 from the failed sign-off, 163 minutes after it started (r9: 339 minutes).
+
+============================  =============  ==============
+Figure                        r9             r10
+============================  =============  ==============
+setup at SS, func             -24.9 ps       +8.0 ps
+hold at FF, func              +1.7 ps        +2.6 ps
+hold in shift and capture     -39.8 ps       +2.6 ps
+pins over the slew limit      7              0
+routed-stage reroute          every wire     none
+``make signoff``              339 minutes    163 minutes
+open nets                     0              15
+============================  =============  ==============
+
+Weaknesses
+----------
+
+- The 15 open nets. The fix is in the flow and was tried on r10's own database, but no clean rebuild has run it yet.
+- Hold repair on the global route spends the setup margin, since it is not given one.
+- The worst setup path owes its miss before repair to about 85 ps of clock skew, which no trim addresses yet.
+- The port registers miss their 30 ps target at SS by 5.8 ps.
+- r10 ran on 12 threads and r9 on 8, so their stage times do not compare one for one.
