@@ -70,8 +70,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # The routed stage runs in two sessions. flow/eco_extract.tcl names nets apart
 # from instances, writes 5_4_eco_in.odb and extracts it; flow/eco.tcl repairs
 # what that extraction shows, routes the changes and writes 5_route.odb.
+# Sign-off read run r10's worst path after the swaps 15 ps slower than this
+# stage did (-6.9 against +8.1 ps), for a cause not yet found, so the swaps
+# aim 20 ps above zero.
 IBP_ECO_REPAIR       ?= 1
-IBP_ECO_SETUP_MARGIN ?= 5
+IBP_ECO_SETUP_MARGIN ?= 20
 IBP_ECO_HOLD_MARGIN  ?= 0
 $(RESULTS)/5_4_eco_in.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
