@@ -8,15 +8,17 @@ description (``make views``, production test in :doc:`test`). What is
 seen at the ports and in the TAP's MBIST registers is specified in :doc:`interface`, and the reasons for the floorplan, grid and
 clocks are in :doc:`specification`.
 
-The block is not signed off (see `Known limits`_). Every figure below comes from run r9, the rebuild of the frozen RTL (commit
-c64f899) with the flow of commit 0a23fcd, and is kept in the tables marked with a run. The release rebuild will replace them.
+The block is not signed off (see `Known limits`_). The figures below come from run r10, the release rebuild: one
+``make signoff`` from a clean clone of commit 41aef8a, tagged as release 1.0. Each table names the run that measured it. The
+outline, pins, macro row and bump sites read on r10's routed database are the same as in run r9, the earlier rebuild of the
+frozen RTL (commit c64f899) with the flow of commit 0a23fcd.
 
 Outline and pins
 ----------------
 
 The outline is fixed from the RTL freeze. Coordinates are in um from the lower left corner of the die, with the block in R0.
 
-.. list-table:: Outline (run r9, routed database)
+.. list-table:: Outline (run r10, routed database, as in r9)
    :header-rows: 1
 
    * - Box
@@ -39,7 +41,7 @@ first ``fill_in_valid`` and then ``fill_in_data[0]`` upward, and ``fill_out_*`` 
 with buses in index order, from west to east on the north edge and outward from the centre on the south edge. The abstract
 gives every pin's rectangle.
 
-.. list-table:: Pins (run r9, routed database)
+.. list-table:: Pins (run r10, routed database, as in r9)
    :header-rows: 1
    :widths: 20 38 8 12 22
 
@@ -119,7 +121,7 @@ centre. In each pair way 0 is placed in R180 on the west and way 1 in MX on the 
 Back-to-back macros of neighbouring pairs abut, and the row's ends are flush with the core. Each macro is
 ``u_bank_t<table>.u_way<way>.u_sram.u_macro``.
 
-.. list-table:: Macro row (run r9, routed database)
+.. list-table:: Macro row (run r10, routed database, as in r9)
    :header-rows: 1
 
    * - Pair
@@ -166,7 +168,7 @@ in both directions, with one row centred on the macro row and one column on the 
 straps of its own net beneath it. The chip must place the block so that its array lands on these sites, or the drop figures
 below no longer hold:
 
-.. list-table:: Bump sites in block coordinates (run r9, routed database)
+.. list-table:: Bump sites in block coordinates (run r10, sources of ``make ir-loads``, as in r9)
    :header-rows: 1
    :stub-columns: 1
 
@@ -210,7 +212,7 @@ package, the bumps and any chip-level grid drop the supply before it reaches the
 drop plus the block's. The figures rest on the macro's abstract and on 4 mW for each macro accessed every cycle, so they are
 estimates.
 
-.. list-table:: Static drop at 1.25 times the load, SS (run r9, ``make ir-loads``), estimates
+.. list-table:: Static drop at 1.25 times the load, SS (run r10, ``make ir-loads``), estimates
    :header-rows: 1
 
    * - Load
@@ -219,27 +221,30 @@ estimates.
      - VSS
      - Limit
    * - full-rate lookup
-     - 75.9 mW
-     - 2.57% (16.2 mV)
-     - 2.20% (13.9 mV)
+     - 76.1 mW
+     - 2.59% (16.3 mV)
+     - 2.18% (13.7 mV)
      - 3% per rail
    * - all-macro MBIST
-     - 67.8 mW
-     - 2.46% (15.5 mV)
+     - 68.0 mW
+     - 2.48% (15.7 mV)
      - 1.92% (12.1 mV)
      - 3% per rail
+
+Both loads were read with r10's extracted SPEF, which lacks the wires of the 15 nets that its routed stage left open (see
+`Known limits`_), so the switching power of those wires is missing from the figures.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run's power check put the bench ``workload`` run at 61.98 mW, in the func mode at TT with ``clk_core`` at
-1.111 ns, on the routed netlist with its parasitics (run r9 sign-off run). The activity comes from a simulation without cell
+The sign-off run's power check put the bench ``workload`` run at 62.27 mW, in the func mode at TT with ``clk_core`` at
+1.111 ns, on the routed netlist with its parasitics (run r10 sign-off run). The activity comes from a simulation without cell
 delays, so glitch power is left out, and the macros' power is only what their Liberty states. The figure is an estimate.
 
 Clocks
 ------
 
-.. list-table:: Clocks (run r9)
+.. list-table:: Clocks (run r10)
    :header-rows: 1
 
    * - Clock
@@ -250,22 +255,29 @@ Clocks
    * - ``clk_core``
      - 1.111 ns
      - 10 ns
-     - mean 413.5 ps at SS (latest), 210.2 ps at FF (earliest)
-     - r9 routed, ``make figures``
+     - mean 414.5 ps at SS (latest), 210.7 ps at FF (earliest)
+     - r10 routed, ``make figures``
    * - ``ring_clk``
      - 5 ns
      - 10 ns
-     - mean 2.3 ps after ``clk_core``'s at SS, through 13 BUFx4 at its root
-     - r9 clock tree stage
+     - mean 2.3 ps after ``clk_core``'s at SS, through 13 BUFx4 at its root; on the routed database 3.7 ps before it at SS
+       and 1.0 ps after it at FF
+     - r10 clock tree stage and routed database
    * - ``tck``
      - 20 ns
      - 20 ns
      -
      -
 
-The arrivals include the delay of the BUFx2 that the constraints place in front of every input, clock pins included: 34.7 ps at
-the ``clk_core`` pin at SS before derates (run r9). The chip's own driver takes its place. The clock pins load their drivers
-with 12.9 fF (``clk_core``), 2.4 fF (``ring_clk``) and 12.1 fF (``tck``) at SS (run r9 models).
+The arrivals include the delay of the BUFx2 that the constraints place in front of every input, clock pins included: 42.9 ps at
+the ``clk_core`` pin at SS with the 5% late derate (run r10 routed database). The chip's own driver takes its place. The clock
+pins load their drivers with 13.1 fF (``clk_core``), 2.4 fF (``ring_clk``) and 12.1 fF (``tck``) at SS (run r10 models).
+
+Each macro is clocked from a buffer of its own, with a target about 50 ps ahead of the mean of the registers that launch its
+inputs. After r10's clock tree, eight macros were within 10 ps of their targets (355.6 to 362.5 ps at SS), and the base table's
+pair arrived late at 433.9 ps (``u_bank_t0.u_way0``) and 400.0 ps (``u_bank_t0.u_way1``) for 362.5 ps. On r10's routed
+database the macro clock pins read 342.6 to 442.6 ps at SS and 186.7 to 220.6 ps at FF, the base table's way 0 the latest at
+both corners. Timing passes at their paths.
 
 The three clocks are asynchronous to each other in func and mbist, and every crossing between them is inside the block, so
 the chip needs no relation between them there. In shift the tester drives ``clk_core`` and ``ring_clk`` in phase from one
@@ -308,7 +320,7 @@ held steady through shift and around every capture pulse. ``scan_en`` high selec
 TAP, which is not scanned, stays in reset. Shift runs ``clk_core`` and ``ring_clk`` together at 100 MHz. In capture each pulse
 clocks one domain.
 
-.. list-table:: Scan chains (run r9, ``make scan-sim``)
+.. list-table:: Scan chains (run r10, ``make scan-sim``)
    :header-rows: 1
 
    * - Chains
@@ -348,44 +360,43 @@ Its clock-to-output arcs and its setup and hold times include the block's own cl
 each clock. The tool that writes it sets the constraints' port delays and derates aside, so the model carries no on-chip
 variation, and the chip applies its own. The constraints are read for it without their driving cells and port loads, which the
 chip supplies. Each output table is indexed by the total capacitance on the net, the pin's own capacitance included, as a
-chip-level timer counts it. That capacitance is the block's own on the output net, from 0.1 fF (``pr_hit``) to 29.6 fF
-(``scan_out[6]``) at both corners, and the model gives it for every pin (run r9). Each output arc holds the latest delay, so
+chip-level timer counts it. That capacitance is the block's own on the output net, from 0.1 fF (``pr_hit``) to 27.3 fF
+(``scan_out[6]``) at both corners, and the model gives it for every pin (run r10). Each output arc holds the latest delay, so
 hold at the chip must rest on the 0 ps minimum budgets above.
 
 ``scripts/compare_views.tcl`` reads a few arcs of each model and times the same paths in the block, with the func constraints
-read as the model is meant to be written. Run r9's models fail it, for the causes given in the run record *Timing models
-against the block*.
+read as the model is meant to be written and each output table read at 4 fF plus the pin's own capacitance. ``make views`` of
+run r10 ran it on r10's routed database and SPEF, and both corners passed within the tolerance of 5 ps. The run record
+*Timing models against the block* gives every compared arc.
 
-.. list-table:: Model less block, largest difference (run r9, ``scripts/compare_views.tcl``)
+.. list-table:: Model less block, largest difference (run r10, ``make views``)
    :header-rows: 1
-   :widths: 34 11 11 44
+   :widths: 50 15 15 20
 
    * - Arc
      - SS
      - FF
-     - Cause
+     - Tolerance
    * - input setup (``fe_valid``, ``fill_in_data[0]``)
-     - -42.2 ps
-     - -15.9 ps
-     - a BUFx2 driving every input, the clock pins included, is counted in the model
-   * - clock to output (``pr_valid``, ``fill_out_data[0]``, ``ring_out_valid``) at 4 fF
-     - +61.2 ps
-     - +24.8 ps
-     - the same drivers, and the 4 fF port load of the constraints counted twice (+11.7 ps at SS and +5.4 ps at FF with the
-       drivers aside, the tables read at 4 fF plus the pin's own capacitance)
+     - 0.0 ps
+     - 0.0 ps
+     - 5 ps
+   * - clock to output (``pr_valid``, ``fill_out_data[0]``, ``ring_out_valid``) at 4 fF plus the pin's capacitance
+     - -0.6 ps
+     - -0.6 ps
+     - 5 ps
    * - ``clk_core`` register clock arrival, latest and earliest
-     - +48.1 ps
-     - +18.5 ps
-     - the driver at the ``clk_core`` pin
+     - 0.0 ps
+     - 0.0 ps
+     - 5 ps
 
-Models written from r9's database without the driving cells and port loads agree with the block on every compared arc at SS
-and FF, with the output tables read at 4 fF plus the pin's own capacitance. The largest difference is 0.6 ps early, against a
-tolerance of 5 ps (run r9, ``scripts/compare_views.tcl``).
+Run r9's models were off by up to +61.2 ps at SS and +24.8 ps at FF, because they counted a BUFx2 at every input and the 4 fF
+port load twice. The models have been written without the constraints' driving cells and port loads since commit 41aef8a.
 
 Known limits
 ------------
 
-.. list-table:: Open misses and estimates (run r9)
+.. list-table:: Open misses and estimates (run r10)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -393,28 +404,38 @@ Known limits
      - Figure
      - Source
    * - Whole sign-off run
-     - SIGNOFF FAIL, 25 checks passed
-     - r9 sign-off run
-   * - Setup at SS, func and mbist
-     - -24.9 ps on one record bit inside the block (24 endpoints, TNS -0.149 ns)
-     - r9 sign-off run
-   * - Hold in shift and capture
-     - -39.8 ps at SS on the paths from ``scan_in[7]``, ``[8]`` and ``[9]``
-     - r9 sign-off run
-   * - Slew and capacitance
-     - 7 pins over 320 ps (worst 410 ps), one wire buffer at 24.2 fF against 23.0 fF
-     - r9 sign-off run
-   * - Port-register spread from their mean
-     - -11.7 to +36.3 ps at SS and -7.0 to +27.8 ps at FF, against 30 ps
-     - r9 routed, ``make figures``
+     - SIGNOFF FAIL, 25 checks passed, and routing, lvs and parasitics failed
+     - r10 sign-off run
+   * - Open nets after the routed stage's threshold swaps
+     - 15 nets without wires, which fail routing, LVS and parasitics. The slack on the five swapped cells' paths (setup
+       +8.0 ps at SS) was read without those wires. The swaps are now applied in a session of their own, which kept every
+       wire on r10's database, but no clean rebuild has run that yet.
+     - r10 sign-off run
+   * - Port-register spread from their own mean
+     - -13.5 to +35.8 ps at SS and -7.9 to +27.3 ps at FF, against 30 ps. The late registers sit on five leaf buffers of
+       the lookup's P0 registers.
+     - r10 routed, ``make figures``
+   * - Setup margin on the global route
+     - +35.8 ps after setup repair, +0.7 ps after hold repair, which is not given the setup margin. The routed stage's
+       swaps then closed setup from -22.0 ps.
+     - r10 global route and routed stages
+   * - Clock skew on the worst setup path
+     - about 85 ps, with the record entries' gated branches clocked about 70 ps before the registers' mean. The repairs
+       close the path by speed.
+     - r9 routes before repair, the same tree in r10
+   * - Clock tree
+     - the tree builder's with the project's trims, not a drawn trunk, and without the double-spacing rule on its root nets
+     - r10 first start (commit 1e81a96)
+   * - Macro clocks
+     - ``u_bank_t0.u_way0`` at 433.9 ps and ``u_bank_t0.u_way1`` at 400.0 ps for a target of 362.5 ps at SS. Timing passes
+       at their paths.
+     - r10 clock tree stage
    * - Static drop and workload power
      - estimates, resting on the macro's abstract and typical-only Liberty
-     - r9, ``make ir-loads`` and sign-off run
+     - r10, ``make ir-loads`` and sign-off run
    * - Timing model
-     - r9's models count a BUFx2 at every input, clock pins included, which moves their arcs by up to 61.2 ps at SS against
-       the block, and their output arcs are late by the 4 fF load (up to 11.7 ps). Models written without either agree within
-       0.6 ps. No on-chip variation.
-     - r9, ``scripts/compare_views.tcl``
+     - no on-chip variation, and hold at the chip rests on the 0 ps minimum budgets
+     - r10, ``make views``
 
 The macro comes with a typical view only, so the block's timing gives it twice the cell derate (10%), and figures that rest on it
 are estimates. The misses stand in the sign-off configuration's pending list with their causes.

@@ -1,11 +1,11 @@
-Timing models against the block (run r9)
-========================================
+Timing models against the block (runs r9 and r10)
+=================================================
 
 ``scripts/compare_views.tcl`` reads a few arcs of a hand-off timing model and times the same paths in the routed block, one
 corner a session, and fails when any pair differs by more than a tolerance or when the model lacks an arc. It was run on run
 r9's routed database and SPEF, against models written from that database by ``scripts/write_views.tcl`` as it stands at commit
 4a47fda. The models came out identical, byte for byte, to those that r9's ``make signoff`` wrote. The tolerance was 5 ps. The
-release rebuild will be compared the same way.
+release rebuild, run r10, was compared the same way (`Release rebuild (run r10)`_).
 
 The block is read as the model is meant to be written: the func constraints without the inputs' driving cells, the port
 delays replaced by 0 ps from the port's clock, the 4 fF port load kept, and the derates removed, since the model's writer sets
@@ -366,11 +366,192 @@ script as it now stands::
     compare_views: FAIL at SS, 2 arcs beyond 100 ps or not found: clk_core to pr_valid, rise at 4 fF (+172.1 ps); clk_core to pr_valid, fall at 4 fF (+173.4 ps)
     compare_views: FAIL 1 arcs missing from .../bad/dropped_SS.lib: fe_valid setup_rising
 
+Release rebuild (run r10)
+-------------------------
+
+``make views`` of the release rebuild, run r10 from a clean clone of commit 41aef8a, wrote the models with
+``scripts/write_views.tcl`` as committed there, without the func constraints' driving cells and port loads, and ran
+``scripts/compare_views.tcl`` on r10's routed database and SPEF. Output tables were read at 4 fF plus the pin's own capacitance.
+Both corners passed within 5 ps::
+
+    compare_views: pass at SS, every arc within 5 ps
+    compare_views: pass at FF, every arc within 5 ps
+
+.. list-table:: SS, values in ps (run r10)
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Arc
+     - Model
+     - Block
+     - Difference
+     - Block with OCV
+     - Verdict
+   * - ``fe_valid`` setup, rise
+     - 95.3
+     - 95.3
+     - +0.0
+     - 132.6
+     - pass
+   * - ``fe_valid`` setup, fall
+     - 54.7
+     - 54.7
+     - +0.0
+     - 89.5
+     - pass
+   * - ``fill_in_data[0]`` setup, rise
+     - -125.2
+     - -125.2
+     - +0.0
+     - -99.6
+     - pass
+   * - ``fill_in_data[0]`` setup, fall
+     - -79.1
+     - -79.1
+     - +0.0
+     - -51.0
+     - pass
+   * - ``clk_core`` to ``pr_valid``, rise
+     - 685.3
+     - 685.6
+     - -0.3
+     - 719.8
+     - pass
+   * - ``clk_core`` to ``pr_valid``, fall
+     - 690.9
+     - 691.1
+     - -0.3
+     - 725.7
+     - pass
+   * - ``clk_core`` to ``fill_out_data[0]``, rise
+     - 465.2
+     - 465.7
+     - -0.5
+     - 489.0
+     - pass
+   * - ``clk_core`` to ``fill_out_data[0]``, fall
+     - 463.0
+     - 463.5
+     - -0.5
+     - 486.7
+     - pass
+   * - ``ring_clk`` to ``ring_out_valid``, rise
+     - 651.0
+     - 651.6
+     - -0.6
+     - 684.2
+     - pass
+   * - ``ring_clk`` to ``ring_out_valid``, fall
+     - 646.0
+     - 646.5
+     - -0.6
+     - 678.9
+     - pass
+   * - ``clk_core`` tree, latest register
+     - 414.7
+     - 414.7
+     - -0.0
+     - 435.5
+     - pass
+   * - ``clk_core`` tree, earliest register
+     - 271.3
+     - 271.3
+     - -0.0
+     - 257.8
+     - pass
+
+.. list-table:: FF, values in ps (run r10)
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Arc
+     - Model
+     - Block
+     - Difference
+     - Block with OCV
+     - Verdict
+   * - ``fe_valid`` setup, rise
+     - 17.3
+     - 17.3
+     - -0.0
+     - 39.4
+     - pass
+   * - ``fe_valid`` setup, fall
+     - -8.6
+     - -8.6
+     - -0.0
+     - 11.9
+     - pass
+   * - ``fill_in_data[0]`` setup, rise
+     - -102.5
+     - -102.5
+     - +0.0
+     - -87.8
+     - pass
+   * - ``fill_in_data[0]`` setup, fall
+     - -90.0
+     - -90.0
+     - +0.0
+     - -74.5
+     - pass
+   * - ``clk_core`` to ``pr_valid``, rise
+     - 391.3
+     - 391.5
+     - -0.3
+     - 411.1
+     - pass
+   * - ``clk_core`` to ``pr_valid``, fall
+     - 391.7
+     - 391.9
+     - -0.2
+     - 411.5
+     - pass
+   * - ``clk_core`` to ``fill_out_data[0]``, rise
+     - 273.3
+     - 273.8
+     - -0.5
+     - 287.5
+     - pass
+   * - ``clk_core`` to ``fill_out_data[0]``, fall
+     - 273.7
+     - 274.2
+     - -0.5
+     - 287.9
+     - pass
+   * - ``ring_clk`` to ``ring_out_valid``, rise
+     - 355.8
+     - 356.4
+     - -0.6
+     - 374.2
+     - pass
+   * - ``ring_clk`` to ``ring_out_valid``, fall
+     - 352.5
+     - 353.0
+     - -0.5
+     - 370.7
+     - pass
+   * - ``clk_core`` tree, latest register
+     - 272.6
+     - 272.6
+     - -0.0
+     - 286.2
+     - pass
+   * - ``clk_core`` tree, earliest register
+     - 165.7
+     - 165.7
+     - -0.0
+     - 157.4
+     - pass
+
+As with r9's corrected models, the setup and tree arcs agree to 0.0 ps and the output arcs are early by at most 0.6 ps. Model
+and block were both read with r10's SPEF, which lacks the wires of the 15 nets that the routed stage's threshold swaps left
+open (run record *Third route*, section "Open nets after the swaps"). The comparison is not affected by that, but whether any
+compared arc runs through those nets was not checked.
+
 Not checked
 -----------
 
 Hold arcs, the other outputs and inputs, the output slew tables and the TT corner were not compared. Apart from the OpenSTA
 session above, which timed three outputs of each model at 4 fF, no chip-level session has read the models. The func
 constraints handed over with the views are written as read, so they now carry neither the driving cells nor the port loads.
-The uncommitted versions of ``scripts/write_views.tcl`` and ``scripts/compare_views.tcl`` may still change before they land,
-so their models must be compared again.
+Both scripts landed in commit 41aef8a, and run r10's models were compared with them as committed.
