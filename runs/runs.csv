@@ -25,3 +25,4 @@ r10 global route after its repair (1.2 times the layer resistance),global route,
 r10 detailed route (RCX extraction before the threshold swaps),detailed route,-0.0220,-0.048,+0.0026,0,0 after 6 passes,18138,third_route.rst
 r10 routed after five threshold swaps,detailed route,+0.0081,0.000,+0.0026,0,0 (no wire changed),18138,third_route.rst
 r10 sign-off run on the routed database and GDS (commit 41aef8a; make signoff with --record),final,+0.0080,0.000,+0.0026 (func FF; shift and capture +0.0026),0,drc passes; routing and lvs fail on 15 open nets,18138,third_route.rst
+r10 routes through the routed stage of 0cefa09 (swaps applied apart) and finished; whole sign-off run not recorded,final,-0.0069,-0.007,+0.0026,0,routing drc and lvs pass,18138,third_route.rst

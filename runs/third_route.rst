@@ -204,6 +204,25 @@ routed-stage reroute          every wire     none
 open nets                     0              15
 ============================  =============  ==============
 
+Run r10 with the swaps applied apart
+------------------------------------
+
+To see what the swaps fix leaves, r10's detailed route database was taken through the new routed stage (commit 0cefa09:
+``flow/eco.tcl`` then ``flow/eco_swap.tcl``) and the finishing stage in a folder of its own, and given a whole sign-off run (not
+recorded, not a clean rebuild: the stages up to the detailed route are r10's). Routing, LVS and parasitics then passed, and
+slack failed on two endpoints at SS in func and mbist::
+
+    fail setup/func/SS: -0.006898 ns (at least 0), u_lookup.p3_kind[2]$_DFF_P_/QN to u_records.head_record[4]$_DFF_P_/D; 2 of 35137 endpoints miss
+
+That path carries a 125 ps delay cell (``hold16323``, HB4xp67) that hold repair on the global route inserted without regard to
+setup, and the swapped BUFx2 ``place8897``. The routed stage had read it at +8.1 ps and sign-off reads it at -6.9 ps, a gap of
+15 ps whose cause is not yet found. Hold repair on the global route is now given the setup margin, and the routed swaps aim
+20 ps above zero (commit f87d618). Neither has run in a rebuild yet. The run ended::
+
+    SIGNOFF FAIL holme_ibp (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with routing, drc, lvs, parasitics, electrical, clocks, ir and the rest passing.
+
 Weaknesses
 ----------
 
