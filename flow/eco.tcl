@@ -47,9 +47,37 @@ foreach inst [$block getInsts] {
 # wires in this session (15 nets open after five swaps), so the swaps are
 # written to a list, and flow/eco_swap.tcl applies them to the routed
 # database in a session of its own.
+#
+# The repair gives the swapped cells' nets estimated parasitics in place of
+# the extracted ones, which read optimistic: on run r10's routes the repair's
+# own figure after five swaps was +8.1 ps, and the same database extracted
+# afresh read -6.9 ps, as sign-off did. The swaps keep every wire, so the
+# extraction still holds: it is read again after each round, and the next
+# round works from it, up to four rounds. Each round aims above the margin
+# by as much as the last round's own figure read above the extraction (on
+# r10's routes: +24.7 against -6.9 ps, then +23.9 against +7.0 ps).
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(IBP_ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
+}
+set last $setup_before
+set aim $::env(IBP_ECO_SETUP_MARGIN)
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -setup_margin $aim -sequence vt_swap -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  set estimated [sta::worst_slack_cmd max]
+  read_extraction
+  set extracted [sta::worst_slack_cmd max]
+  puts [format "eco: swap round %d aimed at %.1f ps: setup %.1f ps on the repair's parasitics, %.1f ps on the extraction" \
+    $round $aim [expr {$estimated * 1e12}] [expr {$extracted * 1e12}]]
+  if {$extracted >= $margin_setup || $extracted <= $last} {
+    break
+  }
+  set last $extracted
+  set aim [expr {$::env(IBP_ECO_SETUP_MARGIN) + max(0.0, ($estimated - $extracted) * 1e12)}]
+}
 set swapped 0
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt.part w]
 foreach inst [$block getInsts] {

@@ -26,11 +26,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(IBP_GRT_SETUP_MARGIN) -verbose
-# Hold repair keeps the setup margin. Without it, run r10's hold repair took
-# setup from +35.8 to +0.7 ps here and put a 125 ps delay cell on the path that
-# then missed setup by 6.9 ps in sign-off. A hold repair that stops at the
-# buffer limit (RSZ-0060) leaves the rest to the figures below and to sign-off.
-if {[catch {repair_timing -hold -hold_margin $::env(IBP_GRT_HOLD_MARGIN) -setup_margin $::env(IBP_GRT_SETUP_MARGIN) \
+# Hold repair keeps a setup margin of its own. Without one, run r10's hold
+# repair took setup from +35.8 to +0.7 ps here and put a 125 ps delay cell on
+# the path that then missed setup by 6.9 ps in sign-off. The margin is below
+# the setup repair's, so that hold is not left unrepaired on the paths that
+# setup repair brought to its margin: 20 ps keeps setup within the few
+# picoseconds that the routed stage's threshold swaps mend, since r10's
+# extraction read 22.7 ps below its global route. A hold repair that stops at
+# the buffer limit (RSZ-0060) leaves the rest to the figures below and to
+# sign-off.
+if {[catch {repair_timing -hold -hold_margin $::env(IBP_GRT_HOLD_MARGIN) -setup_margin $::env(IBP_GRT_HOLD_SETUP_MARGIN) \
   -verbose} message]} {
   puts "grt_repair: hold repair stopped, $message"
 }

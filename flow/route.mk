@@ -10,6 +10,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(IBP_FLOW_DIR)/grt_repair.tcl
 export IBP_GRT_RESISTANCE_SCALE = 1.2
 export IBP_GRT_SETUP_MARGIN    = 35
 export IBP_GRT_HOLD_MARGIN     = 15
+export IBP_GRT_HOLD_SETUP_MARGIN = 20
 export IBP_GRT_SLEW_MARGIN     = 20
 export IBP_GRT_CAP_MARGIN      = 20
 
