@@ -41,42 +41,112 @@ foreach inst [$block getInsts] {
 }
 
 # Setup first by threshold swaps alone. The flavours of a cell share its
-# outline and pins, so the routes stand as they are. The global router must
-# follow the changes, or marking their nets crashes it (a segmentation
-# fault in addDirtyNet). In run r10 the swapped cells' nets then lost their
-# wires in this session (15 nets open after five swaps), so the swaps are
-# written to a list, and flow/eco_swap.tcl applies them to the routed
-# database in a session of its own.
+# outline and pins, so the routes stand as they are. In run r10 the swapped
+# cells' nets lost their wires in the repair's own session (15 nets open
+# after five swaps), so the swaps are written to a list, and
+# flow/eco_swap.tcl applies them to the routed database in a session of its
+# own.
 #
-# The repair gives the swapped cells' nets estimated parasitics in place of
-# the extracted ones, which read optimistic: on run r10's routes the repair's
-# own figure after five swaps was +8.1 ps, and the same database extracted
-# afresh read -6.9 ps, as sign-off did. The swaps keep every wire, so the
-# extraction still holds: it is read again after each round, and the next
-# round works from it, up to four rounds. Each round aims above the margin
-# by as much as the last round's own figure read above the extraction (on
-# r10's routes: +24.7 against -6.9 ps, then +23.9 against +7.0 ps).
-global_route -start_incremental
-proc read_extraction {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The swaps are chosen here on the extraction itself. repair_timing gives the
+# nets it works on estimated parasitics, which read optimistic: on run r10's
+# routes it read +24.7 ps after its swaps where the same swaps read -6.9 ps on
+# the extraction, as sign-off did, and in a second round +54.5 ps against
+# +7.0 ps. Here each endpoint below the margin has its worst path read, and
+# the combinational cells on it are swapped to the super-low threshold
+# flavour, one at a time, keeping a swap only if hold through the cell stays
+# at or above the hold margin. Swapping a master keeps every net's extracted
+# parasitics, which are read again at the end to report the figures.
+proc eco_faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+    return NULL
   }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+    return NULL
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern [$faster getName]]} {
+      return NULL
+    }
+  }
+  return $faster
 }
-set last $setup_before
-set aim $::env(IBP_ECO_SETUP_MARGIN)
-for {set round 1} {$round <= 4} {incr round} {
-  repair_timing -setup -setup_margin $aim -sequence vt_swap -skip_last_gasp -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
-  set estimated [sta::worst_slack_cmd max]
-  read_extraction
-  set extracted [sta::worst_slack_cmd max]
-  puts [format "eco: swap round %d aimed at %.1f ps: setup %.1f ps on the repair's parasitics, %.1f ps on the extraction" \
-    $round $aim [expr {$estimated * 1e12}] [expr {$extracted * 1e12}]]
-  if {$extracted >= $margin_setup || $extracted <= $last} {
+proc eco_hold_slack {cell} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay min -through $cell -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+# the data path's driving cells of a path end: the path objects do not
+# outlive the next timing update, the instances do
+proc eco_path_cells {path_end} {
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set pins [$path pins]
+  if {[lindex $pins 0] ne [$path_end pin]} {
+    set pins [lreverse $pins]
+  }
+  set names {}
+  foreach pin $pins {
+    if {$pin eq $start} {
+      break
+    }
+    if {![$pin is_top_level_port] && [$pin is_driver]} {
+      lappend names [$pin instance]
+    }
+  }
+  return $names
+}
+set swap_kept 0
+set swap_refused 0
+set tried [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set cells {}
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max [sta::time_sta_ui $margin_setup] -sort_by_slack] {
+    lappend cells {*}[eco_path_cells $path_end]
+    incr ends
+  }
+  if {!$ends} {
     break
   }
-  set last $extracted
-  set aim [expr {$::env(IBP_ECO_SETUP_MARGIN) + max(0.0, ($estimated - $extracted) * 1e12)}]
+  set progress 0
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $tried $name]} {
+      continue
+    }
+    dict set tried $name 1
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    # registers, latches, clock gates, hold delay cells and macros keep theirs
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|HB)} [$master getName]] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set faster [eco_faster_master $master]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $faster
+    if {[eco_hold_slack $cell] < $margin_hold} {
+      $inst swapMaster $master
+      incr swap_refused
+    } else {
+      incr swap_kept
+      set progress 1
+    }
+  }
+  set worst [sta::worst_slack_cmd max]
+  puts [format "eco: swap round %d, %d endpoints below the margin, %d swaps kept and %d refused for hold so far, setup %.1f ps" \
+    $round $ends $swap_kept $swap_refused [expr {$worst * 1e12}]]
+  if {!$progress} {
+    break
+  }
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 set swapped 0
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt.part w]
@@ -106,6 +176,7 @@ file delete $::env(RESULTS_DIR)/5_4_eco_swaps.txt.part
 
 # What swaps cannot mend is sized and buffered, and every signal wire is
 # routed again, which takes about as long as the first detailed route.
+global_route -start_incremental
 remove_fillers
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
