@@ -27,7 +27,8 @@ set margin_setup [expr {$::env(IBP_ECO_SETUP_MARGIN) * 1e-12}]
 set margin_hold [expr {$::env(IBP_ECO_HOLD_MARGIN) * 1e-12}]
 # IBP_ECO_REPAIR is 0 for no repair, 1 for threshold swaps alone, and 2 to
 # size, buffer and route every wire again after them.
-if {!$::env(IBP_ECO_REPAIR) || ($setup_before >= $margin_setup && $hold_before >= $margin_hold)} {
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {!$::env(IBP_ECO_REPAIR) || ($setup_before >= $margin_setup && $hold_before >= $margin_hold && !$electrical_before)} {
   puts "eco: no repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -89,7 +90,12 @@ proc eco_path_cells {path_end} {
   }
   set names {}
   foreach pin $pins {
+    # a flop's path starts at its output pin, which counts; a port's or a
+    # latch's at an input, which does not
     if {$pin eq $start} {
+      if {![$pin is_top_level_port] && [$pin is_driver]} {
+        lappend names [$pin instance]
+      }
       break
     }
     if {![$pin is_top_level_port] && [$pin is_driver]} {
@@ -145,6 +151,105 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# Hold and slew by swaps too. On run r11's routes, one scan path (a flop's QN
+# straight into the next flop's SI, no cell between) missed hold by 0.25 ps at
+# FF, and one SI pin read 320.4 ps of slew against 320. Neither path has a
+# cell to swap but its flop and a hold delay cell: the cells of a hold miss's
+# path, its launching flop included, go to a slower flavour, if setup through
+# them keeps the margin, and the driver of a pin over its slew or capacitance
+# limit to the faster, stronger one, if hold through it keeps the margin.
+# Flops and hold delay cells keep their family (SDFHx1, DFFHQNx1, HB*xp67),
+# which the flow already uses.
+proc eco_flavour_master {master direction} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+    return NULL
+  }
+  set index [expr {[lsearch $order $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return NULL
+  }
+  set other [[ord::get_db] findMaster ${stem}[lindex $order $index]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+    return NULL
+  }
+  if {![regexp {^(SDFH|DFFHQN|HB)} [$master getName]]} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern [$other getName]]} {
+        return NULL
+      }
+    }
+  }
+  return $other
+}
+proc eco_setup_slack {cell} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay max -through $cell -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+proc eco_swappable {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[$inst getPlacementStatus] ne "NONE" && [[$inst getMaster] getType] eq "CORE"
+    && ![regexp {^(DHL|DLL|ICG)} $name] && ![string match clkbuf* [$inst getName]]}]
+}
+set hold_swaps 0
+set hold_ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+  -slack_max [sta::time_sta_ui $margin_hold] -sort_by_slack]
+set hold_cells {}
+foreach path_end $hold_ends {
+  lappend hold_cells {*}[eco_path_cells $path_end]
+}
+foreach cell $hold_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![eco_swappable $inst]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set slower [eco_flavour_master $master -1]
+  if {$slower eq "NULL"} {
+    continue
+  }
+  set hold_then [eco_hold_slack $cell]
+  $inst swapMaster $slower
+  if {[eco_setup_slack $cell] < $margin_setup || [eco_hold_slack $cell] <= $hold_then} {
+    $inst swapMaster $master
+  } else {
+    incr hold_swaps
+  }
+}
+set electrical_swaps 0
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  if {[catch {get_pins $pin_name} pin] || $pin eq ""} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  }
+  set cell [$pin instance]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![eco_swappable $inst]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set faster [eco_flavour_master $master 1]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $faster
+  if {[eco_hold_slack $cell] < $margin_hold} {
+    $inst swapMaster $master
+  } else {
+    incr electrical_swaps
+  }
+}
+puts [format "eco: %d swaps to a slower flavour on %d hold paths below the margin, %d faster drivers on %d slew or capacitance violations" \
+  $hold_swaps [llength $hold_ends] $electrical_swaps [llength [regexp -all -line {\(VIOLATED\)} $violators]]]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
