@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
-  lassign $line name old new
+  # split on blanks, not as a Tcl list, which would drop the backslashes of
+  # escaped names such as u_checkpoints.entry_history\[5112\]$_DFF_P_
+  lassign [regexp -all -inline {\S+} $line] name old new
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
     error "eco_swap: $name is not a $old in the routed database"
