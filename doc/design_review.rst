@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by working co
 the plan added six cases. Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench tests
 are named by their ``+test`` argument. In the release rebuild (run r10, commit 41aef8a) every bench test passed in the sign-off
 run, and sign-off timing passed in every mode at SS, TT and FF, though with 15 nets left open and without wire parasitics
-by the routed stage (runs/third_route.rst). The rows below give its figures where a row rests on a run.
+by the routed stage (runs/third_route.rst). The rows below give its figures where a row rests on a run. In the later rebuild
+(run r11, commit d4fcdb7) every bench test passed again, every net was whole, and sign-off timing failed only hold by
+0.25 ps at FF on one scan path (runs/fourth_route.rst).
 
 First review
 ------------

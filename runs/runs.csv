@@ -26,3 +26,8 @@ r10 detailed route (RCX extraction before the threshold swaps),detailed route,-0
 r10 routed after five threshold swaps,detailed route,+0.0081,0.000,+0.0026,0,0 (no wire changed),18138,third_route.rst
 r10 sign-off run on the routed database and GDS (commit 41aef8a; make signoff with --record),final,+0.0080,0.000,+0.0026 (func FF; shift and capture +0.0026),0,drc passes; routing and lvs fail on 15 open nets,18138,third_route.rst
 r10 routes through the routed stage of 0cefa09 (swaps applied apart) and finished; whole sign-off run not recorded,final,-0.0069,-0.007,+0.0026,0,routing drc and lvs pass,18138,third_route.rst
+r11 global route after repair (hold repair keeping 20 ps of setup; commit d4fcdb7),global route,+0.0085,0.000,+0.0052,0,not routed,18138,fourth_route.rst
+r11 detailed route (extraction before the threshold swaps),detailed route,-0.0131,-0.025,-0.0002,0,0 after 8 passes,18138,fourth_route.rst
+r11 routed after 65 threshold swaps chosen on the extraction,detailed route,+0.0201,0.000,-0.0002,0,0 (no wire changed),18138,fourth_route.rst
+r11 sign-off run on the routed database and GDS (commit d4fcdb7; make signoff with --record),final,+0.0201,0.000,-0.0002 (func FF; shift and capture -0.0002),0,routing drc and lvs pass; one pin at 320.4 ps slew,18138,fourth_route.rst
+r11 routes through the routed stage of 7a4279c and 13aa5e2 apart (67 swaps) and finished; whole sign-off run not recorded,final,+0.0201,0.000,+0.0085 (flow extraction),0,see fourth_route.rst,18138,fourth_route.rst

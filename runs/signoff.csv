@@ -12,11 +12,11 @@ holme_ibp,core_area_um2,32049.5
 holme_ibp,die_area_um2,32849
 holme_ibp,excepted_endpoints,624
 holme_ibp,exceptions,26
-holme_ibp,hold_slack_ns,0.002596
+holme_ibp,hold_slack_ns,-0.000248
 holme_ibp,max_delays_ns,1.111
 holme_ibp,period_ns,1.111
-holme_ibp,power_mw,62.268
-holme_ibp,setup_slack_ns,0.007961
+holme_ibp,power_mw,62.2668
+holme_ibp,setup_slack_ns,0.020118
 holme_ibp,synth_cells,47144
 holme_ibp,timed_endpoints,143437
-holme_ibp,wire_length_um,677627
+holme_ibp,wire_length_um,678582

@@ -216,7 +216,7 @@ slack failed on two endpoints at SS in func and mbist::
 
 That path carries a 125 ps delay cell (``hold16323``, HB4xp67) that hold repair on the global route inserted without regard to
 setup, and the swapped BUFx2 ``place8897``. The routed stage had read it at +8.1 ps and sign-off reads it at -6.9 ps, a gap of
-15 ps whose cause is not yet found. Hold repair on the global route is now given the setup margin, and the routed swaps aim
+15 ps whose cause was then not known (it is the repair's own estimated parasitics: runs/fourth_route.rst). Hold repair on the global route is now given the setup margin, and the routed swaps aim
 20 ps above zero (commit f87d618). Neither has run in a rebuild yet. The run ended::
 
     SIGNOFF FAIL holme_ibp (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults

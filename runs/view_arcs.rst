@@ -1,5 +1,5 @@
-Timing models against the block (runs r9 and r10)
-=================================================
+Timing models against the block (runs r9, r10 and r11)
+======================================================
 
 ``scripts/compare_views.tcl`` reads a few arcs of a hand-off timing model and times the same paths in the routed block, one
 corner a session, and fails when any pair differs by more than a tolerance or when the model lacks an arc. It was run on run
@@ -547,6 +547,15 @@ As with r9's corrected models, the setup and tree arcs agree to 0.0 ps and the o
 and block were both read with r10's SPEF, which lacks the wires of the 15 nets that the routed stage's threshold swaps left
 open (run record *Third route*, section "Open nets after the swaps"). The comparison is not affected by that, but whether any
 compared arc runs through those nets was not checked.
+
+Rebuild r11
+-----------
+
+``make views`` of run r11 (a clean clone of commit d4fcdb7, run record *Fourth route*) wrote the models the same way and
+compared the same arcs on r11's routed database and SPEF, whose nets are all whole. Both corners passed within 5 ps; the
+largest difference was 0.7 ps at SS and at FF, on the rising arc from ``clk_core`` to ``fill_out_data[0]`` at 4 fF, and the
+tree arcs agreed to 0.0 ps. The per-arc values are in the run's ``view_arcs_ss.log`` and ``view_arcs_ff.log`` and are not
+copied here.
 
 Not checked
 -----------
