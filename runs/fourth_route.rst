@@ -193,13 +193,20 @@ The launching flop ``u_checkpoints.entry_history[5112]`` went from SDFHx1 L to R
 through it +655 ps), and the hold delay cell ``hold14849`` from R to L. The first try of the swap session stopped at the flop,
 since the list was read as a Tcl list, which drops the backslashes of its escaped name (fixed in 13aa5e2).
 
-The whole sign-off run of that database (not recorded) passed slack, 90 of 90 items, and electrical, 25 of 25: no hold or
-setup miss in any mode at SS, TT or FF, and no pin over the slew or capacitance limit.
+The whole sign-off run of that database (not recorded, with the pending list of the time, which held only the project's
+port-register row) passed every check: slack 90 of 90 items and electrical 25 of 25, with no hold or setup miss in any mode at
+SS, TT or FF and no pin over the slew or capacitance limit, and routing, LVS, DRC, clocks and the rest as in r11. It ended::
+
+    SIGNOFF PASS holme_ibp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is not the closing run: its stages up to the detailed route are r11's, built from commit d4fcdb7, and the routed stage is
+of 13aa5e2. It took 73 minutes, beside r11's own sign-off run.
 
 Weaknesses
 ----------
 
-- r11 is not signed off. The routed stage's hold and slew swaps have run only on r11's routes apart, not in a rebuild.
+- r11 is not signed off. The routed stage's hold and slew swaps have run only on r11's routes apart, where sign-off passed,
+  not in a clean rebuild.
 - Hold and slew are repaired on the routes only where a swap of flavour reaches; a miss that needs a delay cell or a buffer
   there would still need the stage's full reroute (``IBP_ECO_REPAIR=2``), which takes about as long as the detailed route.
 - The hold miss's cause is clock skew between a checkpoint entry's gated leaves (39.6 ps at FF), which no trim addresses.

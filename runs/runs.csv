@@ -30,4 +30,4 @@ r11 global route after repair (hold repair keeping 20 ps of setup; commit d4fcdb
 r11 detailed route (extraction before the threshold swaps),detailed route,-0.0131,-0.025,-0.0002,0,0 after 8 passes,18138,fourth_route.rst
 r11 routed after 65 threshold swaps chosen on the extraction,detailed route,+0.0201,0.000,-0.0002,0,0 (no wire changed),18138,fourth_route.rst
 r11 sign-off run on the routed database and GDS (commit d4fcdb7; make signoff with --record),final,+0.0201,0.000,-0.0002 (func FF; shift and capture -0.0002),0,routing drc and lvs pass; one pin at 320.4 ps slew,18138,fourth_route.rst
-r11 routes through the routed stage of 7a4279c and 13aa5e2 apart (67 swaps) and finished; whole sign-off run not recorded,final,+0.0201,0.000,+0.0085 (flow extraction),0,see fourth_route.rst,18138,fourth_route.rst
+r11 routes through the routed stage of 7a4279c and 13aa5e2 apart (67 swaps) and finished; whole sign-off run not recorded: SIGNOFF PASS,final,+0.0201,0.000,+0.0085 (flow extraction),0,routing drc and lvs pass; no slew or capacitance over,18138,fourth_route.rst

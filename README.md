@@ -16,11 +16,12 @@ the fill bus stages at the west and east edges.
 in an empty build folder: every stage to a routed database and a GDS, the whole `signoff` run with `--record`, and the
 project's checks beside it (runs/fourth_route.rst). The sign-off run ended SIGNOFF FAIL with 26 checks passed. Setup now
 passes in every mode at SS, TT and FF (+20.1 ps at SS, where r10 read -6.9 ps once its open nets were mended), and routing,
-LVS, parasitics, DRC, clocks and IR drop pass. Two misses remain, one pin and one path each, both on scan wiring in the
-checkpoints: hold by 0.25 ps at FF on a flop-to-flop scan path with no cell between, and slew by 0.4 ps at SS (320.4 ps
-against 320) on one scan input. The routed stage chose its setup swaps on the extracted timing but did not yet repair hold or
-slew there. It does now (commits 7a4279c and 13aa5e2): on r11's routes taken through it apart, not a rebuild, its extraction
-read setup +20.1 ps, hold +8.5 ps and no slew or capacitance violation, with two more swaps. A whole sign-off run of those routes, not recorded, passed slack (90 of 90 items) and electrical (25 of 25).
+LVS, parasitics, DRC, clocks and IR drop pass. Two misses remain, both on scan wiring in the checkpoints: hold by 0.25 ps at
+FF on a flop-to-flop scan path with no cell between, and slew by 0.4 ps at SS (320.4 ps against 320) on one scan input. The
+routed stage chose its setup swaps on the extracted timing but did not yet repair hold or slew there. It does now (commits
+7a4279c and 13aa5e2): on r11's routes taken through it apart, not a rebuild, its extraction read setup +20.1 ps, hold +8.5 ps
+and no slew or capacitance violation, with two more swaps. A whole sign-off run of that database, not recorded and
+not a clean rebuild, ended SIGNOFF PASS with 29 checks passed; the same result from one clean rebuild is still to come.
 
 ## Targets and results
 
