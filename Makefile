@@ -79,13 +79,16 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 IBP_ECO_REPAIR       ?= 1
 IBP_ECO_SETUP_MARGIN ?= 20
 IBP_ECO_HOLD_MARGIN  ?= 0
+# port registers this many ps after their own mean get faster leaf buffers
+IBP_ECO_PORT_LATE    ?= 20
 $(RESULTS)/5_4_eco_in.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_in.odb
 	rm -f $(RESULTS)/5_4_eco_swaps.txt $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco IBP_ECO_REPAIR=$(IBP_ECO_REPAIR) \
-		IBP_ECO_SETUP_MARGIN=$(IBP_ECO_SETUP_MARGIN) IBP_ECO_HOLD_MARGIN=$(IBP_ECO_HOLD_MARGIN)
+		IBP_ECO_SETUP_MARGIN=$(IBP_ECO_SETUP_MARGIN) IBP_ECO_HOLD_MARGIN=$(IBP_ECO_HOLD_MARGIN) \
+		IBP_ECO_PORT_LATE=$(IBP_ECO_PORT_LATE)
 	if [ -f $(RESULTS)/5_4_eco_swaps.txt ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap; \
 	fi

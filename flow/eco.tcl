@@ -25,20 +25,79 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 set margin_setup [expr {$::env(IBP_ECO_SETUP_MARGIN) * 1e-12}]
 set margin_hold [expr {$::env(IBP_ECO_HOLD_MARGIN) * 1e-12}]
-# IBP_ECO_REPAIR is 0 for no repair, 1 for threshold swaps alone, and 2 to
-# size, buffer and route every wire again after them.
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {!$::env(IBP_ECO_REPAIR) || ($setup_before >= $margin_setup && $hold_before >= $margin_hold && !$electrical_before)} {
-  puts "eco: no repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
-}
 
 # cells as routed, to find what the repair touches
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Port registers more than IBP_ECO_PORT_LATE ps after their own mean at SS
+# get their leaf clock buffers in the super-low threshold flavour, which
+# keeps outline and pins, so every wire stands. On run r13's routes the
+# latest nine hung from six BUFx12 leaves of 10 to 14 pins over long wires,
+# and that swap took them from +30.2 to +24.6 ps with setup and hold
+# unchanged. The swaps stand only if the spread narrows at SS and FF and
+# hold keeps its margin.
+proc eco_port_spread {side} {
+  sta::worst_slack_cmd max
+  set values {}
+  foreach pin [port_register_pins] {
+    lappend values [clock_arrival $pin $side]
+  }
+  set centre [mean $values]
+  return [list $centre [expr {[tcl::mathfunc::min {*}$values] - $centre}] [expr {[tcl::mathfunc::max {*}$values] - $centre}]]
+}
+set port_swaps {}
+if {$::env(IBP_ECO_REPAIR) && $::env(IBP_ECO_PORT_LATE) ne ""} {
+  lassign [eco_port_spread max] centre ss_early ss_late
+  lassign [eco_port_spread min] - ff_early ff_late
+  set leaves [dict create]
+  foreach pin [port_register_pins] {
+    if {[clock_arrival $pin max] - $centre > $::env(IBP_ECO_PORT_LATE)} {
+      set driver [lindex [get_pins -of_objects [$pin net] -filter "direction == output"] 0]
+      dict set leaves [get_full_name [$driver instance]] [sta::sta_to_db_inst [$driver instance]]
+    }
+  }
+  dict for {name inst} $leaves {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+      continue
+    }
+    $inst swapMaster $faster
+    lappend port_swaps [list $inst $master]
+  }
+  set spread_before [tcl::mathfunc::max [expr {-$ss_early}] $ss_late [expr {-$ff_early}] $ff_late]
+  lassign [eco_port_spread max] - ss_early_after ss_late_after
+  lassign [eco_port_spread min] - ff_early_after ff_late_after
+  set spread_after [tcl::mathfunc::max [expr {-$ss_early_after}] $ss_late_after [expr {-$ff_early_after}] $ff_late_after]
+  set hold_after [sta::worst_slack_cmd min]
+  puts [format "eco: %d leaf clock buffers of port registers over %s ps late swapped, %+.1f to %+.1f ps at SS and %+.1f to %+.1f at FF, before %+.1f to %+.1f and %+.1f to %+.1f; hold %.1f ps, before %.1f" \
+    [llength $port_swaps] $::env(IBP_ECO_PORT_LATE) $ss_early_after $ss_late_after $ff_early_after $ff_late_after \
+    $ss_early $ss_late $ff_early $ff_late [expr {$hold_after * 1e12}] [expr {$hold_before * 1e12}]]
+  if {[llength $port_swaps] && ($spread_after >= $spread_before || $hold_after < min($hold_before, $margin_hold))} {
+    foreach swap $port_swaps {
+      lassign $swap inst master
+      $inst swapMaster $master
+    }
+    puts "eco: leaf swaps undone"
+    set port_swaps {}
+  }
+}
+
+# IBP_ECO_REPAIR is 0 for no repair, 1 for threshold swaps alone, and 2 to
+# size, buffer and route every wire again after them.
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {!$::env(IBP_ECO_REPAIR) || ($setup_before >= $margin_setup && $hold_before >= $margin_hold && !$electrical_before
+    && ![llength $port_swaps])} {
+  puts "eco: no repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
 }
 
 # Setup first by threshold swaps alone. The flavours of a cell share its
