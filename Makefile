@@ -24,7 +24,7 @@ FLOW_SDC := $(addprefix constraints/holme_ibp_,flow.sdc common.sdc ports_at_spee
 # stage inputs, compared by content
 SYNTH_INPUTS     := $(RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/fill_fences.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
+PLACE_INPUTS     := flow/place.mk flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
 CTS_INPUTS       := flow/cts.mk flow/cts_detach.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/clock_trim.tcl flow/clock_arrivals.tcl
 GRT_INPUTS       := flow/route.mk flow/grt_repair.tcl flow/final_layers.tcl
 ECO_INPUTS       := flow/eco_extract.tcl flow/eco.tcl flow/eco_swap.tcl $(FLOW_SDC)

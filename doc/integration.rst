@@ -400,6 +400,212 @@ run r10 ran it on r10's routed database and SPEF, and both corners passed within
 Run r9's models were off by up to +61.2 ps at SS and +24.8 ps at FF, because they counted a BUFx2 at every input and the 4 fF
 port load twice. The models have been written without the constraints' driving cells and port loads since commit 41aef8a.
 
+Spare cells
+-----------
+
+The block carries 556 spare cells in 34 clusters, so that a late functional change can be made in the metal layers alone.
+``flow/spares.tcl`` creates them right after global placement, ahead of the scan stitching, and detailed placement legalizes
+them with the rest of the design. They take 64.9 um2, 0.2% of the core. The figures in this section are from the placed
+database of the current flow (``make place`` and ``make ci-flow``).
+
+.. list-table:: Content of a cluster
+   :header-rows: 1
+
+   * - Function in the name
+     - Cell
+     - In a cluster
+     - In all
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 68
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 34
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 68
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 68
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - 34 each
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - 34 each
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 34
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 34
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1, or 2 in a unit cluster
+     - 46
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 68
+
+The kit has no multiplexer cell. An AO22 with one of the cluster's inverters on the select makes a 2:1 multiplexer, and an
+XOR2 with an inverter makes an XNOR2. None of these cells is barred by the flow's ``DONT_USE`` list. The gates are RVT, the
+flavour that synthesis chose for most of the logic. Note that a metal-only change cannot swap a cell to another flavour,
+because the threshold is set by an implant layer.
+
+Spare map
+~~~~~~~~~
+
+Twenty-two grid clusters (``grid00`` to ``grid21``) stand on an even grid of 7 columns and 4 rows over the core, wherever a
+grid point falls on a cell row outside the fill fences. The columns are at x of about 17, 49, 81, 114, 146, 179 and 211 um.
+Seven clusters sit at y of about 18.8 um and seven at 54.0 um in the south band, seven at 124.8 um in the north band, and one
+(``grid14``) in the base table's channel at 89.5 um.
+
+Twelve unit clusters are added where a late change is likeliest: in the lookup pipeline (``u_lookup``), update and allocation
+(``u_update``), the prefetch filter (``u_prefetch``) and the ring node's registers (``u_ring_node``). Each of these units gets
+one cluster at the centroid of its placed cells and one at the centroid of each of its west and east halves, and each of
+these clusters holds a second register. They follow the placement, so the places below are those of the placed database.
+
+.. list-table:: Unit clusters (placed database, centre of each cluster's cells)
+   :header-rows: 1
+
+   * - Cluster
+     - Unit
+     - x, um
+     - y, um
+     - Place
+   * - ``lookup0``
+     - ``u_lookup``
+     - 112.2
+     - 102.1
+     - base table's channel
+   * - ``lookup1``
+     - ``u_lookup``
+     - 68.8
+     - 100.3
+     - T2 channel
+   * - ``lookup2``
+     - ``u_lookup``
+     - 157.0
+     - 103.5
+     - T3 channel
+   * - ``update0``
+     - ``u_update``
+     - 103.9
+     - 60.9
+     - south band, under the base table
+   * - ``update1``
+     - ``u_update``
+     - 97.6
+     - 62.8
+     - south band, under the base table
+   * - ``update2``
+     - ``u_update``
+     - 110.9
+     - 58.7
+     - south band, under the base table
+   * - ``prefetch0``
+     - ``u_prefetch``
+     - 108.5
+     - 21.5
+     - south band, near the south edge
+   * - ``prefetch1``
+     - ``u_prefetch``
+     - 90.8
+     - 16.5
+     - south band, near the south edge
+   * - ``prefetch2``
+     - ``u_prefetch``
+     - 126.1
+     - 26.2
+     - south band, near the south edge
+   * - ``ring0``
+     - ``u_ring_node``
+     - 141.9
+     - 12.2
+     - south band, near the south edge
+   * - ``ring1``
+     - ``u_ring_node``
+     - 124.0
+     - 10.8
+     - south band, near the south edge
+   * - ``ring2``
+     - ``u_ring_node``
+     - 159.8
+     - 13.4
+     - south band, near the south edge
+
+The registers of the ring clusters are clocked by ``ring_clk`` and all others by ``clk_core``.
+
+Names and queries
+~~~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_<cluster>_<function>_<k>``, for example ``spare_update1_nand2_0``. Tie cell *k* of a cluster drives
+the net ``spare_<cluster>_tie_<k>_low``, and spare register *k* drives ``spare_<cluster>_flop_<k>_qn``. In OpenROAD and
+OpenSTA:
+
+.. code-block:: tcl
+
+   get_cells spare_*               ;# all 556
+   get_cells spare_lookup*         ;# the lookup clusters
+   get_cells spare_*_flop_*        ;# the 46 registers
+   [ord::get_db_block] findInst spare_grid14_ao22_0
+
+Each cluster's inputs are shared between its two tie cells, at most 17 inputs on a tie cell, and every output is open. The
+combinational spares and the tie cells are dont_touch, so that repair neither sizes nor removes them. The flag is kept in the
+database, and odb refuses to connect a pin of a dont_touch cell (ODB-0369), so it must be cleared on each spare before that
+spare is connected. Their supply pins are connected when they are created, because ``global_connect`` passes over dont_touch
+cells.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+A spare register is the design's own scan flop, ``SDFHx1_ASAP7_75t_L``. Its clock pin is on the ungated net of ``clk_core``,
+or of ``ring_clk`` in the ring clusters, so the tree builder clocks it like any other register. The registers are not
+dont_touch, because the tree builder stops at a dont_touch register (ODB-0370). D is tied low and SE is on ``scan_en``, and the
+stitching puts every spare register on the chain of its strip, so shift tests it and the scan chain description lists it.
+With the spares, the chains hold 1,042 or 1,043 flops (16,681 in all) and 993 lockup latches.
+
+To use a spare register, D is taken off its tie net and connected to the new next-state logic, and the new loads are added to
+its QN net. That net already drives the next element of the chain (a scan input, a lockup latch or a ``scan_out`` buffer),
+and that connection must stay, so the chain and its description do not change. The output is inverted, and the register has
+neither a reset nor an enable. A register that must reset takes the synchronized reset through a spare gate on D, as the
+design's own registers do, and one with an enable holds its value through an AO22 and an inverter from its own output.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change is made on a copy of the routed database (``6_final.odb``). No tool computes the patch. The changed RTL is
+synthesized, and its new logic is mapped by hand onto spares in the clusters nearest the cells that it touches. Every cell
+keeps its master and its place, and no cell is added or removed, so the base layers stay as they are and only vias and
+routing metal change. The steps in OpenROAD are:
+
+#. ``read_db`` the routed database, with the flow's Liberty and constraints so that the change can be timed.
+#. ``global_route -start_incremental``.
+#. For each spare used, clear its dont_touch flag (``$inst setDoNotTouch 0``), disconnect its inputs from the tie net and
+   connect its pins to the new nets. Disconnect every load that the change moves from its old driver.
+#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed, the tie nets that lost loads included.
+#. ``global_route -end_incremental``, then ``detailed_route`` with the flow's settings. The router can stop with DRT-1231 (a
+   pin without an access point) on nets that were not touched. Their wires are then destroyed too, and the route is run
+   again.
+#. Compare every instance's master, location and orientation with the routed database. They must all be the same, fill
+   cells included. An antenna violation on the new wires is mended by routing, with a jump to a higher layer, never by a
+   diode, since a diode is a cell.
+#. Write the result as a new database (``6_1_fill.odb`` and its ``.sdc``) in a flow variant of its own, and run the flow's
+   ``do-6_report`` and ``do-gds`` steps on it. The change is kept as a script on the routed database, with its RTL change
+   as a patch, and is signed off with a configuration of its own.
+
+The spares have been through placement and the placed database's checks. No metal-only change has been made yet, so this
+procedure has not been exercised.
+
 Known limits
 ------------
 

@@ -154,9 +154,12 @@ Size
    * - clock tree, scan-shift and macro-input hold buffers, repair
      -
      - 9,000
+   * - spare cells for metal-only changes, 34 clusters (:doc:`integration`)
+     - 46
+     - 556
    * - total
-     - about 15,900
-     - about 47,800
+     - about 15,950
+     - about 48,350
 
 ``CKPT_DEPTH`` is chosen within 24 to 40 to come nearest 50,000 placed cells. A checkpoint measured about 450 cells, and the
 first placement of 32 checkpoints pointed to about 69,000 cells once the clock tree and hold buffers are in, mostly because the
@@ -313,8 +316,8 @@ Sixteen mux-D scan chains of SDFH flops, of equal length within 2%, are stitched
 between its ``scan_in`` and ``scan_out`` pin on the south edge. Within a strip, the flops of each clock net (a clock gate's
 output, or the free net of ``clk_core`` or ``ring_clk``) are visited together, and a DLLx1 lockup latch is placed wherever a
 chain passes from one clock net to another. That covers every change between ``ring_clk`` and ``clk_core`` and every change
-between branches of the ``clk_core`` tree, since the tree builder can clock gated and free branches well apart. The TAP and the reset
-synchronizers are not scanned. Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the reset synchronizers
+between branches of the ``clk_core`` tree, since the tree builder can clock gated and free branches well apart. The 46 spare registers are
+stitched like every other flop, which gives chains of 1,042 or 1,043 flops. The TAP and the reset synchronizers are not scanned. Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the reset synchronizers
 are bypassed.
 
 MBIST is started and read through the TAP. The engine runs March C- on all ten macros in parallel at 900 MHz, in 2,560 cycles,

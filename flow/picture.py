@@ -19,6 +19,7 @@ styles = {
     "records": (0xd0a020, 0),
     "lookup": (0x9040c0, 0),
     "fill": (0x20a0a0, 0),
+    "spare": (0x000000, 0),
     "macro": (0xc04020, 0),
     "pin": (0x109010, 0),
 }
@@ -32,8 +33,9 @@ with open(shapes_file) as shapes:
         if kind not in styles:
             continue
         box = db.DBox(*map(float, corners))
-        # pins are tiny at this scale, so they are drawn as 1 um marks
-        if kind == "pin":
+        # pins and spares are tiny at this scale, so they are drawn as marks
+        # of at least 1 um
+        if kind in ("pin", "spare"):
             box = box.enlarged(0.5, 0.5)
         top.shapes(layers[kind]).insert(box)
 

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     emit $out tap [$inst getBBox] $dbu
   } else {
     set kind cell
-    foreach {prefix unit} {u_checkpoints checkpoints u_records records u_fill fill u_lookup lookup u_bank lookup} {
+    foreach {prefix unit} {u_checkpoints checkpoints u_records records u_fill fill u_lookup lookup u_bank lookup spare_ spare} {
       if {[string match $prefix* [$inst getName]]} {
         set kind $unit
       }

@@ -1,3 +1,6 @@
+# spare registers are created first, so that they join the chains
+source $::env(IBP_FLOW_DIR)/spares.tcl
+
 set block [ord::get_db_block]
 
 # the clock port behind a clock net, through clock gates
