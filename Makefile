@@ -144,7 +144,7 @@ IBP_PENDING      ?= $(CURDIR)/signoff/pending
 FIGURE_RUN = $(ORFS) run NUM_CORES=$(FIGURE_THREADS) LOG_DIR=$(abspath $(FIGURES)) IBP_SPEF=$(abspath $(SPEF)) \
 	IBP_PORT_SKEW_PS=$(IBP_PORT_SKEW_PS) IBP_PENDING=$(abspath $(IBP_PENDING))
 
-.PHONY: figures ir-loads utilization-bad aspect-bad slvt-bad clock-figures-bad port-skew-bad ir-loads-bad
+.PHONY: figures ir-loads utilization-bad aspect-bad slvt-bad clock-figures-bad port-skew-bad port-set-bad ir-loads-bad
 
 figures:
 	status=0; \
@@ -222,12 +222,21 @@ clock-figures-bad:
 		IBP_DB=$(abspath $(FIGURES))/unclocked_gate.odb > $(FIGURES)/clock_bad.out
 	grep "clock_insertion: FAIL .* registers with no clock arrival" $(FIGURES)/clock_bad.out
 
-# the port-register miss, with a pending list that does not hold it
+# a port-register target of 10 ps, which no tree here meets, with a pending
+# list that does not hold the miss
 port-skew-bad:
 	mkdir -p $(FIGURES)
 	! $(FIGURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=port_skew_bad CORNERS=slow \
-		IBP_DB=$(abspath $(DB)) IBP_PENDING=$(CURDIR)/tests/cases/pending_without_port_row > $(FIGURES)/port_skew_bad.out
-	grep "clock_insertion: FAIL port registers .* target 30 ps: miss, not listed" $(FIGURES)/port_skew_bad.out
+		IBP_DB=$(abspath $(DB)) IBP_PORT_SKEW_PS=10 IBP_PENDING=$(CURDIR)/tests/cases/pending_without_port_row \
+		> $(FIGURES)/port_skew_bad.out
+	grep "clock_insertion: FAIL port registers .* target 10 ps: miss, not listed" $(FIGURES)/port_skew_bad.out
+
+# the flow's port groups without the prefetch ports, which the constraints' rule still finds
+port-set-bad:
+	mkdir -p $(FIGURES)
+	! $(FIGURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=port_set_bad CORNERS=slow \
+		IBP_DB=$(abspath $(DB)) IBP_PORT_GROUPS="fe_* pr_* fill_* rt_*" > $(FIGURES)/port_set_bad.out
+	grep "clock_insertion: FAIL port registers: .* in one set only" $(FIGURES)/port_set_bad.out
 
 ir-loads-bad: $(TRACE)/full_rate.activity
 	mkdir -p $(FIGURES)

@@ -16,3 +16,12 @@ source $constraints/holme_ibp_common.sdc
 source $constraints/holme_ibp_ports_at_speed.sdc
 source $constraints/holme_ibp_resets_async.sdc
 source $constraints/holme_ibp_crossings.sdc
+
+# scan ports
+# scan_in and scan_out carry data only in shift, at the test clock, where the
+# tester's budget times them. Here the chains hold their functional data, and
+# nothing drives scan_in or samples scan_out at speed, so both keep their
+# delays for a constrained port and their paths are false. Their end
+# registers are then no port registers.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]

@@ -33,6 +33,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # ring_clk registers, and as clk_core ports their inputs would cross into
 # ring_clk within one clk_core period, which repair then chases at the cost
 # of their hold delay. Until the chains are stitched the ports stay on clk_core.
+# The func and mbist constraints make these paths false, and the flow times
+# them at speed so that repair covers their hold in shift.
 array unset scan_outside
 set scan_outside(clk_core) $core_outside
 foreach port [get_ports scan_in[*]] {

@@ -148,7 +148,8 @@ Ports
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - clk_core
-     - scan chains, stitched in the layout; ``scan_out`` is tied low in the RTL
+     - scan chains, stitched in the layout, timed at the test clock in shift and capture and false in func and mbist;
+       ``scan_out`` is tied low in the RTL
 
 Branch kinds
 ------------

@@ -296,7 +296,14 @@ the same detour, on M5, and the rule on every layer with all clock nets held to 
 the register arrivals over 157 ps against 117 (setup -123.3 ps before repair, against -29.2 ps without the rule). The tree is
 routed without a non-default rule, so its upper nets have no more spacing from their neighbours than signal nets have. The port registers (P0, P3, ``fe_ready``,
 ``fe_redirect_ready``, retire, prefetch and both fill stages) sit behind no clock gate and are to be balanced to within 30 ps of their
-mean at SS and FF. The tree builder's tree put them at -14.2 to +37.4 ps at SS and -8.5 to +28.5 ps at FF about their own
+mean at SS and FF. They are the ``clk_core`` registers that end a timed path from an input port, or start one to an output port,
+under the func constraints, and ``make figures`` finds them by that rule (1,428 registers in run r13). The scan ports are not
+among them. The chains shift only at the test clock, and in func and mbist nothing drives ``scan_in`` or samples ``scan_out``, so
+the constraints of those modes make the scan ports' paths false, and the first and last register of each chain are outside the
+target. Before that exception, those 28 chain ends on ``clk_core`` counted as port registers in the sign-off (1,456 in r13), and
+the latest of them, ``u_checkpoints.entry_history[2525]`` behind the history's clock gate, stood 46.8 ps after the register mean.
+The flow picks the port registers by the port groups in ``IBP_PORT_GROUPS`` (flow/cts.mk) before the mode constraints are read,
+and ``make figures`` fails if that set differs from the one the rule finds (``make port-set-bad``). The tree builder's tree put them at -14.2 to +37.4 ps at SS and -8.5 to +28.5 ps at FF about their own
 mean (run r12). The flow now hangs those more than 15 ps late at the tree stage on a branch of two BUFx12 from the level-3
 clock net, and the routes of run r13 put them at -15.7 to +30.2 ps at SS and -8.3 to +17.5 ps at FF: one register over by
 0.2 ps at SS, a miss that stands in the pending list. The macros' clock pins are taken off the macro tree, hung on the register tree, and clocked about 50 ps before

@@ -57,6 +57,51 @@ proc port_register_pins {} {
   return $pins
 }
 
+# The clk_core registers that end a timed path from an input port or start
+# one to an output port, clock ports aside, under the constraints read. With
+# the func constraints these are the specification's port registers, and the
+# rule follows every exception, so no list of names can drift from it. The
+# output ports are traced one at a time, because get_fanin on all of them at
+# once crashed OpenROAD.
+proc timed_port_register_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set names [dict create]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      if {[$path_end is_check] && [get_name [$path_end target_clk]] eq "clk_core"} {
+        dict set names [get_full_name [[$path_end pin] instance]] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {[$start is_top_level_port]} {
+        continue
+      }
+      foreach path_end [find_timing_paths -from $start -to $port -path_delay max -group_path_count 1] {
+        if {[$path_end is_output_delay] && [get_name [$path_end target_clk]] eq "clk_core"} {
+          dict set names [get_full_name [$start instance]] 1
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin [core_register_pins] {
+    if {[dict exists $names [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Clock nets from the pin up to the root, each with its driver's output pin.
 # The walk stops at the first driver that is no buffer, such as a clock gate,
 # and that step is marked gated.

@@ -51,16 +51,44 @@ if {[llength $all] == 0} {
 if {[llength $unclocked]} {
   fail "[llength $unclocked] registers with no clock arrival, such as [lrange $unclocked 0 2]"
 }
-set ports {}
+
+# Port registers by the func constraints' timed paths. The flow picks them
+# by the port groups in IBP_PORT_GROUPS, before those constraints exist in
+# the database, and both sets must be the same.
+set port_pins [timed_port_register_pins]
+if {[llength $port_pins] == 0} {
+  fail "no register on a timed path of a port"
+}
+set by_rule [dict create]
+foreach pin $port_pins {
+  dict set by_rule [get_full_name [$pin instance]] 1
+}
+set by_group [dict create]
 foreach pin [port_register_pins] {
+  dict set by_group [get_full_name [$pin instance]] 1
+}
+set differ {}
+dict for {name -} $by_rule {
+  if {![dict exists $by_group $name]} {
+    lappend differ $name
+  }
+}
+dict for {name -} $by_group {
+  if {![dict exists $by_rule $name]} {
+    lappend differ $name
+  }
+}
+if {[llength $differ]} {
+  fail "port registers: [dict size $by_rule] on timed port paths, [dict size $by_group] on the paths of\
+    $::env(IBP_PORT_GROUPS), [llength $differ] in one set only, such as [lrange $differ 0 2]"
+}
+set ports {}
+foreach pin $port_pins {
   set arrival [clock_arrival $pin $side]
   if {$arrival eq ""} {
     fail "port register [get_full_name $pin] has no clock arrival"
   }
   lappend ports $arrival
-}
-if {[llength $ports] == 0} {
-  fail "no register found on the paths of $::env(IBP_PORT_GROUPS)"
 }
 
 # figures

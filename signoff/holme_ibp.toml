@@ -61,8 +61,10 @@ input_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# scan ports at speed, half a clk_core period, as the chains are timed in
-# these modes too
+# Scan ports in func and mbist keep the delays that the flow times them
+# with, half a clk_core period, so that every port has one. The mode's own
+# constraints make their paths false, since nothing drives or samples them at
+# speed, and their chain-end registers are no port registers.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
