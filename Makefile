@@ -390,6 +390,7 @@ endif
 RVT_NETLIST = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g'
 
 SCAN_NETLIST ?= $(SIM_DIR)/holme_ibp.v
+SCAN_PLUSARGS ?=
 SCAN_WORK = $(dir $(SCAN_NETLIST))
 SCAN_CHAINS = $(PYTHON_EXE) scripts/scan_chains.py $(SCAN_NETLIST) --models $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) \
 	tb/fakeram_256x64_model.sv --chains 16 --balance 1.02 --branch-root clk_core \
@@ -421,16 +422,17 @@ scan-check:
 		tb/fakeram_256x64_model.sv) > $(SCAN_WORK)scan/build.log 2>&1 \
 		|| { grep -A2 -i "error" $(SCAN_WORK)scan/build.log | head -n 30; exit 1; }
 	for start in $(SIM_STARTS); do \
-		$(call SIM_RUN,$(SCAN_WORK)scan) +chains=$(SCAN_WORK)chains.hex > $(SCAN_WORK)scan/run_$$start.log 2>&1; \
+		$(call SIM_RUN,$(SCAN_WORK)scan) +chains=$(SCAN_WORK)chains.hex $(SCAN_PLUSARGS) > $(SCAN_WORK)scan/run_$$start.log 2>&1; \
 		grep "shift cycles\|^SCAN" $(SCAN_WORK)scan/run_$$start.log; \
 		grep -q "^SCAN PASS" $(SCAN_WORK)scan/run_$$start.log || exit 1; \
 	done
 	$(SCAN_CHAINS) --figures
 
-# one SI rewired past a flop must fail the chain figures, and one SE tied low
-# must fail the shift
+# one SI rewired past a flop must fail the chain figures, one SE tied low
+# must fail the shift, and scan_en changed 6 ns before the capture edge must
+# break the multicycle that the flow gives it
 scan-sim-bad: sim-netlist
-	mkdir -p $(SIM_DIR)/skip $(SIM_DIR)/scan_enable
+	mkdir -p $(SIM_DIR)/skip $(SIM_DIR)/scan_enable $(SIM_DIR)/scan_enable_late
 	$(PYTHON_EXE) tests/cases/scan_rewire.py skip $(SIM_DIR)/holme_ibp.v $(SIM_DIR)/skip/holme_ibp.v
 	! $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/skip/holme_ibp.v > $(SIM_DIR)/skip/check.log 2>&1
 	grep "is on no chain" $(SIM_DIR)/skip/check.log
@@ -438,6 +440,11 @@ scan-sim-bad: sim-netlist
 	! $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/scan_enable/holme_ibp.v \
 		> $(SIM_DIR)/scan_enable/check.log 2>&1
 	grep "^SCAN FAIL" $(SIM_DIR)/scan_enable/check.log
+	cp $(SIM_DIR)/holme_ibp.v $(SIM_DIR)/scan_enable_late/holme_ibp.v
+	! $(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SIM_DIR)/scan_enable_late/holme_ibp.v \
+		SCAN_PLUSARGS=+scan_en_lead_ns=6 > $(SIM_DIR)/scan_enable_late/check.log 2>&1
+	grep "^scan_en timing: .* under nine clk_core periods" $(SIM_DIR)/scan_enable_late/scan/run_0.log
+	grep "^SCAN FAIL: .* break the multicycle" $(SIM_DIR)/scan_enable_late/check.log
 
 # one SI rewired past a flop leaves that flop on no chain, which the scan
 # description must refuse

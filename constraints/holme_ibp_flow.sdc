@@ -19,8 +19,11 @@ source $constraints/holme_ibp_common.sdc
 source $constraints/holme_ibp_ports_at_speed.sdc
 
 # scan_en reaches about 16,700 scan flops and clock gates through a buffer
-# tree of about 1 ns at SS. It changes only between shift and capture, while
-# the tester runs clk_core at 100 MHz, so its setup gets nine clk_core periods
+# tree of about 1.2 ns at SS. It changes only between shift and capture, while
+# the tester runs clk_core at 100 MHz, so its setup gets nine clk_core periods.
+# The scan testbench asserts this on the routed netlist for every change of
+# scan_en in its load, capture and unload, and shift mode times the same
+# paths at the test clock with the tester's budget.
 set_multicycle_path -setup 9 -from [get_ports scan_en] -to [get_clocks clk_core]
 # hold stays on the launch edge
 set_multicycle_path -hold 8 -from [get_ports scan_en] -to [get_clocks clk_core]

@@ -9,8 +9,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan shift, enables held high
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so that its fall after the last load edge and its
+# rise before the first unload edge are timed with the tester's budget,
+# through its buffer tree to the SE pin of every scan flop and the test
+# enable of every clock gate, on clk_core and ring_clk in phase
+
 # the TAP is held in reset while the chains run
 set_case_analysis 0 [get_ports trst_n]
 

@@ -233,11 +233,13 @@ they are timed together and a chain that passes between them does so through a l
    * - mbist
      - ``test_mode`` 0, ``scan_en`` 0. The MBIST enable is left free, so the paths from its register are timed at 1.111 ns
    * - shift
-     - ``test_mode`` 1, ``scan_en`` 1, ``trst_n`` 0
+     - ``test_mode`` 1, ``trst_n`` 0. ``scan_en`` is left free, so its changes between shift and capture are timed at the
+       test clock with the tester's budget (:doc:`test`)
    * - capture
      - ``test_mode`` 1, ``scan_en`` 0, ``trst_n`` 0
 
-The flow uses one merged SDC with ``scan_en`` and ``test_mode`` free, so shift paths get hold repair. Sign-off uses one SDC per
+The flow uses one merged SDC with ``scan_en`` and ``test_mode`` free, so shift paths get hold repair. It gives ``scan_en``
+nine ``clk_core`` periods of setup, a multicycle that the scan testbench asserts at every change of the enable. Sign-off uses one SDC per
 mode. The resets and what each does alone are given in :doc:`interface`.
 
 Floorplan

@@ -190,6 +190,82 @@ routed netlist of run r9 it shifted 4,160 cycles through all 16 chains without a
 (``make scan-sim``). The hand-off views hold the constraints of shift and capture as signed off, as ``holme_ibp_shift.sdc``
 and ``holme_ibp_capture.sdc``.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` falls after the last shift edge of a load and rises after the capture pulse, before the first shift edge of the
+unload. It reaches the SE pin of every scan flop and the test enable of all 72 clock gates through a buffer tree. Shift mode
+leaves ``scan_en`` free and times both changes with the tester's budget above, with ``clk_core`` and ``ring_clk`` in phase: a
+change from 0 to 5 ns after a rising edge, against the next rising edge 10 ns after that edge. Capture holds it low. The flow
+times the same paths with a multicycle of nine ``clk_core`` periods at 900 MHz, which assumes at least 10 ns (9 x 1.111 ns) from
+the change to the next rising edge. The tester keeps both rules, with times counted from the mean clock arrival at the registers
+like every other budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change of ``scan_en``
+     - After the edge before it
+     - Before the edge after it
+   * - fall, load to capture
+     - 0 to 5 ns after the last shift edge
+     - at least 10 ns before the capture edge
+   * - rise, capture to unload
+     - 0 to 5 ns after the capture edge
+     - at least 10 ns before the first unload edge
+
+The cycle in which ``scan_en`` changes therefore lasts 10 to 15 ns, and a tester that changes it at the rising edge keeps the
+10 ns period. The distance to the next edge holds for ``ring_clk`` as well as for ``clk_core``.
+
+.. list-table:: ``scan_en`` in shift, run r13 (OpenROAD on the routed database and its extraction)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Worst endpoint
+   * - setup, scan flops on ``clk_core``
+     - +3.610 ns
+     - +4.118 ns
+     - ``u_checkpoints.entry_history[1415]`` SE
+   * - setup, clock gates
+     - +3.706 ns
+     - +4.225 ns
+     - ``u_checkpoints.g_entry[17]`` and ``[18]``, SE of the ICG
+   * - setup, scan flops on ``ring_clk``
+     - +4.344 ns
+     - +4.653 ns
+     - ``u_ring_node.control_q[0]``, ``u_ring_node.snapshot_request_q`` SE
+   * - hold, scan flops on ``clk_core``
+     - +0.135 ns
+     - +0.061 ns
+     - ``u_lookup.bank_tag[4]`` SE
+   * - hold, scan flops on ``ring_clk``
+     - +0.075 ns
+     - +0.032 ns
+     - ``u_ring_node.ring_out_data[27]`` SE
+   * - hold, clock gates
+     - +0.410 ns
+     - +0.218 ns
+     - ``u_counters.g_counter[11]``, SE of the ICG
+
+At SS a change reaches the last SE pin 1.19 ns after the port, through a hold buffer, an input buffer and eight buffers of the
+tree, so 3.6 ns of the 5 ns that the tester may leave before the next edge are margin. Hold is checked at the edge at which
+``scan_en`` changes, with the change at 0 ns. The scan flops of ``ring_clk`` on chains 7, 8 and 9 are reached from a
+``clk_core`` port. Shift times them in phase with ``clk_core``, as the tester runs both clocks, whereas capture treats the two
+clocks as unrelated and would bound that crossing by one ``clk_core`` period, which the tree alone exceeds. That is why the
+enable is left free in shift and held in capture.
+
+The scan testbench makes one load, capture and unload on the routed netlist. It drops ``scan_en`` 1 ns after the last of 2,080
+load edges, pulses ``clk_core`` alone 10 ns later, raises ``scan_en`` 1 ns after the capture edge and gives the first unload
+edge 10 ns after that, while it shifts in the second half of its stream. It checks every bit shifted through after the load and
+after the unload as before, counts the captured bits that differ from the loaded ones, and fails if the capture changed none.
+At every change of ``scan_en`` it asserts the flow's relation: at least 0.5 ns after the last rising edge of ``clk_core`` at the
+port, which is later than the mean clock arrival at the registers, and at least 9.999 ns before the next one. With
+``+scan_en_lead_ns=6`` the capture edge comes 6 ns after the fall, and the testbench reports both changes and ``SCAN FAIL``.
+On the routed netlist of run r13 the cycle passed from each of three starting states, with 1,832 or 1,833 captured bits
+differing from the load (the macros' read data depends on the starting state).
+
 Scan description
 ----------------
 
