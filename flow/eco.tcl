@@ -33,12 +33,14 @@ foreach inst [$block getInsts] {
 }
 
 # Port registers more than IBP_ECO_PORT_LATE ps after their own mean at SS
-# get their leaf clock buffers in the super-low threshold flavour, which
-# keeps outline and pins, so every wire stands. On run r13's routes the
-# latest nine hung from six BUFx12 leaves of 10 to 14 pins over long wires,
-# and that swap took them from +30.2 to +24.6 ps with setup and hold
-# unchanged. The swaps stand only if the spread narrows at SS and FF and
-# hold keeps its margin.
+# get their clock buffers in the super-low threshold flavour, which keeps
+# outline and pins, so every wire stands. The first round swaps the leaf
+# buffers, and each later round the buffers one level further up for those
+# still late. On run r13's routes the latest nine hung from six BUFx12
+# leaves of 10 to 14 pins over long wires, and swapping those took them
+# from +30.2 to +24.6 ps with setup and hold unchanged. A round stands only
+# if the spread narrows at SS and FF and hold keeps its margin. Setup into a
+# port register loses what its clock gains, which the swaps below repair.
 proc eco_port_spread {side} {
   sta::worst_slack_cmd max
   set values {}
@@ -48,44 +50,59 @@ proc eco_port_spread {side} {
   set centre [mean $values]
   return [list $centre [expr {[tcl::mathfunc::min {*}$values] - $centre}] [expr {[tcl::mathfunc::max {*}$values] - $centre}]]
 }
-set port_swaps {}
-if {$::env(IBP_ECO_REPAIR) && $::env(IBP_ECO_PORT_LATE) ne ""} {
+proc eco_port_worst {} {
   lassign [eco_port_spread max] centre ss_early ss_late
   lassign [eco_port_spread min] - ff_early ff_late
-  set leaves [dict create]
-  foreach pin [port_register_pins] {
-    if {[clock_arrival $pin max] - $centre > $::env(IBP_ECO_PORT_LATE)} {
-      set driver [lindex [get_pins -of_objects [$pin net] -filter "direction == output"] 0]
-      dict set leaves [get_full_name [$driver instance]] [sta::sta_to_db_inst [$driver instance]]
+  return [list $centre [tcl::mathfunc::max [expr {-$ss_early}] $ss_late [expr {-$ff_early}] $ff_late] \
+    [format "%+.1f to %+.1f ps at SS, %+.1f to %+.1f at FF" $ss_early $ss_late $ff_early $ff_late]]
+}
+set port_swaps {}
+if {$::env(IBP_ECO_REPAIR) && $::env(IBP_ECO_PORT_LATE) ne ""} {
+  for {set level 0} {$level < 3} {incr level} {
+    lassign [eco_port_worst] centre worst_before figures_before
+    set buffers [dict create]
+    foreach pin [port_register_pins] {
+      if {[clock_arrival $pin max] - $centre <= $::env(IBP_ECO_PORT_LATE)} {
+        continue
+      }
+      set step [lindex [clock_path $pin] $level]
+      if {[llength $step] != 2} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [[lindex $step 1] instance]]
+      dict set buffers [$inst getName] $inst
     }
-  }
-  dict for {name inst} $leaves {
-    set master [$inst getMaster]
-    if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
-      continue
+    set round {}
+    dict for {name inst} $buffers {
+      set master [$inst getMaster]
+      if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+        continue
+      }
+      $inst swapMaster $faster
+      lappend round [list $inst $master]
     }
-    set faster [[ord::get_db] findMaster ${stem}SL]
-    if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
-      continue
+    if {![llength $round]} {
+      break
     }
-    $inst swapMaster $faster
-    lappend port_swaps [list $inst $master]
-  }
-  set spread_before [tcl::mathfunc::max [expr {-$ss_early}] $ss_late [expr {-$ff_early}] $ff_late]
-  lassign [eco_port_spread max] - ss_early_after ss_late_after
-  lassign [eco_port_spread min] - ff_early_after ff_late_after
-  set spread_after [tcl::mathfunc::max [expr {-$ss_early_after}] $ss_late_after [expr {-$ff_early_after}] $ff_late_after]
-  set hold_after [sta::worst_slack_cmd min]
-  puts [format "eco: %d leaf clock buffers of port registers over %s ps late swapped, %+.1f to %+.1f ps at SS and %+.1f to %+.1f at FF, before %+.1f to %+.1f and %+.1f to %+.1f; hold %.1f ps, before %.1f" \
-    [llength $port_swaps] $::env(IBP_ECO_PORT_LATE) $ss_early_after $ss_late_after $ff_early_after $ff_late_after \
-    $ss_early $ss_late $ff_early $ff_late [expr {$hold_after * 1e12}] [expr {$hold_before * 1e12}]]
-  if {[llength $port_swaps] && ($spread_after >= $spread_before || $hold_after < min($hold_before, $margin_hold))} {
-    foreach swap $port_swaps {
-      lassign $swap inst master
-      $inst swapMaster $master
+    lassign [eco_port_worst] - worst_after figures_after
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    puts [format "eco: port registers over %s ps late, %d clock buffers %d levels above the registers swapped: %s, before %s; setup %.1f ps, hold %.1f ps" \
+      $::env(IBP_ECO_PORT_LATE) [llength $round] $level $figures_after $figures_before [expr {$setup_after * 1e12}] \
+      [expr {$hold_after * 1e12}]]
+    if {$worst_after >= $worst_before || $hold_after < min($hold_before, $margin_hold)} {
+      foreach swap $round {
+        lassign $swap inst master
+        $inst swapMaster $master
+      }
+      puts "eco: that round undone"
+      break
     }
-    puts "eco: leaf swaps undone"
-    set port_swaps {}
+    lappend port_swaps {*}$round
   }
 }
 
