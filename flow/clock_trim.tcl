@@ -159,6 +159,15 @@ if {[info exists ::env(IBP_PORT_BRANCH_LATE)] && $::env(IBP_PORT_BRANCH_LATE) ne
       $iterm disconnect
       $iterm connect [sta::sta_to_db_net $ancestor]
     }
+
+    # a leaf whose sinks were all late goes, with its net
+    set leaf_net [[ord::get_db_block] findNet $net_name]
+    if {$leaf_net ne "NULL" && [llength [$leaf_net getITerms]] == 1} {
+      set leaf_buffer [[lindex [$leaf_net getITerms] 0] getInst]
+      puts "clock_trim: [$leaf_buffer getName] has no sink left and is removed"
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $leaf_net
+    }
     lappend branches [list $pins $cx $cy [expr {($cx + $dx / double($dbu)) / 2}] [expr {($cy + $dy / double($dbu)) / 2}]]
   }
   estimate_parasitics -placement

@@ -45,8 +45,14 @@ proc load_parasitics {script block corner spef} {
     set bare {}
     foreach line [split $annotation "\n"] {
       set pin [get_pins -quiet [string trim $line]]
-      # the tree builder's dummy loads drive no net, so they have nothing to annotate
-      if {[llength $pin] != 1 || [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+      # The tree builder's dummy loads drive no net, and a buffer whose sinks
+      # all left for another branch drives a net with no load. Neither has a
+      # wire to annotate or an arrival that depends on one.
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         continue
       }
       if {[llength [get_property $pin clocks]]} {
