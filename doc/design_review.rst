@@ -102,7 +102,9 @@ First review
        ``clocks`` check, which passes. Run r12 reads -14.2 to +37.4 ps at SS and -8.5 to +28.5 ps at FF from the port
        registers' own mean (r10: -13.5 to +35.8 ps). Run r13, with the branch for the late registers
        (``IBP_PORT_BRANCH_LATE``) and a second repair round on the global route, reads -15.7 to +30.2 ps at SS and -8.3 to
-       +17.5 ps at FF, a miss at SS by 0.2 ps that is listed as pending (runs/branch_rebuild.rst)
+       +17.5 ps at FF, a miss at SS by 0.2 ps (runs/branch_rebuild.rst). Run r14, with the routed stage's SLVT clock-buffer swaps,
+       reads -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, with 1,428 port registers in both the project's and the
+       sign-off's count (runs/release_rebuild.rst)
    * - 13
      - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
      - medium

@@ -405,8 +405,7 @@ Spare cells
 
 The block carries 556 spare cells in 34 clusters, so that a late functional change can be made in the metal layers alone.
 ``flow/spares.tcl`` creates them right after global placement, ahead of the scan stitching, and detailed placement legalizes
-them with the rest of the design. They take 64.9 um2, 0.2% of the core. The figures in this section are from the placed
-database of the current flow (``make place`` and ``make ci-flow``).
+them with the rest of the design. They take 64.9 um2, 0.2% of the core. The figures in this section are from run r14.
 
 .. list-table:: Content of a cluster
    :header-rows: 1
@@ -472,9 +471,9 @@ Seven clusters sit at y of about 18.8 um and seven at 54.0 um in the south band,
 Twelve unit clusters are added where a late change is likeliest: in the lookup pipeline (``u_lookup``), update and allocation
 (``u_update``), the prefetch filter (``u_prefetch``) and the ring node's registers (``u_ring_node``). Each of these units gets
 one cluster at the centroid of its placed cells and one at the centroid of each of its west and east halves, and each of
-these clusters holds a second register. They follow the placement, so the places below are those of the placed database.
+these clusters holds a second register. They follow the placement, so their places move with it.
 
-.. list-table:: Unit clusters (placed database, centre of each cluster's cells)
+.. list-table:: Unit clusters (routed database of run r14, centre of each cluster's cells)
    :header-rows: 1
 
    * - Cluster
@@ -484,33 +483,33 @@ these clusters holds a second register. They follow the placement, so the places
      - Place
    * - ``lookup0``
      - ``u_lookup``
-     - 112.2
-     - 102.1
+     - 111.8
+     - 102.5
      - base table's channel
    * - ``lookup1``
      - ``u_lookup``
-     - 68.8
-     - 100.3
+     - 68.9
+     - 100.2
      - T2 channel
    * - ``lookup2``
      - ``u_lookup``
      - 157.0
-     - 103.5
+     - 103.6
      - T3 channel
    * - ``update0``
      - ``u_update``
-     - 103.9
+     - 104.0
      - 60.9
      - south band, under the base table
    * - ``update1``
      - ``u_update``
-     - 97.6
-     - 62.8
+     - 97.7
+     - 62.7
      - south band, under the base table
    * - ``update2``
      - ``u_update``
      - 110.9
-     - 58.7
+     - 58.9
      - south band, under the base table
    * - ``prefetch0``
      - ``u_prefetch``
@@ -520,22 +519,22 @@ these clusters holds a second register. They follow the placement, so the places
    * - ``prefetch1``
      - ``u_prefetch``
      - 90.8
-     - 16.5
+     - 16.7
      - south band, near the south edge
    * - ``prefetch2``
      - ``u_prefetch``
      - 126.1
-     - 26.2
+     - 26.4
      - south band, near the south edge
    * - ``ring0``
      - ``u_ring_node``
-     - 141.9
+     - 142.2
      - 12.2
      - south band, near the south edge
    * - ``ring1``
      - ``u_ring_node``
-     - 124.0
-     - 10.8
+     - 124.1
+     - 11.0
      - south band, near the south edge
    * - ``ring2``
      - ``u_ring_node``
@@ -603,8 +602,8 @@ routing metal change. The steps in OpenROAD are:
    ``do-6_report`` and ``do-gds`` steps on it. The change is kept as a script on the routed database, with its RTL change
    as a patch, and is signed off with a configuration of its own.
 
-The spares have been through placement and the placed database's checks. No metal-only change has been made yet, so this
-procedure has not been exercised.
+The spares have been through the whole flow and sign-off of run r14, and no check needed an entry for them. No metal-only
+change has been made yet, so this procedure has not been exercised.
 
 Known limits
 ------------
@@ -621,16 +620,16 @@ Known limits
        specification's 30 ps, so the miss below is the project's own row in ``signoff/pending``
      - r12 sign-off run
    * - Port-register spread from their own mean
-     - -14.2 to +37.4 ps at SS and -8.5 to +28.5 ps at FF in r12, against 30 ps; the late registers sat on leaf buffers under
-       two level-5 clock nets. In r13 a branch of their own from the level-3 net and a second repair round on the global
-       route bring them to -15.7 to +30.2 ps at SS and -8.3 to +17.5 ps at FF: one register over by 0.2 ps. Leaf buffers
-       swapped to SLVT read +24.6 ps in a trial on r13's routes, not in the flow.
-     - r12 and r13 routed, ``make figures``; run records *Closing rebuild* and *Rebuild with the port-register branch*
+     - -14.2 to +37.4 ps at SS in r12 and -15.7 to +30.2 ps in r13, against 30 ps. In r14 the routed stage's SLVT clock-buffer
+       swaps bring them to -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, within the target.
+     - r12, r13 and r14 routed, ``make figures``; run record *Release 1.2 rebuild*
    * - Port skew as the sign-off reads it
-     - the sign-off counts 1,456 port registers against the project's 1,428; its worst,
-       ``u_checkpoints.entry_history[2525]``, is 38.8 ps (r12) and 46.8 ps (r13) after the register mean at SS, against its
-       55.6 ps. A chip that budgets its ports to the specification's 30 ps should allow for it.
-     - r12 and r13 sign-off runs
+     - with the scan ports' paths false in func and mbist the sign-off counts the same 1,428 port registers as the project;
+       its worst in r14 is 17.1 ps after the register mean at SS, against its 55.6 ps (r13: 1,456 registers and 46.8 ps)
+     - r13 and r14 sign-off runs
+   * - Clock-pin slew at two lockup latches
+     - 92.5 ps at TT against 60 in r14, at ``scan_lockup_10_657``, 74 um from the other sinks of its clock net; not yet mended
+     - r14 sign-off run
    * - Clock skew on the worst setup paths
      - 85 ps on r9's and 62 ps on r10's worst path, from gated branches clocked apart from the free ones. The repairs close
        the paths by speed.

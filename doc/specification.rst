@@ -308,7 +308,8 @@ The flow picks the port registers by the port groups in ``IBP_PORT_GROUPS`` (flo
 and ``make figures`` fails if that set differs from the one the rule finds (``make port-set-bad``). The tree builder's tree put them at -14.2 to +37.4 ps at SS and -8.5 to +28.5 ps at FF about their own
 mean (run r12). The flow now hangs those more than 15 ps late at the tree stage on a branch of two BUFx12 from the level-3
 clock net, and the routes of run r13 put them at -15.7 to +30.2 ps at SS and -8.3 to +17.5 ps at FF: one register over by
-0.2 ps at SS, a miss that stands in the pending list. The macros' clock pins are taken off the macro tree, hung on the register tree, and clocked about 50 ps before
+0.2 ps at SS. The routed stage now gives the clock buffers of port registers more than 20 ps late on the extracted routes the
+SLVT flavour, the leaf first and then one level up, and run r14 reads -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF. The macros' clock pins are taken off the macro tree, hung on the register tree, and clocked about 50 ps before
 the registers that launch their inputs. That keeps the macro's hold (50 ps plus its 10% typical-view derate) from needing long
 buffer chains, and gives P2 the 50 ps that P1 can spare. Clock gates sit on each checkpoint and record entry, the history and the
 counters.

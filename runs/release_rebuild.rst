@@ -1,0 +1,174 @@
+Release 1.2 rebuild (run r14)
+=============================
+
+Run r14 rebuilds commit 5ae39ab, which adds four things to the flow and constraints of run r13 (commit 3a88e94). RTL,
+floorplan and the clock tree's settings are as in r13.
+
+- Spare cells. ``flow/spares.tcl`` places 556 cells in 34 clusters right after global placement, ahead of the scan stitching,
+  and detailed placement legalizes them with the design. The 46 spare registers join the chains (doc/integration.rst).
+- Port registers by rule. The func and mbist constraints make the scan ports' paths false, since the chains shift only at the
+  test clock. The 28 chain ends on ``clk_core`` that the sign-off counted as port registers in r13 (1,456 against the
+  project's 1,428) are then outside the set. ``make figures`` finds the port registers as the ``clk_core`` registers on timed
+  port paths under the func constraints, and fails if the flow's port groups give another set.
+- Port-register clock swaps in the routed stage. Port registers more than 20 ps after their own mean at SS on the extracted
+  routes get their leaf clock buffers in the SLVT flavour of the same cell, then the buffers one level up for those still
+  late. A round stands only if the spread narrows at SS and FF and hold keeps its margin.
+- Scan enable timed in sign-off. Shift mode leaves ``scan_en`` free, so its changes between shift and capture are timed at the
+  test clock with the tester's budget. The scan testbench makes a load, capture and unload and asserts the flow's multicycle
+  of nine ``clk_core`` periods at every change of ``scan_en``.
+
+Trials on r13's build came first. On r13's routed database the routed stage's swaps took the port registers from -15.7 to
++30.2 ps to -15.1 to +19.6 ps at SS (18 leaf buffers, then one buffer a level up), with setup +22.3 ps and hold +3.8 ps
+after the stage as before. The sign-off's clocks, constrained, exceptions, sdc and slack checks passed on r13's routes with
+each constraint change, and counted 1,428 port registers with the scan ports' paths false.
+
+Run r14
+-------
+
+Run r14 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r14`` from a clean clone of commit 5ae39ab, placed where
+the lock check applies, in an empty build folder, started in an empty environment (``env -i`` with ``PATH`` and a ``HOME`` of
+its own). It started at 03:21 and ended at 06:59 (218 minutes). CI in a clean clone of the same commit ran beside its
+first 26 minutes.
+
+======================  =========================================================================================
+Stage                   r14
+======================  =========================================================================================
+Synthesis to placement  about 20 minutes; 34 spare clusters, 556 cells; 16,681 flops in 16 chains of 1,042 or 1,043 and
+                        993 lockup latches
+Clock tree              14 minutes; 32 late port registers on three leaves hung from ``clknet_3_3_0_clk_core_regs``;
+                        port registers -11.7 to +30.1 ps about their own mean at SS, -6.9 to +18.2 ps at FF; setup
+                        -6.2 ps, hold +1.0 ps
+Global route and its    54 minutes; 792,215 um; setup -69.6 ps with 1.2 times the platform's resistance; after the first
+repair                  round setup +16.3 ps, hold -14.4 ps; after the second setup +36.0 ps, hold +11.2 ps; 59,405 cells
+Detailed route          58 minutes; no violation after eight passes (38,409, 7,241, 6,159, 295, 14, 1, 1, 0); 679,485 um
+Routed stage            extraction: setup +19.0 ps at SS, hold +0.9 ps at FF, one slew miss; port registers -12.5 to
+                        +20.3 ps at SS; one leaf clock buffer to SLVT (-12.4 to +19.8 ps), 11 setup swaps and one
+                        driver for slew: 13 threshold swaps in all, then setup +22.7 ps, hold +0.9 ps, no slew or
+                        capacitance miss, every wire kept
+Finish, GDS             about 7 minutes
+Sign-off and project    51 minutes, side by side
+checks
+======================  =========================================================================================
+
+The routed stage's own lines::
+
+    clock_trim: routed at SS, 1428 port registers -13.5 to +19.2 ps from the mean, -12.5 to +20.3 from their own
+    stage_figures: routed setup WNS 19.0 ps, TNS 0.0 ps, hold WNS 0.9 ps
+    eco: port registers over 20 ps late, 1 clock buffers 0 levels above the registers swapped: -12.4 to +19.8 ps at SS, -7.3 to +13.1 at FF, before -12.5 to +20.3 ps at SS, -7.3 to +13.1 at FF; setup 19.0 ps, hold 0.9 ps
+    eco: 13 threshold swaps, setup 22.7 ps, hold 0.9 ps, 0 slew and capacitance violations
+
+The branch at the tree stage and the second repair round on the global route brought the port registers to +20.3 ps before
+the routed stage, against +30.2 ps in r13, so the routed stage had one register over its 20 ps mark to act on.
+
+Sign-off
+--------
+
+The whole sign-off run of r14's ``make signoff`` (with ``--record``, so runs/signoff.csv holds its figures) ended::
+
+    FAIL  clocks       40 of 44 items passed, 2827 s
+    SIGNOFF FAIL holme_ibp (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check failed on clock-pin slew at TT in all four modes: two of 17,740 clock pins were over the kit's 60 ps, the
+worst ``scan_lockup_10_657/CLK`` at 92.5 ps (r13: 53.8 ps at worst). That lockup latch stands at y 142.3 um, while the other
+twelve sinks of its clock net, the gated record-entry leaf ``clknet_4_13__leaf_u_records.g_entry[26].gated_clk``, stand at y of
+about 59 to 75 um, so the leaf drives some 74 um of wire to it. The tree stage buffers clock pins over 70 ps in the placement
+estimate, and this one was not caught there. Why the stitching put that latch so far from its clock net, now that the spares
+are on the chains, was not traced. The miss stands in signoff/pending.
+
+==========================  ==================================================================================
+Check                       r14
+==========================  ==================================================================================
+slack                       pass, 90 of 90 items: setup +22.7 ps at SS in func and mbist (``u_lookup.p3_way_hit[4]``
+                            into ``u_records.entry[3477]``), +167.6 ps at TT, +231.2 ps at FF; hold +0.9 ps at FF
+                            (``u_checkpoints.entry_history[4968]`` QN into ``entry_history[4981]`` SI, a scan path),
+                            +14.4 ps at TT, +24.1 ps at SS; shift and capture setup +884 and +534 ps at SS, hold +0.9 ps
+                            at FF; 160,314 timed endpoints, 16,941 more than r13 with ``scan_en`` free in shift
+clocks                      FAIL: clock-pin slew, above; port registers within 17.1 ps (SS) and 16.7 ps (FF) of the
+                            register mean, 1,428 of them, against the sign-off's 55.6 ps (r13: 1,456 and 46.8 ps)
+electrical                  pass, 25 of 25: no pin over; worst slew 301.1 ps at SS
+routing, lvs, parasitics    pass: no open net, no router violation
+drc, ir, power, grid        pass; drop at the workload 1.50% VDD, 1.17% VSS
+lock                        pass
+bench, coverage, mutants    pass
+gatesim, equiv, rtl,        pass; the spare registers need no entry
+structure, crossings
+sdc, constrained,           pass; 29 exceptions
+exceptions
+==========================  ==================================================================================
+
+Hold at FF is 2.9 ps worse than r13's +3.8 ps. Both are scan paths in a checkpoint entry's gated tree, a flop's QN straight
+into the next flop's SI: here the capturing flop's leaf (``clkbuf_leaf_27_u_checkpoints.g_entry[1].gated_clk``, 84.4 ps)
+is 32.8 ps slower than the launching flop's (51.6 ps), so the capture clock is 58.7 ps later. The routed stage mends hold only
+below its 0 ps margin, so +0.9 ps stands. Setup at SS is 0.4 ps better than r13's.
+
+
+Project checks
+--------------
+
+``make signoff`` ran the project's checks beside the sign-off. ``scan-sim``, ``mbist-sim``, ``xcheck`` and ``views`` passed.
+``figures`` and ``ir-loads`` failed, so ``make signoff`` ended with status 2::
+
+    clock_insertion: FAIL 1 clock net drivers without parasitics in .../6_final.spef, such as clkbuf_leaf_118_clk_core_regs/Y
+    ir_loads: FAIL 1 clock net drivers without parasitics in .../6_final.spef, such as clkbuf_leaf_118_clk_core_regs/Y
+
+The tree stage's port branch had moved all 14 registers of ``clknet_leaf_118_clk_core_regs`` to the branch, which left its
+leaf buffer driving a net with no load and no wire. Both checks require parasitics on every clock net driver, and counted
+that one. Commit 6b828e7 makes the check pass over a driver whose net has no load, as it already passed over the tree
+builder's dummy loads, and makes the tree stage remove a leaf buffer left without sinks, with its net. The tree stage run
+again from r14's placed database with that commit removed ``clkbuf_leaf_118_clk_core_regs`` and went on through its repair.
+With the check's fix, ``make figures`` and ``make ir-loads`` passed on r14's build (run by hand after the rebuild, not part of
+its ``make signoff``):
+
+==========================  ==================================================================================
+Project check               r14
+==========================  ==================================================================================
+scan-sim                    pass from three starting states: 4,172 shift cycles with one capture, 1,831 to 1,832
+                            captured bits changed, no mismatch; 16 chains of 1,042 or 1,043 flops, 993 lockup
+                            latches, the 46 spare registers on them
+mbist-sim                   pass from three starting states
+xcheck                      pass
+views                       pass: every compared arc within the 5 ps tolerance at SS and FF
+figures                     failed in the run; by hand with the fixed check: port registers -12.4 to +19.8 ps about
+                            their own mean at SS and -7.3 to +13.1 ps at FF, pass; utilization 52.9% at placement,
+                            aspect 1.601, SLVT 9.6%
+ir-loads                    failed in the run; by hand with the fixed check: full-rate lookup 2.76% VDD and 2.35% VSS,
+                            all-macro MBIST 2.66% and 2.17% at 1.25 times the load, against 3% (estimates; r13: 2.55% and
+                            2.19%, 2.45% and 1.93%)
+==========================  ==================================================================================
+
+
+Against r13
+-----------
+
+==================================  ======================  ======================
+Figure                              r13                     r14
+==================================  ======================  ======================
+sign-off verdict                    PASS, 27 checks         FAIL on clocks, 27 pass
+setup at SS, func                   +22.3 ps                +22.7 ps
+hold at FF, func                    +3.8 ps                 +0.9 ps
+port registers about their own      -15.7 to +30.2 ps       -12.4 to +19.8 ps
+mean at SS
+the same at FF                      -8.3 to +17.5 ps        -7.3 to +13.1 ps
+port registers, sign-off's count    1,456                   1,428
+worst clock-pin slew at TT          53.8 ps                 92.5 ps
+spare cells                         none                    556 in 34 clusters
+flops on the chains                 16,635                  16,681
+cells after the routed stage        59,543                  59,405
+routed-stage threshold swaps        4                       13
+IR drop, full-rate at 1.25x         2.55% / 2.19%           2.76% / 2.35%
+``make signoff``                    status 2 (ir-loads and  status 2 (figures and
+                                    views could not start)  ir-loads failed)
+==================================  ======================  ======================
+
+
+What failed or went unchecked
+-----------------------------
+
+- The sign-off failed on clock-pin slew at two lockup latches, which the tree stage's sink buffers did not catch.
+- ``figures`` and ``ir-loads`` failed in the run on the leaf buffer without sinks. Their passing figures above come from runs
+  by hand on r14's build with the fixed check. Commit 6b828e7 has not been through a rebuild.
+- ``signoff run --release`` was not run, because r14 is not signed off, and release 1.2 is not tagged.
+- The metal-only procedure for the spares is written down (doc/integration.rst) but has not been exercised.
+- The scan testbench's assertion has been seen to fail on its setup side only (``scan-sim-bad``, ``scan_en`` 6 ns before
+  the capture edge); its hold-window side has not been seen to fail.
+
