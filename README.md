@@ -52,7 +52,7 @@ runs/branch_rebuild.rst) is given where it differs.
 | Timing models | within 5 ps of the block | every compared arc within 0.6 ps at SS and FF | r13, `make views` (run again on r13's build) |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, `clocks` failed on two lockup latch clock pins (92.5 ps at TT against 60); r13 and r12 passed | r14 sign-off run |
 | Rebuild time | the project's aim: about 4.5 hours or less | 218 minutes on 12 threads, sign-off and project checks included, with CI and checks of the constraints beside it | r14 |
-| CI | the project's aim: about 20 minutes | 20 minutes (1,191 s) in a clean clone of e250811 with an empty HOME, with the end of r13's sign-off beside it; 25 minutes (1,491 s) for 3a88e94 while r13's early stages ran beside it; 26 to 29 minutes before the placed database's checks ran side by side | `.ci/run` |
+| CI | the project's aim: about 20 minutes | 22 minutes (1,320 s) in a clean clone of 6b828e7 with an empty HOME, with the end of r14's sign-off beside it; 26 minutes (1,553 s) for 5ae39ab beside r14's early stages; the commits after 6b828e7 change only records, documents and signoff/pending | `.ci/run` |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
 
