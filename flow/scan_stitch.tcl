@@ -100,14 +100,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_input disconnect
 
     # a lockup latch, open while the launching clock is low, where the chain
-    # passes from one clock net to another
+    # passes from one clock net to another. It stands at the launching flop,
+    # among the other sinks of the clock net it hangs on: placed at the next
+    # group's first flop instead, some latches in run r14 stood 45 to 76 um
+    # from the rest of their leaf net, and two read 92.5 ps of clock-pin
+    # slew at TT on the routes.
     if {$previous_clock ne "" && $clock_net ne [lindex $previous_clock 1]} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [lindex $previous_clock 1]
       set previous [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
       [$latch findITerm Q] connect $previous
-      $latch setLocation $x $y
+      $latch setLocation {*}$previous_location
       $latch setPlacementStatus PLACED
       lappend elements [list [$latch getName] lockup [lindex $previous_clock 0] [[lindex $previous_clock 1] getName]]
       incr latches
@@ -115,6 +119,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
     set previous_clock [list $root $clock_net]
+    set previous_location [list $x $y]
     lappend elements [list [$inst getName] flop $root [$clock_net getName]]
   }
   lappend description [list $chain [llength $order] $elements]
