@@ -325,7 +325,8 @@ Test
 Sixteen mux-D scan chains of SDFH flops, of equal length within 2%, are stitched by placement in sixteen vertical strips, each
 between its ``scan_in`` and ``scan_out`` pin on the south edge. Within a strip, the flops of each clock net (a clock gate's
 output, or the free net of ``clk_core`` or ``ring_clk``) are visited together, and a DLLx1 lockup latch is placed wherever a
-chain passes from one clock net to another. That covers every change between ``ring_clk`` and ``clk_core`` and every change
+chain passes from one clock net to another. The latch is clocked from the launching flop's clock net and stands at that flop,
+among the other sinks of its net, so that the tree builds it into the same leaf without a long branch to it. That covers every change between ``ring_clk`` and ``clk_core`` and every change
 between branches of the ``clk_core`` tree, since the tree builder can clock gated and free branches well apart. The 46 spare registers are
 stitched like every other flop, which gives chains of 1,042 or 1,043 flops. The TAP and the reset synchronizers are not scanned. Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the reset synchronizers
 are bypassed.

@@ -7,16 +7,16 @@ holme_ibp,bench_mbist_from_ns,2952
 holme_ibp,bench_mbist_to_ns,8563
 holme_ibp,bench_steady_from_ns,758
 holme_ibp,bench_steady_to_ns,4313
-holme_ibp,cell_area_um2,11050.5
+holme_ibp,cell_area_um2,11062.4
 holme_ibp,core_area_um2,32049.5
 holme_ibp,die_area_um2,32849
 holme_ibp,excepted_endpoints,700
 holme_ibp,exceptions,29
-holme_ibp,hold_slack_ns,0.000939
+holme_ibp,hold_slack_ns,0.006595
 holme_ibp,max_delays_ns,1.111
 holme_ibp,period_ns,1.111
-holme_ibp,power_mw,62.3355
-holme_ibp,setup_slack_ns,0.022726
+holme_ibp,power_mw,62.5245
+holme_ibp,setup_slack_ns,0.022172
 holme_ibp,synth_cells,47144
 holme_ibp,timed_endpoints,160314
-holme_ibp,wire_length_um,679486
+holme_ibp,wire_length_um,684958
