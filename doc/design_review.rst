@@ -104,7 +104,7 @@ First review
        (``IBP_PORT_BRANCH_LATE``) and a second repair round on the global route, reads -15.7 to +30.2 ps at SS and -8.3 to
        +17.5 ps at FF, a miss at SS by 0.2 ps (runs/branch_rebuild.rst). Run r14, with the routed stage's SLVT clock-buffer swaps,
        reads -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, with 1,428 port registers in both the project's and the
-       sign-off's count (runs/release_rebuild.rst)
+       sign-off's count (runs/release_rebuild.rst); run r15 reads -15.0 to +16.1 ps at SS and -8.2 to +12.5 ps at FF
    * - 13
      - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
      - medium

@@ -628,8 +628,9 @@ Known limits
        its worst in r14 is 17.1 ps after the register mean at SS, against its 55.6 ps (r13: 1,456 registers and 46.8 ps)
      - r13 and r14 sign-off runs
    * - Clock-pin slew at two lockup latches
-     - 92.5 ps at TT against 60 in r14, at ``scan_lockup_10_657``, 74 um from the other sinks of its clock net; not yet mended
-     - r14 sign-off run
+     - 92.5 ps at TT against 60 in r14, at ``scan_lockup_10_657``, 74 um from the other sinks of its clock net; with the
+       latches placed at their launching flops, r15's worst clock pin reads 49.7 ps, a pass
+     - r14 and r15 sign-off runs
    * - Clock skew on the worst setup paths
      - 85 ps on r9's and 62 ps on r10's worst path, from gated branches clocked apart from the free ones. The repairs close
        the paths by speed.

@@ -172,3 +172,135 @@ What failed or went unchecked
 - The scan testbench's assertion has been seen to fail on its setup side only (``scan-sim-bad``, ``scan_en`` 6 ns before
   the capture edge); its hold-window side has not been seen to fail.
 
+
+
+Run r15
+-------
+
+Run r15 rebuilds commit dbc10a2, which changes one thing against r14's commit line (5ae39ab with 6b828e7): the scan
+stitching places each lockup latch at the launching flop, among the other sinks of the clock net that clocks it, instead of
+at the next group's first flop. In r14's routed database the latches so placed stood up to 76 um from the rest of their leaf
+net (seven over 50 um), and the two worst read 92.5 ps of clock-pin slew at TT. Commit 6b828e7 (a leaf clock buffer left
+without sinks is removed; the parasitics check passes over a net with no load) goes through a rebuild here for the first
+time.
+
+Run r15 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15`` from a clean clone of commit dbc10a2, placed
+where the lock check applies, in an empty build folder, in an empty environment (``env -i`` with ``PATH`` and an empty
+``HOME``). It started at 11:22 and ended at 14:41 (199 minutes). CI in a clean clone of the same commit ran beside its first
+21 minutes and passed (1,238 s).
+
+======================  =========================================================================================
+Stage                   r15
+======================  =========================================================================================
+Synthesis to placement  about 18 minutes; 34 spare clusters, 556 cells; 16 chains of 1,042 or 1,043 flops, 993 lockup
+                        latches; every latch within 3.3 um of another sink of its clock net after placement
+                        (r14: 45 to 76 um for the worst seven)
+Clock tree              16 minutes; 32 late port registers on four leaves hung from ``clknet_3_3_0_clk_core_regs``;
+                        port registers -14.9 to +33.0 ps about their own mean at SS, -8.1 to +18.3 ps at FF; setup
+                        +5.6 ps, hold +0.4 ps
+Global route and its    48 minutes; setup -69.0 ps with 1.2 times the platform's resistance; after the first round
+repair                  setup +13.4 ps, hold +5.3 ps; after the second setup +35.3 ps, hold +12.7 ps; 59,519 cells
+Detailed route          56 minutes; no violation after eight passes (38,925, 7,468, 6,177, 387, 29, 3, 3, 0);
+                        684,958 um
+Routed stage            extraction: setup +9.3 ps at SS, hold +2.6 ps at FF; port registers -15.1 to +33.4 ps at SS;
+                        one leaf clock buffer to SLVT (+23.9 ps), then one buffer a level up (-15.0 to +16.1 ps at SS,
+                        -8.2 to +12.5 ps at FF); 17 setup swaps in three rounds; 19 threshold swaps in all, setup
+                        +22.2 ps, hold +2.6 ps, no slew or capacitance miss
+Finish, GDS             about 7 minutes
+Sign-off                44 minutes, then the project checks, 13 minutes
+======================  =========================================================================================
+
+After the routed database was written, every lockup latch stood within 8.8 um of another sink of its leaf clock net (a scratch
+query on ``6_final.odb``, not part of the flow).
+
+The whole sign-off run ended::
+
+    FAIL  clocks       44 of 45 items passed, 2619 s
+            fail pending/slew/*/TT: nothing fails under the pending row holme_ibp:clocks:slew/*/TT: remove the row
+    SIGNOFF FAIL holme_ibp (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every design item passed. The one failed item is the pending row for r14's clock-pin slew, which the sign-off asks to remove
+once nothing fails under it: the worst clock pin at TT reads 49.7 ps (``u_records.entry[1896]``), against 60 ps (r14:
+92.5 ps; r13: 53.8 ps). ``make signoff`` ended with status 2 on that verdict alone; every project check passed.
+
+==========================  ==================================================================================
+Check                       r15
+==========================  ==================================================================================
+slack                       pass, 90 of 90 items: setup +22.2 ps at SS in func and mbist (``u_lookup.p3_way_hit[9]``
+                            into ``u_records.entry[4758]``), +167.0 ps at TT, +229.7 ps at FF; hold +6.6 ps at FF
+                            (``u_history.history[152]`` QN into ``history[22]`` SI, a scan path), +13.6 ps at TT,
+                            +24.8 ps at SS; shift and capture setup +893 and +530 ps at SS, hold +6.6 ps at FF;
+                            160,310 timed endpoints
+clocks                      all design items pass: clock-pin slew 49.7 ps at worst at TT; port registers within
+                            17.4 ps (SS) and 16.3 ps (FF) of the register mean, 1,428 of them, against the sign-off's
+                            55.6 ps; the item that failed is the pending row, above
+electrical                  pass, 25 of 25: no pin over; worst slew 305.2 ps at SS
+routing, lvs, parasitics    pass: no open net, no router violation
+drc, ir, power, grid        pass; drop at the workload 1.47% VDD, 1.07% VSS; 62.5 mW at TT
+lock                        pass
+bench, coverage, mutants    pass
+gatesim, equiv, rtl,        pass
+structure, crossings
+sdc, constrained,           pass; 29 exceptions
+exceptions
+==========================  ==================================================================================
+
+==========================  ==================================================================================
+Project check               r15, in the run
+==========================  ==================================================================================
+scan-sim                    pass from three starting states: 4,172 shift cycles with one capture, 1,831 or 1,832
+                            captured bits changed; 16 chains of 1,042 or 1,043 flops, 993 lockup latches
+mbist-sim                   pass from three starting states
+xcheck                      pass
+views                       pass: every compared arc within the 5 ps tolerance at SS and FF
+figures                     pass: port registers -15.0 to +16.1 ps about their own mean at SS and -8.2 to +12.5 ps
+                            at FF, against 30 ps; utilization 52.9% at placement, 56.8% after the tree; SLVT 9.7%
+ir-loads                    pass: full-rate lookup 2.71% VDD and 2.01% VSS, all-macro MBIST 2.61% and 1.95% at 1.25
+                            times the load, against 3% (estimates)
+==========================  ==================================================================================
+
+Setup at SS is 0.1 ps worse than r13's +22.3 ps and 0.5 ps worse than r14's. The worst path is of the same kind in all three
+runs, a lookup way-hit register into a record entry bit, and each rebuild places it anew; the routed stage's setup swaps end
+where no endpoint is below their margin, so the figure stands within a picosecond of it from run to run. Hold at FF is
++6.6 ps, 2.8 ps better than r13's +3.8 ps.
+
+Commit 7cf4153 then removes the pending row and commits r15's figures to runs/signoff.csv (written by the run's
+``--record``). It changes no file that a flow stage reads, so r15's build is the build of that commit too.
+
+==================================  ======================  ======================  ======================
+Figure                              r13                     r14                     r15
+==================================  ======================  ======================  ======================
+sign-off verdict                    PASS, 27 checks         FAIL on clocks, 27 pass FAIL on the stale
+                                                                                    pending row, 27 pass
+setup at SS, func                   +22.3 ps                +22.7 ps                +22.2 ps
+hold at FF, func                    +3.8 ps                 +0.9 ps                 +6.6 ps
+port registers about their own      -15.7 to +30.2 ps       -12.4 to +19.8 ps       -15.0 to +16.1 ps
+mean at SS
+the same at FF                      -8.3 to +17.5 ps        -7.3 to +13.1 ps        -8.2 to +12.5 ps
+worst clock-pin slew at TT          53.8 ps                 92.5 ps                 49.7 ps
+cells after the routed stage        59,543                  59,405                  59,519
+routed-stage threshold swaps        4                       13                      19
+IR drop, full-rate at 1.25x         2.55% / 2.19%           2.76% / 2.35%           2.71% / 2.01%
+``make signoff``                    status 2                status 2                status 2 (the verdict
+                                                                                    only; project checks pass)
+rebuild time                        84 minutes (alone)      218 minutes             199 minutes
+==================================  ======================  ======================  ======================
+
+What failed or went unchecked in r15
+------------------------------------
+
+- The sign-off verdict of the rebuilt commit (dbc10a2) is FAIL, on its stale pending row alone. No clean ``make signoff`` of
+  commit 7cf4153, which removes the row, has been run; its sign-off comes from the release run on r15's build, below.
+- The latch distances above come from a scratch query, not from a check of the flow.
+- The metal-only procedure for the spares has not been exercised.
+
+Release run
+-----------
+
+``signoff run signoff/holme_ibp.toml --release -D run=r15 -j 12`` with commit 7cf4153 checked out over r15's build, in a
+folder of its own, with CI of the same commit beside it, took 42 minutes and ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS holme_ibp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 7cf4153 is tagged ``v1.2``.

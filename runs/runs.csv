@@ -48,3 +48,5 @@ r13 sign-off run on the routed database and GDS (commit 3a88e94; make signoff wi
 trial: six leaf clock buffers of the latest port registers swapped to SLVT on r13's routes (port registers -15.7 to +24.6 ps at SS),detailed route,+0.0223,0.000,+0.0038,0,no wire changed,18194,branch_rebuild.rst
 r14 detailed route (extraction before the routed stage; spares; commit 5ae39ab),detailed route,+0.0190,0.000,+0.0009,0,0 after 8 passes,18190,release_rebuild.rst
 r14 sign-off run on the routed database and GDS (commit 5ae39ab; make signoff with --record): SIGNOFF FAIL on clocks (two lockup latch clock pins 92.5 ps at TT); figures and ir-loads failed on a leaf clock buffer without sinks and passed by hand with the fixed check,final,+0.0227,0.000,+0.0009 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18190,release_rebuild.rst
+r15 detailed route (extraction before the routed stage; lockup latches at the launching flop; commit dbc10a2),detailed route,+0.0093,0.000,+0.0026,0,0 after 8 passes,18202,release_rebuild.rst
+r15 sign-off run on the routed database and GDS (commit dbc10a2; make signoff with --record): SIGNOFF FAIL on the stale pending clock-slew row only (worst clock pin 49.7 ps at TT); every project check passed,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,release_rebuild.rst

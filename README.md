@@ -6,55 +6,66 @@ ITTAGE scheme: a PC-indexed base table and four tagged tables hashed with growin
 instruction cache's 528-bit fill bus. The block `holme_ibp` is one flat level in ASAP7 at 900 MHz, with mux-D scan, a March C-
 MBIST engine and an IEEE 1149.1 TAP. Being flat, its own timing is the flat timing of the block.
 
-![Routed layout of run r14](runs/holme_ibp_layout.png)
+![Routed layout of run r15](runs/holme_ibp_layout.png)
 
-Routed layout of run r14 (rebuild of commit 5ae39ab), fill left out: macros in orange, one row with the base table's pair in
+Routed layout of run r15 (rebuild of commit dbc10a2), fill left out: macros in orange, one row with the base table's pair in
 the centre and a single macro at each edge, the record entries in yellow, the checkpoints in green, the lookup pipeline in
 purple, the fill bus stages at the west and east edges, and the 34 spare cell clusters in black.
 
-**Release 1.1 (commit c50ffa2, run r12) is the signed-off release. Run r14 is not signed off: its sign-off ended SIGNOFF FAIL
-on one check, and release 1.2 is not made.** Run r14 rebuilt commit 5ae39ab from a clean clone with one `make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r14` in an empty build folder, where the lock check applies, in 218 minutes
-(runs/release_rebuild.rst). That commit adds spare cells for metal-only changes, port registers found by the constraints'
-rule, port-register clock swaps in the routed stage and `scan_en` timed in shift. The sign-off passed 27 checks, setup +22.7 ps
-at SS and hold +0.9 ps at FF among them, and failed `clocks` on two lockup latch clock pins over the 60 ps slew at TT (worst
-92.5 ps), a miss that stands in `signoff/pending`. The port registers spread -12.4 to +19.8 ps about their own mean at SS and
--7.3 to +13.1 ps at FF, within the specification's 30 ps, so that row is gone from `signoff/pending`. Two project checks,
-`figures` and `ir-loads`, failed in the run on a leaf clock buffer that the port branch had left driving nothing; commit
-6b828e7 fixes the check and the flow, both checks pass on r14's build with the fixed check, and no rebuild has run with that
-commit yet.
+**Release 1.2 is commit 7cf4153, tagged `v1.2`, signed off on run r15's build.** Run r15 rebuilt commit dbc10a2 from a clean
+clone with one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15` in an empty build folder, where the lock check
+applies, in 199 minutes (runs/release_rebuild.rst). That commit places each scan lockup latch at its launching flop, among the
+sinks of its clock net, which mends r14's clock-pin slew miss: the worst clock pin reads 49.7 ps at TT against 60 (r14:
+92.5 ps). Every design item of the sign-off passed and every project check passed in that run; its verdict was SIGNOFF FAIL
+on one item only, the pending row for r14's miss, which the sign-off asked to remove once nothing failed under it, so
+`make signoff` ended with status 2. Commit 7cf4153 removes that row and commits r15's recorded figures; it changes no file
+that a flow stage reads. `signoff run signoff/holme_ibp.toml --release -D run=r15` on r15's build, with commit 7cf4153
+checked out, `SIGNOFF PASS holme_ibp: 29 passed` with the release bars, in 42 minutes. No clean `make signoff` of commit 7cf4153 itself has been run.
 
 ## Targets and results
 
-Every figure below is from run r14, one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r14` from a clean clone of
-commit 5ae39ab in an empty build folder (runs/release_rebuild.rst), unless the row names another run. Run r13 (commit 3a88e94,
-runs/branch_rebuild.rst) is given where it differs.
+Every figure below is from run r15, one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15` from a clean clone of
+commit dbc10a2 in an empty build folder (runs/release_rebuild.rst), unless the row names another run. Runs r13 (commit
+3a88e94) and r14 (commit 5ae39ab) are given where they differ.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `workload`, r14 sign-off run |
-| Latency, fetch address to target | at most 5 cycles | 4 | bench `workload`, r14 sign-off run |
-| clk_core setup, func and mbist | no negative slack at SS, TT and FF | +22.7 ps at SS, +167.6 ps at TT, +231.2 ps at FF (r13: +22.3 ps at SS) | r14 sign-off run |
-| Hold, func and mbist | no negative slack | +0.9 ps at FF (a scan path), +14.4 ps at TT, +24.1 ps at SS (r13: +3.8 ps at FF) | r14 sign-off run |
-| Shift and capture at SS, TT and FF | no negative slack | hold +0.9 ps in both at FF; setup +884 ps in shift and +534 ps in capture at SS; `scan_en` timed in shift | r14 sign-off run |
-| Slew and capacitance | at most 320 ps; Liberty's capacitance | no pin over; worst slew 301.1 ps at SS | r14 sign-off run |
-| Port-register skew | within 30 ps of their mean at SS and FF | -12.4 to +19.8 ps at SS, -7.3 to +13.1 ps at FF from their own mean, 1,428 registers (r13: +30.2 ps at SS) | r14, `make figures` by hand with the fixed check |
-| Clock insertion at the registers | | 416.1 ps mean at SS, 211.6 ps at FF | r13, `make figures` |
-| Utilization | 52% | 52.9% at placement (spares included), 56.8% after the tree and repairs | r14, `make figures` |
+| Throughput | at least 7 lookups in 8 cycles | 7.0 | bench `workload`, r15 sign-off run |
+| Latency, fetch address to target | at most 5 cycles | 4 | bench `workload`, r15 sign-off run |
+| clk_core setup, func and mbist | no negative slack at SS, TT and FF | +22.2 ps at SS, +167.0 ps at TT, +229.7 ps at FF (r13: +22.3 ps, r14: +22.7 ps at SS) | r15 sign-off run |
+| Hold, func and mbist | no negative slack | +6.6 ps at FF (a scan path), +13.6 ps at TT, +24.8 ps at SS (r13: +3.8 ps, r14: +0.9 ps at FF) | r15 sign-off run |
+| Shift and capture at SS, TT and FF | no negative slack | hold +6.6 ps in both at FF; setup +893 ps in shift and +530 ps in capture at SS; `scan_en` timed in shift | r15 sign-off run |
+| Slew and capacitance | at most 320 ps; Liberty's capacitance | no pin over; worst slew 305.2 ps at SS | r15 sign-off run |
+| Clock-pin slew | at most 60 ps at TT | 49.7 ps at worst (r14: 92.5 ps at two lockup latches; r13: 53.8 ps) | r15 sign-off run |
+| Port-register skew | within 30 ps of their mean at SS and FF | -15.0 to +16.1 ps at SS, -8.2 to +12.5 ps at FF from their own mean, 1,428 registers (r13: +30.2 ps at SS) | r15, `make figures` in the run |
+| Clock insertion at the registers | | 400.2 ps mean at SS (352.6 to 457.1), 203.7 ps at FF (r13: 416.1 and 211.6 ps) | r15, `make figures` |
+| Utilization | 52% | 52.9% at placement (spares included), 56.8% after the tree and repairs | r15, `make figures` |
 | Outline | 1.6:1 | 226.53 x 141.48 um core, 1.601; die 32,849 um2 | r13, sign-off goals |
-| Placed cells | about 50,000 (ceiling 100,000) | 50,380 placed, 59,501 after the tree and the repairs (taps, fill and macros aside), 556 spare cells among them | r14, `make figures` |
-| SLVT share | at most 25% of cells | 9.6% | r14, `make figures` |
-| Static IR drop at 1.25 times the load | at most 3% per rail | full-rate lookup 2.76% VDD, 2.35% VSS; all-macro MBIST 2.66% VDD, 2.17% VSS (estimates); signoff's drop at the workload 1.50%, pass | r14, `make ir-loads` by hand with the fixed check, and sign-off run |
-| Scan chains | 16, lengths within 2% | 1,042 to 1,043 flops with the 46 spare registers, 993 lockup latches; shift and one capture clean on the routed netlist from three starting states | r14, `make scan-sim` |
-| MBIST | full pass on all ten macros through the TAP | pass on the routed netlist, three starting states | r13, `make mbist-sim` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 100% and 100% | r13 sign-off run |
-| Routing, DRC, LVS | clean | detailed route with no violation after eight passes; routing, DRC and LVS pass | r13 sign-off run |
-| Timing models | within 5 ps of the block | every compared arc within 0.6 ps at SS and FF | r13, `make views` (run again on r13's build) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, `clocks` failed on two lockup latch clock pins (92.5 ps at TT against 60); r13 and r12 passed | r14 sign-off run |
-| Rebuild time | the project's aim: about 4.5 hours or less | 218 minutes on 12 threads, sign-off and project checks included, with CI and checks of the constraints beside it | r14 |
-| CI | the project's aim: about 20 minutes | 22 minutes (1,320 s) in a clean clone of 6b828e7 with an empty HOME, with the end of r14's sign-off beside it; 26 minutes (1,553 s) for 5ae39ab beside r14's early stages; the commits after 6b828e7 change only records, documents and signoff/pending | `.ci/run` |
+| Placed cells | about 50,000 (ceiling 100,000) | 50,380 placed, 59,519 after the tree and the repairs (taps, fill and macros aside), 556 spare cells among them | r15, `make figures` and the routed stage |
+| SLVT share | at most 25% of cells | 9.7% | r15, `make figures` |
+| Static IR drop at 1.25 times the load | at most 3% per rail | full-rate lookup 2.71% VDD, 2.01% VSS; all-macro MBIST 2.61% VDD, 1.95% VSS (estimates); signoff's drop at the workload 1.47%, pass | r15, `make ir-loads` and sign-off run |
+| Scan chains | 16, lengths within 2% | 1,042 to 1,043 flops with the 46 spare registers, 993 lockup latches; shift and one capture clean on the routed netlist from three starting states | r15, `make scan-sim` |
+| MBIST | full pass on all ten macros through the TAP | pass on the routed netlist, three starting states | r15, `make mbist-sim` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 100% and 100% | r13 sign-off run; pass in r15 |
+| Routing, DRC, LVS | clean | detailed route with no violation after eight passes; routing, DRC and LVS pass | r15 sign-off run |
+| Timing models | within 5 ps of the block | every compared arc within 5 ps at SS and FF | r15, `make views` in the run |
+| Whole sign-off run | SIGNOFF PASS | r15 (dbc10a2): every design item passed, SIGNOFF FAIL on the stale pending row alone; release run on r15's build with 7cf4153: SIGNOFF PASS, 29 passed | r15 |
+| Rebuild time | the project's aim: about 4.5 hours or less | 199 minutes on 12 threads, sign-off and project checks included, with CI beside its first 21 minutes | r15 |
+| CI | the project's aim: about 20 minutes | 21 minutes (1,238 s) in a clean clone of dbc10a2 with an empty HOME, beside r15's early stages; 26 minutes (1,566 s) for 7cf4153 beside the release run; later commits change only records and documents | `.ci/run` |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
+
+## Release 1.2
+
+Release 1.2 is commit 7cf4153, tagged `v1.2`. Its build is run r15's: run r15 rebuilt commit dbc10a2 from a clean clone, and
+commit 7cf4153 differs from it only in signoff/pending (the row for r14's clock-pin slew removed), runs/signoff.csv (r15's
+recorded figures) and the specification's text. `signoff run signoff/holme_ibp.toml --release -D run=r15`, with commit 7cf4153
+checked out over r15's build and a folder of its own, ended `SIGNOFF PASS holme_ibp: 29 passed` with the release bars and nothing open, in 42 minutes, CI running beside it; its record check compared the figures with runs/signoff.csv and passed (23 of 23 items). The hand-off views are those that r15's `make views`
+wrote (timing models at SS and FF, abstract, netlist, SPEF, the constraints of all four modes and the scan chain
+description). Against release 1.1 it adds spare cells for metal-only changes, the port registers found by the constraints'
+rule and within the specification's 30 ps, `scan_en` timed in shift mode, and the lockup latches placed at their launching
+flops. It goes out with no pending row. The one clean `make signoff` behind it is of commit dbc10a2, whose verdict failed on
+the stale row alone; no clean `make signoff` of commit 7cf4153 has been run.
 
 ## Release 1.1
 
@@ -68,6 +79,7 @@ miss it goes out with (signoff/pending at that commit). Later commits change wha
 the port-register branch and a second repair round on the global route (run r13, SIGNOFF PASS, runs/branch_rebuild.rst). r13
 is not a release: `signoff run --release` has not been run on it, and its `make signoff` did not pass the project's checks in
 one run. Run r14 (commit 5ae39ab, runs/release_rebuild.rst) is not a release either: its sign-off failed on clock-pin slew.
+Release 1.2 follows.
 
 ## Release 1.0
 
@@ -119,15 +131,13 @@ block off.
 
 ## Open items
 
-signoff/pending holds the one sign-off miss of run r14. With the weaknesses found along the way:
+signoff/pending is empty: run r15 has no sign-off miss. The weaknesses found along the way:
 
-- Two lockup latch clock pins are over the 60 ps clock-pin slew at TT in r14 (worst `scan_lockup_10_657/CLK`, 92.5 ps). The
-  latch stands 74 um from the other sinks of its gated record-entry leaf net. The tree stage's sink buffers act on the
-  placement estimate and missed it; why the stitching put the latch there, with the spares on the chains, was not traced.
-- Commit 6b828e7 (a leaf clock buffer left without sinks is removed; the parasitics check passes over a net with no load) has
-  been through the tree stage from r14's placement but not through a rebuild.
-- Hold at FF is +0.9 ps in r14 (r13: +3.8 ps), on a scan path between two leaves of one checkpoint entry's gated tree whose
-  delays differ by 32.8 ps. The routed stage mends hold only below 0 ps.
+- No clean `make signoff` of the release commit 7cf4153 has been run; the clean rebuild is of dbc10a2, which differs from it
+  only in the pending list, the recorded figures and the specification's text.
+- The lockup latches' distance from their clock nets was read by a scratch query in r15 (within 8.8 um of another sink of
+  the leaf after routing); no check of the flow holds it.
+- Hold at FF is +6.6 ps in r15, on a scan path (r14: +0.9 ps, r13: +3.8 ps). The routed stage mends hold only below 0 ps.
 - The spares' metal-only procedure is written down in doc/integration.rst but has not been exercised.
 - The worst setup paths owe much of their margin to skew between gated and free branches (62 ps on r10's worst path). The
   repairs close them by speed; the clock trims do not address it.
@@ -140,8 +150,7 @@ signoff/pending holds the one sign-off miss of run r14. With the weaknesses foun
 - Two macros are clocked late against their targets after the tree (`u_bank_t0.u_way0` at 433.9 ps and `u_way1` at 400.0 ps for
   362.5, in r12 and r13); timing passes at their paths.
 - Hold on the routes is mended only by threshold swaps; a miss that needs a delay cell or a buffer there would need the routed
-  stage's full reroute (`IBP_ECO_REPAIR=2`), which takes about as long as the detailed route. r13's hold at FF is +3.8 ps, on a
-  scan path.
+  stage's full reroute (`IBP_ECO_REPAIR=2`), which takes about as long as the detailed route.
 - The global route's first repair round loses setup in its hold repair and incremental route (r13: to -24.2 ps); the second
   round wins it back (+35.7 ps) at the cost of about ten minutes. Its hold repair and the first's share code that could be one
   procedure.
