@@ -111,6 +111,10 @@ ci-flow: $(RESULTS)/3_place.odb
 		> /dev/null 2>&1 || { echo "ci-flow: check_floorplan.tcl failed"; status=1; }; \
 	cat $(WORK)/check_floorplan.log; \
 	$(MAKE) --no-print-directory check-floorplan-bad || { echo "ci-flow: check-floorplan-bad failed"; status=1; }; \
+	IBP_DB=$(RESULTS)/3_place.odb $(FIGURE_OPENROAD) scripts/layout_figures.tcl > $(WORK)/layout_figures.out 2>&1 \
+		|| { echo "ci-flow: layout_figures.tcl failed"; status=1; }; \
+	cat $(WORK)/layout_figures.out; \
+	$(MAKE) --no-print-directory latch-distance-bad || { echo "ci-flow: latch-distance-bad failed"; status=1; }; \
 	wait $$checks || { echo "ci-flow: ci_checks.tcl failed"; status=1; }; \
 	cat $(WORK)/ci_checks.out; \
 	wait $$early || { echo "ci-flow: the early sign-off run failed"; status=1; }; \
@@ -144,7 +148,7 @@ IBP_PENDING      ?= $(CURDIR)/signoff/pending
 FIGURE_RUN = $(ORFS) run NUM_CORES=$(FIGURE_THREADS) LOG_DIR=$(abspath $(FIGURES)) IBP_SPEF=$(abspath $(SPEF)) \
 	IBP_PORT_SKEW_PS=$(IBP_PORT_SKEW_PS) IBP_PENDING=$(abspath $(IBP_PENDING))
 
-.PHONY: figures ir-loads utilization-bad aspect-bad slvt-bad clock-figures-bad port-skew-bad port-set-bad ir-loads-bad
+.PHONY: figures ir-loads utilization-bad aspect-bad slvt-bad latch-distance-bad clock-figures-bad port-skew-bad port-set-bad ir-loads-bad
 
 figures:
 	status=0; \
@@ -214,6 +218,12 @@ slvt-bad:
 	BAD_DB=$(FIGURES)/slvt_swap.odb $(FIGURE_OPENROAD) -db $(PLACED_DB) tests/cases/slvt_swap.tcl
 	! IBP_DB=$(FIGURES)/slvt_swap.odb $(FIGURE_OPENROAD) scripts/layout_figures.tcl > $(FIGURES)/slvt_bad.log
 	grep "SLVT share .* FAIL" $(FIGURES)/slvt_bad.log
+
+latch-distance-bad:
+	mkdir -p $(FIGURES)
+	BAD_DB=$(FIGURES)/latch_moved.odb $(FIGURE_OPENROAD) -db $(PLACED_DB) tests/cases/latch_moved.tcl
+	! IBP_DB=$(FIGURES)/latch_moved.odb $(FIGURE_OPENROAD) scripts/layout_figures.tcl > $(FIGURES)/latch_bad.log
+	grep "lockup latch to launching flop .* FAIL" $(FIGURES)/latch_bad.log
 
 clock-figures-bad:
 	mkdir -p $(FIGURES)

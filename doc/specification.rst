@@ -326,7 +326,7 @@ Sixteen mux-D scan chains of SDFH flops, of equal length within 2%, are stitched
 between its ``scan_in`` and ``scan_out`` pin on the south edge. Within a strip, the flops of each clock net (a clock gate's
 output, or the free net of ``clk_core`` or ``ring_clk``) are visited together, and a DLLx1 lockup latch is placed wherever a
 chain passes from one clock net to another. The latch is clocked from the launching flop's clock net and stands at that flop,
-among the other sinks of its net, so that the tree builds it into the same leaf without a long branch to it. That covers every change between ``ring_clk`` and ``clk_core`` and every change
+among the other sinks of its net, so that the tree builds it into the same leaf without a long branch to it. Each latch stands within 10 um of its launching flop, centre to centre in x plus y, which ``make figures`` judges on the placed and the routed database (``make latch-distance-bad`` shows it failing on a latch moved 60 um). Legalization alone moved them up to 3.5 um in run r16's placement; in run r14, which placed them at the next group's first flop, some stood 45 to 76 um from the rest of their leaf net and two broke the clock-pin slew limit. That covers every change between ``ring_clk`` and ``clk_core`` and every change
 between branches of the ``clk_core`` tree, since the tree builder can clock gated and free branches well apart. The 46 spare registers are
 stitched like every other flop, which gives chains of 1,042 or 1,043 flops. The TAP and the reset synchronizers are not scanned. Clock gates take ``scan_en`` on their test enable, and in ``test_mode`` the reset synchronizers
 are bypassed.

@@ -101,5 +101,76 @@ set share [expr {100.0 * $slvt / [dict get $counts logic]}]
 row "SLVT share of logic cells" [format "%.1f%% (%d of %d)" $share $slvt [dict get $counts logic]] "at most 25%" \
   [expr {$share <= 25.0 ? "pass" : "FAIL"}]
 
+# The specification (Test) has each scan lockup latch stand at its launching
+# flop, among the other sinks of that flop's clock net. The launching flop is
+# found from the latch's D pin back through single-input cells (hold buffers
+# that repair puts on scan paths); the distance is between the two cells'
+# centres, x plus y.
+set latch_limit 10.0
+set latches 0
+set latch_worst -1.0
+set latch_worst_name ""
+set latch_over 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]] || [[$inst getMaster] getName] ne "DLLx1_ASAP7_75t_L"} {
+    continue
+  }
+  incr latches
+  set source $inst
+  set pin D
+  set launch ""
+  for {set step 0} {$step < 50} {incr step} {
+    set net [[$source findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set source [lindex $drivers 0]
+    set master [$source getMaster]
+    if {[$master isSequential]} {
+      set launch $source
+      break
+    }
+    set inputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        lappend inputs [$mterm getName]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set pin [lindex $inputs 0]
+  }
+  if {$launch eq ""} {
+    setup_fail layout_figures "no launching flop found behind [$inst getName]"
+  }
+  set a [$inst getBBox]
+  set b [$launch getBBox]
+  set distance [expr {(abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) \
+    + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2.0 / $dbu}]
+  if {$distance > $latch_worst} {
+    set latch_worst $distance
+    set latch_worst_name "[$inst getName] from [$launch getName]"
+  }
+  if {$distance > $latch_limit} {
+    incr latch_over
+  }
+}
+if {$latches == 0} {
+  setup_fail layout_figures "no scan lockup latch in the database"
+}
+row "lockup latch to launching flop" [format "%.1f um, %d of %d over" $latch_worst $latch_over $latches] \
+  "at most $latch_limit um" [expr {$latch_over == 0 ? "pass" : "FAIL"}]
+puts "layout_figures: farthest lockup latch $latch_worst_name, [format %.1f $latch_worst] um"
+
 puts "layout_figures: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -101,12 +101,12 @@ block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage under `signoff` and the four-state reset check with its bad input, beside the flow through placement with its checks, the early sign-off run and the floorplan check on a bad input |
+| `make ci` | the test command: testbench, mutants and coverage under `signoff` and the four-state reset check with its bad input, beside the flow through placement with its checks, the early sign-off run, the floorplan check and the layout figures of the placed database, each with a bad input |
 | `make signoff` | outside CI: every stage to GDS from a clean checkout, then the whole `signoff` run beside the project's own checks below (`make project-checks`) |
 | `make bench` | the testbench alone under `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under `build/flow/main`; `grt` repairs on the global route (`flow/grt_repair.tcl`), `route` ends with threshold swaps chosen on the extracted routes for setup, hold and slew (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_swap.tcl`), and `final` writes the GDS |
 | `make scan-sim`, `make mbist-sim` | shift through all 16 chains with one load, capture and unload, asserting the flow's multicycle at every change of `scan_en`, and a full MBIST pass started and read through the TAP, on a netlist written from `SIM_DB` (the routed database by default) |
-| `make figures` | utilization, outline, SLVT share and clock insertion at SS and FF; the port registers, found as the `clk_core` registers on timed port paths under the func constraints, and their spread about their own mean against the specification's 30 ps, which fails unless `signoff/pending` lists the miss (`make port-skew-bad` and `make port-set-bad` show it failing) |
+| `make figures` | utilization, outline, SLVT share, each scan lockup latch within 10 um of its launching flop (`make latch-distance-bad` shows it failing) and clock insertion at SS and FF; the port registers, found as the `clk_core` registers on timed port paths under the func constraints, and their spread about their own mean against the specification's 30 ps, which fails unless `signoff/pending` lists the miss (`make port-skew-bad` and `make port-set-bad` show it failing) |
 | `make ir-loads` | static drop at 1.25 times the full-rate lookup and the all-macro MBIST loads |
 | `make xcheck` | four-state Icarus run in which no control output may be unknown after reset |
 | `make ir-floorplan`, `make picture` | static drop at the floorplan; the layout picture in `runs/` |
