@@ -10,7 +10,9 @@ by the routed stage (runs/third_route.rst). The rows below give its figures wher
 0.25 ps at FF on one scan path (runs/fourth_route.rst). In the closing rebuild (run r12, commit c50ffa2) every bench test
 passed and the whole sign-off run ended SIGNOFF PASS in every mode at SS, TT and FF (runs/closing_rebuild.rst). Run r13
 (commit 3a88e94, the port-register branch and a second repair round) passed them again and ended SIGNOFF PASS
-(runs/branch_rebuild.rst). The rows' run figures stay those of the run they name.
+(runs/branch_rebuild.rst). Run r16, the clean rebuild of the release 1.2 commit 7cf4153, passed every bench test, ended
+SIGNOFF PASS and passed every project check, with the same figures as run r15 (runs/release_rebuild.rst). The rows' run
+figures stay those of the run they name.
 
 First review
 ------------
@@ -104,7 +106,8 @@ First review
        (``IBP_PORT_BRANCH_LATE``) and a second repair round on the global route, reads -15.7 to +30.2 ps at SS and -8.3 to
        +17.5 ps at FF, a miss at SS by 0.2 ps (runs/branch_rebuild.rst). Run r14, with the routed stage's SLVT clock-buffer swaps,
        reads -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, with 1,428 port registers in both the project's and the
-       sign-off's count (runs/release_rebuild.rst); run r15 reads -15.0 to +16.1 ps at SS and -8.2 to +12.5 ps at FF
+       sign-off's count (runs/release_rebuild.rst); run r15 reads -15.0 to +16.1 ps at SS and -8.2 to +12.5 ps at FF,
+       and run r16 the same
    * - 13
      - The macro row fits the planned width with 1 um to spare, leaving rows of 0.25 um beside macros.
      - medium

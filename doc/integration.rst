@@ -616,9 +616,10 @@ Known limits
      - Figure
      - Source
    * - Whole sign-off run
-     - SIGNOFF PASS, 28 checks passed; the sign-off's port-skew bar is 5% of the period (55.6 ps), looser than the
-       specification's 30 ps, so the miss below is the project's own row in ``signoff/pending``
-     - r12 sign-off run
+     - SIGNOFF PASS, 28 checks passed, in run r16, the clean rebuild of release 1.2's commit; the sign-off's port-skew bar is
+       5% of the period (55.6 ps), looser than the specification's 30 ps, which ``make figures`` judges (r12's port-register
+       miss, below, was the project's own row in ``signoff/pending``)
+     - r12 and r16 sign-off runs
    * - Port-register spread from their own mean
      - -14.2 to +37.4 ps at SS in r12 and -15.7 to +30.2 ps in r13, against 30 ps. In r14 the routed stage's SLVT clock-buffer
        swaps bring them to -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, within the target.

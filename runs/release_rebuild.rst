@@ -289,8 +289,8 @@ rebuild time                        84 minutes (alone)      218 minutes         
 What failed or went unchecked in r15
 ------------------------------------
 
-- The sign-off verdict of the rebuilt commit (dbc10a2) is FAIL, on its stale pending row alone. No clean ``make signoff`` of
-  commit 7cf4153, which removes the row, has been run; its sign-off comes from the release run on r15's build, below.
+- The sign-off verdict of the rebuilt commit (dbc10a2) is FAIL, on its stale pending row alone. When r15 was recorded, no
+  clean ``make signoff`` of commit 7cf4153, which removes the row, had been run; run r16, below, is that rebuild.
 - The latch distances above come from a scratch query, not from a check of the flow.
 - The metal-only procedure for the spares has not been exercised.
 
@@ -304,3 +304,65 @@ folder of its own, with CI of the same commit beside it, took 42 minutes and end
     SIGNOFF PASS holme_ibp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Commit 7cf4153 is tagged ``v1.2``.
+
+
+Run r16: the release commit rebuilt
+-----------------------------------
+
+Run r16 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r16`` from a clean clone of commit 7cf4153, the
+commit tagged ``v1.2``, placed where the lock check applies, in an empty build folder on a newly set-up machine, in an empty
+environment (``env -i`` with ``PATH`` and an empty ``HOME``). It started at 17:59 and ended at 21:30 (210 minutes). CI of
+commit 1880014 in a clean clone ran beside its first 22 minutes and passed (1,321 s).
+
+======================  =========================================================================================
+Stage                   r16, minutes from the start
+======================  =========================================================================================
+Synthesis to placement  15; the same 556 spare cells, 16 chains of 1,042 or 1,043 flops, 993 lockup latches
+Clock tree              31; 52 late port registers on six leaves hung from ``clknet_3_3_0_clk_core_regs``; port
+                        registers -14.9 to +33.0 ps about their own mean at SS, -8.1 to +18.3 ps at FF, as r15;
+                        setup +5.6 ps, hold +0.4 ps. r15's record above reads 32 registers on four leaves; r15's
+                        logs are no longer on hand to compare
+Global route and its    84; 59,519 cells after the routed stage, as in r15
+repair
+Detailed route          151; no violation after eight passes (38,925, 7,468, 6,177, 387, 29, 3, 3, 0), the same
+                        counts as r15
+Routed stage, finish    168
+Sign-off and project    210, side by side
+checks
+======================  =========================================================================================
+
+The whole sign-off run ended::
+
+    SIGNOFF PASS holme_ibp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check does not apply when ``--record`` writes the figures. ``make signoff`` exited 0, with every project check
+passing in the same run: ``scan-sim`` and ``mbist-sim`` from three starting states, ``figures``, ``ir-loads``, ``xcheck`` and
+``views``.
+
+Run r16 repeats run r15 exactly. Its ``--record`` wrote runs/signoff.csv again with the same bytes, and every figure read
+from both runs is the same: setup +22.2 ps at SS (``u_lookup.p3_way_hit[9]`` into ``u_records.entry[4758]``), hold +6.6 ps at
+FF (``u_history.history[152]`` into ``u_history.history[22]/SI``), worst clock pin 49.7 ps at TT, port registers -15.0 to
++16.1 ps about their own mean at SS and -8.2 to +12.5 ps at FF, worst slew 305.2 ps at SS, drop at the workload 1.47% VDD and
+1.07% VSS, 62.5 mW at TT, ``make ir-loads`` 2.71% / 2.01% at the full-rate load and 2.61% / 1.95% at the MBIST load, and the
+layout picture, whose PNG has the same bytes. The flow pins 12 threads and each stage's inputs are the same, so this is what
+a repeatable flow gives; it also means r16 tells nothing new about the margins.
+
+The lockup latch figure that commit 1880014 adds to ``make figures`` was run by hand, with that commit's script, on r16's
+databases: the farthest latch, ``scan_lockup_4_257``, stands 3.5 um from its launching flop after placement, after the clock
+tree and after routing (993 latches, none over the specification's 10 um). Commit 7cf4153's own ``make figures`` has no such
+figure.
+
+Release run on r16's build
+--------------------------
+
+``signoff run signoff/holme_ibp.toml --release -D run=r16 -j 12`` with commit 7cf4153 checked out over r16's build, in a
+folder of its own, with nothing beside it, took 37 minutes and ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS holme_ibp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+What r16 leaves open
+--------------------
+
+- The margins are those of r15: setup +22.2 ps at SS and hold +6.6 ps at FF, on scan and record paths.
+- The metal-only procedure for the spares has not been exercised.

@@ -50,3 +50,4 @@ r14 detailed route (extraction before the routed stage; spares; commit 5ae39ab),
 r14 sign-off run on the routed database and GDS (commit 5ae39ab; make signoff with --record): SIGNOFF FAIL on clocks (two lockup latch clock pins 92.5 ps at TT); figures and ir-loads failed on a leaf clock buffer without sinks and passed by hand with the fixed check,final,+0.0227,0.000,+0.0009 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18190,release_rebuild.rst
 r15 detailed route (extraction before the routed stage; lockup latches at the launching flop; commit dbc10a2),detailed route,+0.0093,0.000,+0.0026,0,0 after 8 passes,18202,release_rebuild.rst
 r15 sign-off run on the routed database and GDS (commit dbc10a2; make signoff with --record): SIGNOFF FAIL on the stale pending clock-slew row only (worst clock pin 49.7 ps at TT); every project check passed,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,release_rebuild.rst
+r16 sign-off run on the routed database and GDS (release commit 7cf4153 rebuilt clean; make signoff with --record): SIGNOFF PASS; every project check passed; make signoff exit 0; every figure equal to r15,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,release_rebuild.rst

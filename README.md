@@ -6,26 +6,27 @@ ITTAGE scheme: a PC-indexed base table and four tagged tables hashed with growin
 instruction cache's 528-bit fill bus. The block `holme_ibp` is one flat level in ASAP7 at 900 MHz, with mux-D scan, a March C-
 MBIST engine and an IEEE 1149.1 TAP. Being flat, its own timing is the flat timing of the block.
 
-![Routed layout of run r15](runs/holme_ibp_layout.png)
+![Routed layout of run r16](runs/holme_ibp_layout.png)
 
-Routed layout of run r15 (rebuild of commit dbc10a2), fill left out: macros in orange, one row with the base table's pair in
+Routed layout of run r16 (clean rebuild of the release commit 7cf4153; the picture of run r15 had the same bytes), fill left out: macros in orange, one row with the base table's pair in
 the centre and a single macro at each edge, the record entries in yellow, the checkpoints in green, the lookup pipeline in
 purple, the fill bus stages at the west and east edges, and the 34 spare cell clusters in black.
 
-**Release 1.2 is commit 7cf4153, tagged `v1.2`, signed off on run r15's build.** Run r15 rebuilt commit dbc10a2 from a clean
-clone with one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15` in an empty build folder, where the lock check
-applies, in 199 minutes (runs/release_rebuild.rst). That commit places each scan lockup latch at its launching flop, among the
-sinks of its clock net, which mends r14's clock-pin slew miss: the worst clock pin reads 49.7 ps at TT against 60 (r14:
-92.5 ps). Every design item of the sign-off passed and every project check passed in that run; its verdict was SIGNOFF FAIL
-on one item only, the pending row for r14's miss, which the sign-off asked to remove once nothing failed under it, so
-`make signoff` ended with status 2. Commit 7cf4153 removes that row and commits r15's recorded figures; it changes no file
-that a flow stage reads. `signoff run signoff/holme_ibp.toml --release -D run=r15` on r15's build, with commit 7cf4153
-checked out, `SIGNOFF PASS holme_ibp: 29 passed` with the release bars, in 42 minutes. No clean `make signoff` of commit 7cf4153 itself has been run.
+**Release 1.2 is commit 7cf4153, tagged `v1.2`, and its own clean rebuild passes sign-off.** Run r16 is one
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r16` from a clean clone of commit 7cf4153 in an empty build folder,
+where the lock check applies, in 210 minutes (runs/release_rebuild.rst): `SIGNOFF PASS holme_ibp: 28 passed` in every mode at
+SS, TT and FF, every project check passed in the same run, and `make signoff` exited 0. It repeats run r15 (the rebuild of
+dbc10a2, which differs from 7cf4153 only in the pending list, the recorded figures and the specification's text) figure for
+figure: setup +22.2 ps at SS, hold +6.6 ps at FF, worst clock pin 49.7 ps at TT against 60, port registers -15.0 to +16.1 ps
+about their own mean at SS against 30. `signoff run signoff/holme_ibp.toml --release -D run=r16` on that build, with
+the same commit checked out, ended `SIGNOFF PASS holme_ibp: 29 passed` with the release bars, its record check 23 of 23, in
+37 minutes.
 
 ## Targets and results
 
 Every figure below is from run r15, one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15` from a clean clone of
-commit dbc10a2 in an empty build folder (runs/release_rebuild.rst), unless the row names another run. Runs r13 (commit
+commit dbc10a2 in an empty build folder (runs/release_rebuild.rst), unless the row names another run. Run r16, the same
+command on a clean clone of the release commit 7cf4153, gave the same value in every row that names r15. Runs r13 (commit
 3a88e94) and r14 (commit 5ae39ab) are given where they differ.
 
 | Target | Specification | Measured | Run, commit |
@@ -49,23 +50,25 @@ commit dbc10a2 in an empty build folder (runs/release_rebuild.rst), unless the r
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 100% and 100% | r13 sign-off run; pass in r15 |
 | Routing, DRC, LVS | clean | detailed route with no violation after eight passes; routing, DRC and LVS pass | r15 sign-off run |
 | Timing models | within 5 ps of the block | every compared arc within 5 ps at SS and FF | r15, `make views` in the run |
-| Whole sign-off run | SIGNOFF PASS | r15 (dbc10a2): every design item passed, SIGNOFF FAIL on the stale pending row alone; release run on r15's build with 7cf4153: SIGNOFF PASS, 29 passed | r15 |
-| Rebuild time | the project's aim: about 4.5 hours or less | 199 minutes on 12 threads, sign-off and project checks included, with CI beside its first 21 minutes | r15 |
-| CI | the project's aim: about 20 minutes | 21 minutes (1,238 s) in a clean clone of dbc10a2 with an empty HOME, beside r15's early stages; 26 minutes (1,566 s) for 7cf4153 beside the release run; later commits change only records and documents | `.ci/run` |
+| Whole sign-off run | SIGNOFF PASS | r16 (7cf4153, clean rebuild): SIGNOFF PASS, 28 passed, `make signoff` exit 0; release run on r16's build: SIGNOFF PASS, 29 passed, record 23 of 23; r15 (dbc10a2): every design item passed, SIGNOFF FAIL on the stale pending row alone | r16, r15 |
+| Rebuild time | the project's aim: about 4.5 hours or less | 210 minutes on 12 threads, sign-off and project checks included, with CI beside its first 22 minutes (r15: 199 minutes) | r16 |
+| CI | the project's aim: about 20 minutes | 22 minutes (1,321 s) in a clean clone of 1880014 with an empty HOME, beside r16's early stages, with the layout figures and their bad input added; 21 minutes (1,238 s) for dbc10a2 and 26 minutes (1,566 s) for 7cf4153 | `.ci/run` |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
 
 ## Release 1.2
 
-Release 1.2 is commit 7cf4153, tagged `v1.2`. Its build is run r15's: run r15 rebuilt commit dbc10a2 from a clean clone, and
-commit 7cf4153 differs from it only in signoff/pending (the row for r14's clock-pin slew removed), runs/signoff.csv (r15's
-recorded figures) and the specification's text. `signoff run signoff/holme_ibp.toml --release -D run=r15`, with commit 7cf4153
-checked out over r15's build and a folder of its own, ended `SIGNOFF PASS holme_ibp: 29 passed` with the release bars and nothing open, in 42 minutes, CI running beside it; its record check compared the figures with runs/signoff.csv and passed (23 of 23 items). The hand-off views are those that r15's `make views`
-wrote (timing models at SS and FF, abstract, netlist, SPEF, the constraints of all four modes and the scan chain
-description). Against release 1.1 it adds spare cells for metal-only changes, the port registers found by the constraints'
-rule and within the specification's 30 ps, `scan_en` timed in shift mode, and the lockup latches placed at their launching
-flops. It goes out with no pending row. The one clean `make signoff` behind it is of commit dbc10a2, whose verdict failed on
-the stale row alone; no clean `make signoff` of commit 7cf4153 has been run.
+Release 1.2 is commit 7cf4153, tagged `v1.2`. Its build is run r16's: one `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record RUN=r16` from a clean clone of that commit, in an empty build folder where the lock check applies,
+ended `SIGNOFF PASS holme_ibp: 28 passed` with every project check passing and exit status 0, in 210 minutes. Then
+`signoff run signoff/holme_ibp.toml --release -D run=r16`, on that build with the same commit checked out and a folder of its
+own, ended `SIGNOFF PASS holme_ibp: 29 passed` with the release bars and nothing open, in 37 minutes; its record check
+compared the figures with runs/signoff.csv and passed (23 of 23 items). Run r16 repeats run r15, the rebuild of dbc10a2, in
+every figure, and the release run on r15's build had also passed (29 passed, 42 minutes). The hand-off views are those that
+r16's `make views` wrote (timing models at SS and FF, each in a session of its own and without the inputs' driving cells,
+abstract, netlist, SPEF, the constraints of all four modes and the scan chain description). Against release 1.1 it adds spare
+cells for metal-only changes, the port registers found by the constraints' rule and within the specification's 30 ps,
+`scan_en` timed in shift mode, and the lockup latches placed at their launching flops. It goes out with no pending row.
 
 ## Release 1.1
 
@@ -131,13 +134,12 @@ block off.
 
 ## Open items
 
-signoff/pending is empty: run r15 has no sign-off miss. The weaknesses found along the way:
+signoff/pending is empty: runs r15 and r16 have no sign-off miss. The weaknesses found along the way:
 
-- No clean `make signoff` of the release commit 7cf4153 has been run; the clean rebuild is of dbc10a2, which differs from it
-  only in the pending list, the recorded figures and the specification's text.
-- The lockup latches' distance from their clock nets was read by a scratch query in r15 (within 8.8 um of another sink of
-  the leaf after routing); no check of the flow holds it.
-- Hold at FF is +6.6 ps in r15, on a scan path (r14: +0.9 ps, r13: +3.8 ps). The routed stage mends hold only below 0 ps.
+- The lockup latch distance check (each latch within 10 um of its launching flop) came with commit 1880014, after the
+  release: release 1.2's own `make figures` does not judge it. Run by hand with 1880014's script on r16's databases, the
+  farthest latch is 3.5 um from its flop. No full `make signoff` of a commit with the check has been run.
+- Hold at FF is +6.6 ps in r15 and r16, on a scan path (r14: +0.9 ps, r13: +3.8 ps). The routed stage mends hold only below 0 ps.
 - The spares' metal-only procedure is written down in doc/integration.rst but has not been exercised.
 - The worst setup paths owe much of their margin to skew between gated and free branches (62 ps on r10's worst path). The
   repairs close them by speed; the clock trims do not address it.
