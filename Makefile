@@ -7,15 +7,16 @@ RUN ?= main
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 WORK    := $(CURDIR)/build/flow/$(RUN)
-RESULTS := $(WORK)/results/asap7/holme_ibp/base
+FLOW_VARIANT ?= base
+RESULTS := $(WORK)/results/asap7/holme_ibp/$(FLOW_VARIANT)
 STAMPS  := $(WORK)/stamps
 
 # the platform sets DONT_USE_CELLS itself, so the list is given on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(ORFS_CALL) VERILOG_FILES="$(abspath $(RTL))"
 
 OPENROAD = openroad -threads $(NUM_CORES) -no_splash -exit
 
@@ -128,10 +129,11 @@ ir-floorplan: $(RESULTS)/2_floorplan.odb
 		IBP_LOGIC_MW=$(IBP_LOGIC_MW) IBP_IR_DIR=$(WORK)/ir_floorplan
 
 # layout picture for the run records, coloured by unit, fill left out
-PICTURE_DB ?= $(RESULTS)/6_final.odb
+PICTURE_DB  ?= $(RESULTS)/6_final.odb
+PICTURE_PNG ?= runs/holme_ibp_layout.png
 picture:
 	PICTURE_SHAPES=$(WORK)/layout_shapes.txt $(OPENROAD) -db $(PICTURE_DB) flow/picture_shapes.tcl
-	$(PYTHON_EXE) flow/picture.py $(WORK)/layout_shapes.txt runs/holme_ibp_layout.png
+	$(PYTHON_EXE) flow/picture.py $(WORK)/layout_shapes.txt $(PICTURE_PNG)
 
 # Figures that sign-off does not judge, on the routed database unless DB names
 # another. Utilization is judged on the placed database, before the clock
@@ -165,8 +167,9 @@ figures:
 # of an hour.
 TRACE := $(abspath $(FIGURES))/trace
 CORE_PERIOD_NS := 1.111
+BENCH_SOURCES ?= model/ibp_model.sv tb/holme_ibp_tb.sv
 TRACE_SOURCES := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tb/fakeram_256x64_model.sv \
-	scripts/icg_model.sv model/ibp_model.sv tb/holme_ibp_tb.sv scripts/bench_trace.sv
+	scripts/icg_model.sv $(BENCH_SOURCES) scripts/bench_trace.sv
 
 $(TRACE)/obj/bench_trace: $(TRACE_SOURCES)
 	mkdir -p $(TRACE)
@@ -276,6 +279,7 @@ XCHECK_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nl
 XCHECK_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_DIR    ?= build/xcheck
 XCHECK_RTL    ?= $(RTL)
+XCHECK_TB     ?= tb/holme_ibp_xcheck_tb.sv
 
 .PHONY: xcheck xcheck-bad
 
@@ -285,7 +289,7 @@ xcheck:
 		read_slang --top holme_ibp $(XCHECK_RTL) tb/fakeram_256x64_model.sv; proc; \
 		write_verilog -noattr $(XCHECK_DIR)/holme_ibp.v"
 	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s holme_ibp_xcheck_tb \
-		tb/holme_ibp_xcheck_tb.sv $(XCHECK_DIR)/holme_ibp.v $(XCHECK_MODELS)
+		$(XCHECK_TB) $(XCHECK_DIR)/holme_ibp.v $(XCHECK_MODELS)
 	vvp -n $(XCHECK_DIR)/xcheck.vvp > $(XCHECK_DIR)/xcheck.log
 	@grep -v '\$$finish' $(XCHECK_DIR)/xcheck.log
 	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
@@ -314,6 +318,10 @@ ci-simulation:
 	signoff run signoff/holme_ibp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-ci
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
+	$(MAKE) metal1-src
+	signoff run signoff/holme_ibp_metal1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+		--out build/signoff-ci-metal1
+	$(METAL1_CHECKS) xcheck
 
 # The whole rebuild, outside CI: every stage to GDS, then the sign-off run and
 # the project's own checks side by side. Every check runs even when one
@@ -325,9 +333,12 @@ PROJECT_CHECKS := scan-sim mbist-sim figures ir-loads xcheck views
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory project-checks > $(WORK)/project_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory metal1-signoff > $(WORK)/metal1_signoff.log 2>&1 & metal1=$$!; \
 	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp || status=1; \
 	wait $$checks || status=1; \
+	wait $$metal1 || status=1; \
 	cat $(WORK)/project_checks.log; \
+	cat $(WORK)/metal1_signoff.log; \
 	exit $$status
 
 project-checks:
@@ -485,3 +496,112 @@ mbist-sim-bad: sim-netlist
 		MBIST_WORK=$(SIM_DIR)/mbist_corrupt > $(SIM_DIR)/mbist_corrupt.log 2>&1
 	grep "^status .* done 1 fail 0x020 address 0x5a macro 5" $(SIM_DIR)/mbist_corrupt.log
 	grep "^MBIST FAIL" $(SIM_DIR)/mbist_corrupt.log
+
+# Release 1.3, CONTROL.prefetch_conf0_only, made on spare cells of the base
+# variant's routed database in the metal and via layers alone. The patch
+# changes copies of the RTL, model and testbenches, which are synthesized
+# for the sign-off's equivalence check, and eco/metal1_change.tcl writes the
+# metal1 variant's 6_1_fill.odb, from which the flow's report and GDS steps
+# go on. The copy is replaced only where its content changes.
+METAL1_SRC     := build/metal1/src
+METAL1_RTL     := $(addprefix $(METAL1_SRC)/,$(RTL))
+METAL1_RESULTS := $(WORK)/results/asap7/holme_ibp/metal1
+ORFS_METAL1     = $(ORFS_CALL) FLOW_VARIANT=metal1 VERILOG_FILES="$(abspath $(METAL1_RTL))"
+METAL1_SYNTH_INPUTS := $(METAL1_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
+METAL1_INPUTS       := eco/metal1_change.tcl eco/metal1_hold.py eco/metal1_route.tcl eco/metal1_wires.py eco/metal1_finish.tcl
+
+.PHONY: metal1-src metal1 metal1-signoff metal1-checks metal1-layers metal1-layers-bad metal1-def-bad
+
+metal1-src:
+	rm -rf $(METAL1_SRC).new
+	mkdir -p $(METAL1_SRC).new
+	cp -r rtl model tb $(METAL1_SRC).new/
+	patch -s --no-backup-if-mismatch -d $(METAL1_SRC).new -p1 < eco/metal1.patch
+	$(PYTHON_EXE) eco/metal1_design.py design.json $(METAL1_SRC) > $(METAL1_SRC).new/design.json
+	if diff -r $(METAL1_SRC).new $(METAL1_SRC) > /dev/null 2>&1; then rm -rf $(METAL1_SRC).new; \
+	else rm -rf $(METAL1_SRC); mv $(METAL1_SRC).new $(METAL1_SRC); fi
+
+$(STAMPS)/metal1_synth.sum: metal1-src
+
+$(METAL1_RESULTS)/1_2_yosys.v: $(STAMPS)/metal1_synth.sum
+	$(ORFS_METAL1) clean_synth
+	$(ORFS_METAL1) synth
+
+$(METAL1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/metal1.sum
+	mkdir -p $(METAL1_RESULTS) $(WORK)/logs/asap7/holme_ibp/metal1 $(WORK)/reports/asap7/holme_ibp/metal1
+	rm -f $@ $(METAL1_RESULTS)/6_final.*
+	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_change.tcl RUN_LOG_NAME_STEM=metal1_change
+	python3 eco/metal1_hold.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/metal1_hold.tcl
+	rm -f $(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_routed.def
+	for round in 1 2 3 4; do \
+		rm -f $(METAL1_RESULTS)/metal1_route.retry; \
+		$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_route.tcl RUN_LOG_NAME_STEM=metal1_route_$$round \
+			IBP_METAL1_HOLD=$(METAL1_RESULTS)/metal1_hold.tcl && break; \
+		test -f $(METAL1_RESULTS)/metal1_route.retry || exit 1; \
+	done
+	test -s $(METAL1_RESULTS)/6_0_metal1_routed.def
+	python3 eco/metal1_wires.py $(METAL1_RESULTS)/6_0_metal1_routed.def $(METAL1_RESULTS)/metal1_nets.txt \
+		$(METAL1_RESULTS)/metal1_wires.tcl
+	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_finish.tcl RUN_LOG_NAME_STEM=metal1_finish \
+		IBP_METAL1_WIRES=$(METAL1_RESULTS)/metal1_wires.tcl
+	test -s $@
+
+$(METAL1_RESULTS)/6_final.gds: $(METAL1_RESULTS)/6_1_fill.odb
+	cp $(METAL1_RESULTS)/6_1_fill.sdc $(METAL1_RESULTS)/6_final.sdc
+	$(ORFS_METAL1) do-6_report
+	$(ORFS_METAL1) do-gds
+
+metal1: $(METAL1_RESULTS)/6_final.gds $(METAL1_RESULTS)/1_2_yosys.v
+
+# the project's checks on the changed database, with the changed sources
+METAL1_CHECKS = $(MAKE) --no-print-directory FLOW_VARIANT=metal1 RTL="$(METAL1_RTL)" \
+	BENCH_SOURCES="$(METAL1_SRC)/model/ibp_model.sv $(METAL1_SRC)/tb/holme_ibp_tb.sv" \
+	XCHECK_TB=$(METAL1_SRC)/tb/holme_ibp_xcheck_tb.sv XCHECK_DIR=build/xcheck-metal1 PLACED_DB=$(RESULTS)/3_place.odb \
+	FIGURES=$(WORK)/metal1/figures VIEWS=$(WORK)/metal1/views SIM_DIR=build/scan_helper/metal1
+
+metal1-checks: metal1
+	status=0; \
+	$(METAL1_CHECKS) project-checks || status=1; \
+	$(MAKE) --no-print-directory metal1-layers || { status=1; echo "metal1-checks: metal1-layers FAILED"; }; \
+	for check in metal1-layers-bad metal1-def-bad; do \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "metal1-checks: $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+# Release 1.2 against the change: every component, pin and supply wire as
+# before, the nets that the router moved, and the GDS layers that differ.
+# Only the signal routing layers may.
+METAL1_LYP    := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+METAL1_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+METAL1_FIGURES = $(WORK)/metal1/figures
+
+metal1-layers:
+	mkdir -p $(METAL1_FIGURES)
+	python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/6_final.def --touched $(METAL1_RESULTS)/metal1_nets.txt \
+		| tee $(METAL1_FIGURES)/def_nets.txt
+	$(PYTHON_EXE) eco/gds_layers.py $(RESULTS)/6_final.gds $(METAL1_RESULTS)/6_final.gds --lyp $(METAL1_LYP) \
+		--allow $(METAL1_LAYERS) | tee $(METAL1_FIGURES)/gds_layers.txt
+
+# an extra M8 rectangle in the GDS and one moved cell in the DEF must each fail
+metal1-layers-bad:
+	mkdir -p $(METAL1_FIGURES)/bad
+	$(PYTHON_EXE) tests/cases/gds_extra_shape.py $(METAL1_RESULTS)/6_final.gds $(METAL1_FIGURES)/bad/extra_m8.gds 80 0
+	! $(PYTHON_EXE) eco/gds_layers.py $(RESULTS)/6_final.gds $(METAL1_FIGURES)/bad/extra_m8.gds --lyp $(METAL1_LYP) \
+		--allow $(METAL1_LAYERS) > $(METAL1_FIGURES)/bad/gds_layers.txt
+	grep "| M8 drawing .* FAIL |" $(METAL1_FIGURES)/bad/gds_layers.txt
+
+metal1-def-bad:
+	mkdir -p $(METAL1_FIGURES)/bad
+	python3 tests/cases/def_moved_component.py $(METAL1_RESULTS)/6_final.def $(METAL1_FIGURES)/bad/moved.def
+	! python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_FIGURES)/bad/moved.def \
+		--touched $(METAL1_RESULTS)/metal1_nets.txt > $(METAL1_FIGURES)/bad/def_nets.txt
+	grep "def_nets: .* 1 changed" $(METAL1_FIGURES)/bad/def_nets.txt
+
+metal1-signoff: metal1
+	status=0; \
+	$(MAKE) --no-print-directory metal1-checks > $(WORK)/metal1_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/holme_ibp_metal1.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp_metal1 \
+		|| status=1; \
+	wait $$checks || status=1; \
+	cat $(WORK)/metal1_checks.log; \
+	exit $$status

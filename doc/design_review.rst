@@ -171,3 +171,71 @@ Second reading
      - medium
      - The allocation is also compared with the providers in P2 and P3, and the result is carried into the stale bit.
      - bench ``update``, an allocation while a lookup of the entry is in flight. Bench ``stale``, the lookup accepted 2, 1 and 0 cycles before the retire, and a redirect reading in the retire's cycle and the next
+
+Release 1.3 change
+------------------
+
+Before the change was routed, the specification's change, the RTL patch, the plan of the change (spares, gates, crossing,
+reset, the new paths' timing on the global route, scan) and the change script went to a reviewer who had no part in them,
+who worked concrete cases through them and checked the nets that the script reads against the routed netlist by exhaustive
+evaluation and SAT proofs. Rows 1 to 4 are its findings. Rows 5 and 6 were found while the testbench for the change was
+written. Row 5 is a fault of release 1.2 that release 1.3 does not mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The patch changed only the RTL. The testbench masked ``CONTROL`` to 12 bits and the model ignored bit 12, so a write
+       of ``0x1000`` read back as ``0x1000`` against an expected 0, and bench ``ring`` failed on the changed RTL.
+     - high
+     - The model and both testbenches are part of ``eco/metal1.patch``. ``CONTROL`` is read back with bit 12, and the
+       model drops confidence-1 candidates while its core copy has the bit set.
+     - bench ``ring`` in the change's sign-off run and in CI
+   * - 2
+     - No test ran lookups with bit 12 set, so a mutant that drops the new term from the candidate's condition, or a wiring
+       slip among the spares, passed every run.
+     - medium
+     - Directed tests on 40 trained sites whose providers swing between confidence 0 and 1 with the alternate in another
+       line.
+     - bench ``prefetch``, 1,200 lookups with the bit clear and 1,200 with it set, and a set and a clear in mid-traffic
+       checked against the window. Bench ``reset,resets``, ``rst_n`` alone and ``ring_rst_n`` alone (twice) with the bit
+       set, with a lookup, a retire and a ring access in the first cycle after each. Bench ``ring``, readback. Mutants of
+       the change's sign-off run
+   * - 3
+     - The plan's timing table put the ring-to-core hold figure on the core reset's row and left out the worst setup into
+       ``ring_out_data[12]``. The script reported neither ``pr_conf[0]``, a port register whose next-state net now also
+       runs to ``lookup0``, nor the other loads of the existing nets it routes again.
+     - low
+     - The table is read again from the extracted routes. The change script reports the paths into ``pr_conf[0]`` and
+       through every existing net that it routes again.
+     - the change's log in the run record, and the change's sign-off timing
+   * - 4
+     - The new sentence on a write in mid-traffic named an internal clock edge, which a testbench at the ports cannot see.
+     - low
+     - The rule is stated at the ports: lookups answered before the write packet leaves the node follow the old value,
+       those answered more than 9 ``clk_core`` plus 4 ``ring_clk`` cycles after it the new one, with one changeover
+       between.
+     - bench ``prefetch``, mid-traffic set and clear
+   * - 5
+     - With an odd number of snapshots completed, a ``SNAPSHOT`` write taken about two ``ring_clk`` cycles after ``rst_n``
+       falls is lost: the core reset clears the acknowledge, the request is set from the acknowledge's synchronized copy
+       before the clear has crossed, and ``SNAPSHOT`` then reads 0 during the reset. The specification says that a
+       snapshot requested during the reset completes after it.
+     - medium
+     - Not mended. The fault is in release 1.2's RTL, and release 1.3 changes ``CONTROL`` bit 12 alone. A fix takes the
+       request from the acknowledge's value after the reset has crossed, for a later release.
+     - not covered. Bench ``reset,resets`` requests its snapshot during the reset after an even number of snapshots, as in
+       release 1.2, and passes. With one more snapshot before it, the same test fails on both releases
+       (``SNAPSHOT not pending during rst_n``), and that variant is not in the bench
+   * - 6
+     - The reset table said that after ``ring_rst_n`` is released the core copy takes the reset value, while the RTL can
+       change it during the ring reset, as soon as the forced toggle has crossed.
+     - low
+     - The specification gives the window from the assertion to 8 ``clk_core`` plus 4 ``ring_clk`` cycles after release.
+     - bench ``reset,resets``, ``ring_rst_n`` alone, the change placed inside the window in both rounds

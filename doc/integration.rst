@@ -605,6 +605,84 @@ routing metal change. The steps in OpenROAD are:
 The spares have been through the whole flow and sign-off of run r14, and no check needed an entry for them. No metal-only
 change has been made yet, so this procedure has not been exercised.
 
+Release 1.3 change
+------------------
+
+Release 1.3 adds ``CONTROL.prefetch_conf0_only`` (bit 12, see :doc:`interface`) to release 1.2 on spare cells, in the metal and
+via layers of release 1.2's routed database. The changed RTL is release 1.2's with ``control_q``, the core copy and the
+``control`` bus one bit wider, bit 12 on the read path, and one more term in the prefetch candidate's condition
+(``eco/metal1.patch``). ``eco/metal1_change.tcl`` makes the change (``make metal1``), and ``signoff/holme_ibp_metal1.toml``
+signs it off against the changed RTL.
+
+.. list-table:: Spares used
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Cluster
+     - Spares
+     - Function
+   * - ``ring1``
+     - ``flop_0``, ``nand2_0``, ``oai21_0``, ``inv_0``, ``nor2_0``
+     - Ring copy of bit 12 (``ring_clk``). D is ``ring_reset_n & (control_write ? ring_in_data[12] : q)``, made from the
+       same inverted write enable (``_39930_``) and synchronized ring reset (``_39400_``) as ``control_q[11:0]``
+   * - ``ring1``
+     - ``inv_1``, ``ao22_0``
+     - Readback. The ring copy's true value is ORed, under the CONTROL read select (``_20058_``), into the next state of
+       ``ring_out_data[12]``, whose old logic gives 0 on a CONTROL read
+   * - ``prefetch2``
+     - ``flop_0``, ``nand2_0``, ``oai21_0``, ``inv_0``, ``nor2_0``
+     - Core copy of bit 12 (``clk_core``). D is ``core_reset_n & (load ? ring copy : q)``, with the inverted load
+       (``_41082_``, the XNOR of ``u_config_sync.q`` and ``config_seen_q``) and the core reset (``net9927``) that the core
+       copies of bits 0 to 11 use
+   * - ``lookup0``
+     - ``inv_0``, ``oai21_0``, ``inv_1``
+     - Candidate gate. The next state of ``candidate_valid`` becomes ``old & !(core copy & conf0)``, where conf0 is the next
+       state of ``pr_conf[0]``, which equals the provider's confidence bit 0 whenever a candidate can be made, since both
+       need a hit
+
+The spare registers have QN outputs alone, so each register's true value is taken through an inverter or used inverted. Both
+stay on their scan chains, with SI, SE and the QN connection to the next chain element unchanged, so the chains keep their
+lengths and order and the scan chain description does not change. They take no asynchronous reset, like the registers that they
+stand beside. The ring copy crosses to ``clk_core`` as the other bits do, held while the synchronized toggle crosses, and the
+core copy loads it only on the toggle's change.
+
+Timing before the change is routed, on the global route's estimate of run r16's database (``make metal1`` log), worst path
+through each new pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Check
+     - Setup at SS, ps
+     - Hold at FF, ps
+   * - ``ring_in_*`` to the ring copy
+     - ``ring_clk``
+     - +1,748.8
+     - +37.4
+   * - ring node to ``ring_out_data[12]``
+     - ``ring_clk``
+     - +1,603.0
+     - n/a
+   * - ring copy to core copy
+     - 1,111 ps maximum delay
+     - +904.2
+     - n/a
+   * - core reset to core copy
+     - ``clk_core``
+     - +619.9
+     - +69.5
+   * - lookup P3 to ``candidate_valid``
+     - ``clk_core``
+     - +217.6
+     - +79.8
+
+The candidate's path is the only tight one. Its next state and ``pr_conf[0]``'s come from the provider selection at
+(156, 120) and (117, 100) um, the gate stands in ``lookup0`` at (111, 103) um, and the gate's last inverter drives the 60 um
+wire down to ``candidate_valid`` at (117.5, 40.6) um, which the AND4 drove before. On release 1.2's extracted routes the same
+endpoint had +157.2 ps at SS.
+
 Known limits
 ------------
 

@@ -443,7 +443,8 @@ Prefetch
 
 For every answered lookup of an indirect kind whose provider's confidence is 0 or 1, and which has an alternate whose target lies
 in another 64-byte line than the provider's, the alternate's line (target bits 47:6) is a prefetch candidate, when prefetch is
-enabled (``CONTROL.prefetch``). Candidates are taken in order of their lookups:
+enabled (``CONTROL.prefetch``). With ``CONTROL.prefetch_conf0_only`` set, a provider of confidence 1 makes no candidate, and
+only confidence 0 does. Candidates are taken in order of their lookups:
 
 1. A candidate equal to one of the last 16 lines queued is dropped and the filtered counter is incremented. The filter remembers a
    line from the moment it is queued, not when it is sent.
@@ -480,8 +481,8 @@ Reset
    * - ``ring_rst_n``
      - Asserted at once, released on the second ``ring_clk`` edge. ``ring_out_valid`` is low and packets arriving meanwhile are
        lost. ``CONTROL`` returns to its reset value. The ``COUNT`` registers keep the last snapshot, which lives in ``clk_core``.
-     - After release the core copy of ``CONTROL`` takes the reset value within 8 ``clk_core`` cycles plus 4 ``ring_clk``
-       cycles. Prediction goes on.
+     - The core copy of ``CONTROL`` takes the reset value at some point from the assertion to 8 ``clk_core`` cycles plus 4
+       ``ring_clk`` cycles after release. Prediction goes on.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, with ``IDCODE`` in the instruction register and ``MBIST_CTRL.start`` clear.
      - A running MBIST stops, the sweep runs, then the readies rise. The status reads zero at the next run.
@@ -520,7 +521,8 @@ Addresses count 32-bit registers. Unused bits read as zero.
      - ``CONTROL``
      - RW
      - bit 0 ``allocate`` (reset 1), bit 1 ``prefetch`` (1), bit 2 ``aging`` (1), bit 3 ``parity_invert`` (0), bits 7:4
-       ``throttle`` (12), bits 11:8 ``blocked`` (8). Reset value ``0x0000_08C7``
+       ``throttle`` (12), bits 11:8 ``blocked`` (8), bit 12 ``prefetch_conf0_only`` (0, from release 1.3). Reset value
+       ``0x0000_08C7``
    * - 0x02
      - ``SNAPSHOT``
      - RW
@@ -531,8 +533,11 @@ Addresses count 32-bit registers. Unused bits read as zero.
      - the event counters as of the last completed snapshot
 
 ``CONTROL`` reaches ``clk_core`` through a synchronized toggle, within 8 ``clk_core`` cycles plus 4 ``ring_clk`` cycles after the
-write packet leaves the node. A snapshot copies all counters in one ``clk_core`` cycle. A ``COUNT`` read while ``SNAPSHOT`` is
-pending returns zero.
+write packet leaves the node, and all of its bits change in the same ``clk_core`` cycle. A lookup answered in cycle *n*
+(``pr_valid`` high) follows the core copy held in cycle *n* - 1. So every lookup answered before the write packet leaves the
+node follows the old value, every lookup answered more than 9 ``clk_core`` cycles plus 4 ``ring_clk`` cycles after it follows
+the new value, and the lookups answered in between change over once, in the order of their answers. A snapshot copies all
+counters in one ``clk_core`` cycle. A ``COUNT`` read while ``SNAPSHOT`` is pending returns zero.
 
 Event counters, 32 bits, wrapping, in ``clk_core``:
 

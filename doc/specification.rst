@@ -347,3 +347,13 @@ every arc from an input, and a load present while the constraints time the tree 
 the top reads at its own load. The model's clock-to-output and its setup and hold times include the block's own tree, so the
 top balances its clock to the block's port timing, not to an ideal clock. ``make views`` then compares an input's setup, an
 output's clock-to-output and the tree's arcs of each model with the block's own timing of the same paths, within 5 ps.
+
+Releases
+--------
+
+Release 1.2 is the routed design that ``make`` builds from the RTL in ``rtl/``. Release 1.3 adds ``CONTROL.prefetch_conf0_only``
+(bit 12), which keeps providers of confidence 1 from making prefetch candidates (:doc:`interface`, sections *Prefetch* and
+*Register ring*). It is made on spare cells of release 1.2's routed database, in the metal and via layers alone, and its RTL
+is release 1.2's with ``eco/metal1.patch`` applied. The ring copy of the bit, its readback and its core copy follow bits 0 to
+11 of ``CONTROL``, so the crossing, the resets and the readback work as for the other bits. Where the spares stand and which
+nets were routed again is given in :doc:`integration`, section *Release 1.3 change*.

@@ -22,6 +22,7 @@ styles = {
     "spare": (0x000000, 0),
     "macro": (0xc04020, 0),
     "pin": (0x109010, 0),
+    "spare_used": (0xff00ff, 0),
 }
 layout = db.Layout()
 layout.dbu = 0.001
@@ -37,6 +38,8 @@ with open(shapes_file) as shapes:
         # of at least 1 um
         if kind in ("pin", "spare"):
             box = box.enlarged(0.5, 0.5)
+        elif kind == "spare_used":
+            box = box.enlarged(1.5, 1.5)
         top.shapes(layers[kind]).insert(box)
 
 view = lay.LayoutView()

@@ -28,6 +28,20 @@ foreach inst [$block getInsts] {
         set kind $unit
       }
     }
+
+    # a spare in use drives a net, or takes its D from one other than a tie net
+    if {$kind eq "spare"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {([$iterm isOutputSignal] && ![string match spare_* [$net getName]])
+            || ([[$iterm getMTerm] getName] eq "D" && ![string match spare_*_tie_* [$net getName]])} {
+          set kind spare_used
+        }
+      }
+    }
     emit $out $kind [$inst getBBox] $dbu
   }
 }
