@@ -521,6 +521,9 @@ metal1-src:
 	if diff -r $(METAL1_SRC).new $(METAL1_SRC) > /dev/null 2>&1; then rm -rf $(METAL1_SRC).new; \
 	else rm -rf $(METAL1_SRC); mv $(METAL1_SRC).new $(METAL1_SRC); fi
 
+# the change's stages are rules of the base variant's make alone; with
+# FLOW_VARIANT=metal1 the project's checks read them
+ifeq ($(FLOW_VARIANT),base)
 $(STAMPS)/metal1_synth.sum: metal1-src
 
 $(METAL1_RESULTS)/1_2_yosys.v: $(STAMPS)/metal1_synth.sum
@@ -531,16 +534,16 @@ $(METAL1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/metal1.sum
 	mkdir -p $(METAL1_RESULTS) $(WORK)/logs/asap7/holme_ibp/metal1 $(WORK)/reports/asap7/holme_ibp/metal1
 	rm -f $@ $(METAL1_RESULTS)/6_final.*
 	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_change.tcl RUN_LOG_NAME_STEM=metal1_change
-	python3 eco/metal1_hold.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/metal1_hold.tcl
 	rm -f $(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_routed.def
 	for round in 1 2 3 4; do \
 		rm -f $(METAL1_RESULTS)/metal1_route.retry; \
-		$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_route.tcl RUN_LOG_NAME_STEM=metal1_route_$$round \
-			IBP_METAL1_HOLD=$(METAL1_RESULTS)/metal1_hold.tcl && break; \
+		python3 eco/metal1_hold.py $(METAL1_RESULTS)/6_0_metal1_patched.def $(METAL1_RESULTS)/metal1_nets.txt \
+			$(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_held.def || exit 1; \
+		$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_route.tcl RUN_LOG_NAME_STEM=metal1_route_$$round && break; \
 		test -f $(METAL1_RESULTS)/metal1_route.retry || exit 1; \
 	done
 	test -s $(METAL1_RESULTS)/6_0_metal1_routed.def
-	python3 eco/metal1_wires.py $(METAL1_RESULTS)/6_0_metal1_routed.def $(METAL1_RESULTS)/metal1_nets.txt \
+	python3 eco/metal1_wires.py $(METAL1_RESULTS)/6_0_metal1_routed.def $(METAL1_RESULTS)/metal1_routed_nets.txt \
 		$(METAL1_RESULTS)/metal1_wires.tcl
 	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_finish.tcl RUN_LOG_NAME_STEM=metal1_finish \
 		IBP_METAL1_WIRES=$(METAL1_RESULTS)/metal1_wires.tcl
@@ -552,6 +555,7 @@ $(METAL1_RESULTS)/6_final.gds: $(METAL1_RESULTS)/6_1_fill.odb
 	$(ORFS_METAL1) do-gds
 
 metal1: $(METAL1_RESULTS)/6_final.gds $(METAL1_RESULTS)/1_2_yosys.v
+endif
 
 # the project's checks on the changed database, with the changed sources
 METAL1_CHECKS = $(MAKE) --no-print-directory FLOW_VARIANT=metal1 RTL="$(METAL1_RTL)" \
@@ -577,7 +581,7 @@ METAL1_FIGURES = $(WORK)/metal1/figures
 
 metal1-layers:
 	mkdir -p $(METAL1_FIGURES)
-	python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/6_final.def --touched $(METAL1_RESULTS)/metal1_nets.txt \
+	python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/6_final.def --touched $(METAL1_RESULTS)/metal1_routed_nets.txt \
 		| tee $(METAL1_FIGURES)/def_nets.txt
 	$(PYTHON_EXE) eco/gds_layers.py $(RESULTS)/6_final.gds $(METAL1_RESULTS)/6_final.gds --lyp $(METAL1_LYP) \
 		--allow $(METAL1_LAYERS) | tee $(METAL1_FIGURES)/gds_layers.txt
@@ -594,7 +598,7 @@ metal1-def-bad:
 	mkdir -p $(METAL1_FIGURES)/bad
 	python3 tests/cases/def_moved_component.py $(METAL1_RESULTS)/6_final.def $(METAL1_FIGURES)/bad/moved.def
 	! python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_FIGURES)/bad/moved.def \
-		--touched $(METAL1_RESULTS)/metal1_nets.txt > $(METAL1_FIGURES)/bad/def_nets.txt
+		--touched $(METAL1_RESULTS)/metal1_routed_nets.txt > $(METAL1_FIGURES)/bad/def_nets.txt
 	grep "def_nets: .* 1 changed" $(METAL1_FIGURES)/bad/def_nets.txt
 
 metal1-signoff: metal1

@@ -640,6 +640,50 @@ signs it off against the changed RTL.
        state of ``pr_conf[0]``, which equals the provider's confidence bit 0 whenever a candidate can be made, since both
        need a hit
 
+.. list-table:: Spares after release 1.3
+   :header-rows: 1
+
+   * - Function
+     - In all
+     - Used by release 1.3
+     - Left
+   * - ``inv``
+     - 68
+     - 5 (``ring1`` both, ``prefetch2`` ``inv_0``, ``lookup0`` both)
+     - 63
+   * - ``nand2``
+     - 68
+     - 2 (``ring1`` and ``prefetch2`` ``nand2_0``)
+     - 66
+   * - ``nor2``
+     - 68
+     - 2 (``ring1`` and ``prefetch2`` ``nor2_0``)
+     - 66
+   * - ``oai21``
+     - 34
+     - 3 (``ring1``, ``prefetch2``, ``lookup0``)
+     - 31
+   * - ``ao22``
+     - 34
+     - 1 (``ring1``)
+     - 33
+   * - ``buf``, ``aoi21``, ``aoi22``, ``oai22``, ``xor2``
+     - 34 each
+     - none
+     - 34 each
+   * - ``flop``
+     - 46
+     - 2 (``ring1`` ``flop_0`` on ``ring_clk``, ``prefetch2`` ``flop_0`` on ``clk_core``)
+     - 44, of which 5 on ``ring_clk``
+   * - ``tie``
+     - 68
+     - none (the used spares' inputs left them)
+     - 68
+
+The used spares are drawn in magenta in ``runs/holme_ibp_metal1_layout.png``. ``ring1`` and ``prefetch2`` each keep their
+second register (``flop_1``), and ``ring1`` keeps no inverter, so a later change to the ring node's registers with inverted
+outputs takes its inverters from ``ring0`` or ``ring2``.
+
 The spare registers have QN outputs alone, so each register's true value is taken through an inverter or used inverted. Both
 stay on their scan chains, with SI, SE and the QN connection to the next chain element unchanged, so the chains keep their
 lengths and order and the scan chain description does not change. They take no asynchronous reset, like the registers that they

@@ -88,6 +88,10 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/metal1_finish.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/metal1_finish.spef
+}
 foreach pin {spare_ring1_flop_0/D {u_ring_node.ring_out_data\[12\]$_DFF_P_/D} spare_prefetch2_flop_0/D
              {u_lookup.candidate_valid$_SDFF_PN0_/D} {u_lookup.pr_conf\[0\]$_SDFF_PN0_/D}} {
   report_checks -through [get_pins $pin] -path_delay max -corner slow -digits 1

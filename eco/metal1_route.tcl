@@ -1,8 +1,8 @@
 # Routes the nets that eco/metal1_change.tcl left without wires, in a
-# scratch database read from its DEF. Every other net is held as routed:
-# its wire becomes special wiring, which the routers treat as fixed. Read
-# from the routed database instead, the detailed route stopped at pin
-# access points that its own earlier run had stored (DRT-0300).
+# scratch database read from the DEF that eco/metal1_hold.py writes, with
+# every other net's wiring FIXED. Read from the routed database instead,
+# the detailed route stopped at pin access points that its own earlier run
+# had stored (DRT-0300).
 source $::env(SCRIPTS_DIR)/util.tcl
 
 proc metal1_fail {message} {
@@ -15,11 +15,11 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/6_0_metal1_patched.def
+read_def $::env(RESULTS_DIR)/6_0_metal1_held.def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# the changed nets, and those that an earlier round had to route again
+# the changed nets, and those that an earlier round released
 set touched [dict create]
 set touched_file [open $::env(RESULTS_DIR)/metal1_nets.txt]
 foreach name [split [string trim [read $touched_file]] "\n"] {
@@ -31,77 +31,35 @@ set released {}
 if {[file exists $released_path]} {
   set released_file [open $released_path]
   foreach line [split [string trim [read $released_file]] "\n"] {
-    set name [lindex [split $line "\t"] 0]
-    dict set touched $name 1
+    dict set touched [lindex [split $line "\t"] 0] 1
     lappend released $line
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
   }
   close $released_file
 }
-
-# Segments are drawn as in DEF, each end extended by half the wire's width
-# unless the route gives another extension.
-set held [dict create]
-proc hold_net {name segments vias rects} {
-  if {[dict exists $::touched $name]} {
-    return
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    if {[dict exists $touched [$net getName]]} {
+      metal1_fail "[$net getName] is to be routed but has a wire"
+    }
+    lappend held $net
   }
-  set net [$::block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    metal1_fail "no routed net $name to hold"
-  }
-  odb::dbWire_destroy [$net getWire]
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach segment $segments {
-    lassign $segment layer_name x1 y1 x2 y2 ext1 ext2
-    set layer [$::tech findLayer $layer_name]
-    set half [expr {[$layer getWidth] / 2}]
-    if {$ext1 eq "-"} {
-      set ext1 $half
-    }
-    if {$ext2 eq "-"} {
-      set ext2 $half
-    }
-    if {$x1 > $x2 || $y1 > $y2} {
-      lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
-    }
-    if {$y1 == $y2} {
-      set box [list [expr {$x1 - $ext1}] [expr {$y1 - $half}] [expr {$x2 + $ext2}] [expr {$y1 + $half}]]
-    } elseif {$x1 == $x2} {
-      set box [list [expr {$x1 - $half}] [expr {$y1 - $ext1}] [expr {$x1 + $half}] [expr {$y2 + $ext2}]]
-    } else {
-      metal1_fail "diagonal segment on $name"
-    }
-    odb::dbSBox_create $special $layer {*}$box NONE
-  }
-  foreach via $vias {
-    lassign $via via_name x y
-    set definition [$::tech findVia $via_name]
-    if {$definition eq "NULL"} {
-      set definition [$::block findVia $via_name]
-    }
-    if {$definition eq "NULL"} {
-      metal1_fail "no via $via_name on $name"
-    }
-    odb::dbSBox_create $special $definition $x $y NONE
-  }
-  foreach rect $rects {
-    lassign $rect layer_name xl yl xh yh
-    odb::dbSBox_create $special [$::tech findLayer $layer_name] $xl $yl $xh $yh NONE
-  }
-  $net setSpecial
-  dict set ::held $name $special
 }
-source $::env(IBP_METAL1_HOLD)
-puts "metal1: [dict size $held] routed nets held, [dict size $touched] to route"
+puts "metal1: [llength $held] routed nets held as FIXED, [dict size $touched] to route"
 
+# The global route gives guides to the nets to route alone. The held nets
+# are special while it runs, since with guides of their own the detailed
+# route asked for access points on their pins too (DRT-1231).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach net $held {
+  $net setSpecial
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_metal1.rpt
+foreach net $held {
+  $net clearSpecial
+}
 set drc_report $::env(REPORTS_DIR)/metal1_drc.rpt
 file delete $drc_report
 utl::teeStringBegin
@@ -125,7 +83,7 @@ if {$failed} {
       metal1_fail "no instance for the pin $pin"
     }
     set name [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
-    if {![dict exists $held $name]} {
+    if {[dict exists $touched $name]} {
       metal1_fail "$pin of the changed net $name has no access point"
     }
     dict set more $name "no access point at $pin"
@@ -141,7 +99,7 @@ if {$failed} {
     set type [string trim [lindex [split $violation "\n"] 0]]
     regexp {srcs:([^\n]*)} $violation - sources
     foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {[dict exists $held $name]} {
+      if {![dict exists $touched $name]} {
         dict set more $name "its wire and a new one broke a rule ([string tolower $type])"
       }
     }
@@ -161,16 +119,8 @@ if {[dict size $more]} {
   exit 1
 }
 
-set touched_file [open $::env(RESULTS_DIR)/metal1_nets.txt w]
-puts $touched_file [join [lsort [dict keys $touched]] "\n"]
-close $touched_file
-puts "metal1: [dict size $touched] nets routed, [llength $released] of them held at first: [join $released {; }]"
-
-# the held nets go back to being plain nets, without wires here, so that
-# the DEF carries only the new routes
-foreach name [dict keys $held] {
-  set net [$block findNet $name]
-  odb::dbSWire_destroy [dict get $held $name]
-  $net clearSpecial
-}
+set routed_file [open $::env(RESULTS_DIR)/metal1_routed_nets.txt w]
+puts $routed_file [join [lsort [dict keys $touched]] "\n"]
+close $routed_file
+puts "metal1: [dict size $touched] nets routed, [llength $released] of them released: [join $released {; }]"
 write_def $::env(RESULTS_DIR)/6_0_metal1_routed.def

@@ -1,0 +1,93 @@
+Release 1.3 change on spare cells
+=================================
+
+Release 1.3 adds ``CONTROL.prefetch_conf0_only`` (bit 12) to release 1.2 in the metal and via layers alone. The RTL, model and
+testbench change is ``eco/metal1.patch``, applied by ``make metal1-src`` to copies in ``build/metal1/src``, and the layout
+change is the flow variant ``metal1``, made by ``make metal1`` from the base variant's ``6_final.odb``:
+
+#. ``eco/metal1_change.tcl`` connects 15 spare cells and reads the new paths' timing on placement estimates, then writes the
+   patched database and its DEF with the wires of the 29 changed nets destroyed.
+#. ``eco/metal1_hold.py`` writes that DEF again with the wiring of every other net marked FIXED, which the detailed route
+   checks the new wires against but neither takes up nor writes back. ``eco/metal1_route.tcl`` reads it in a scratch database
+   and routes the changed nets, with the held nets special while the global route runs, so that it gives guides to the
+   changed nets alone. A held net that a new wire runs into at the end of the detailed route, or whose pin stops it without
+   an access point (DRT-1231), is released: the next round routes it with the changed nets.
+#. ``eco/metal1_wires.py`` and ``eco/metal1_finish.tcl`` put the new wires into the patched database, which becomes the
+   variant's ``6_1_fill.odb``. The flow's ``do-6_report`` and ``do-gds`` steps follow.
+
+Three ways of routing came first, each on a copy of run r16's build:
+
+- In the routed database itself, after an incremental global route, the detailed route stopped twice at scan-enable pins of
+  untouched flops without an access point (DRT-1231), 29 to 89 violations appeared in its first pass, and each restart took
+  ten minutes. The detailed route keeps a routed net only for its first passes and may take it up later, and on writing back
+  it destroys and rewrites every net's wire that is not FIXED.
+- With every other net held as special wiring in the same database, it stopped at the end with DRT-0300, on pin access
+  points that the base run had stored.
+- With the held nets as special wiring in a scratch database read from the DEF, the route ended clean, 30 nets were
+  rerouted and the change passed every sign-off check but two: ``routing`` found 3 corner spacing violations on M2 and 11 on
+  M3 between new wires and held ones, and ``drc`` 2 of rule M3.S.6 (corner-to-corner spacing). The detailed route does not
+  check corner spacing against special wiring. Its figures are in the table below as the first trial.
+
+Trial on run r16's build
+------------------------
+
+``make metal1`` was run in steps on a copy of run r16's build folder at commit a66357a's scripts, with 12 threads: 1.5
+minutes to connect the spares, two rounds of route (6 minutes, then 3), 2 minutes to put the wires in, and 8.5 minutes for
+the report and GDS.
+
+.. code-block:: text
+
+   metal1: 15 spares used: spare_ring1_flop_0, spare_ring1_nand2_0, spare_ring1_oai21_0, spare_ring1_inv_0,
+     spare_ring1_nor2_0, spare_ring1_inv_1, spare_ring1_ao22_0, spare_prefetch2_flop_0, spare_prefetch2_nand2_0,
+     spare_prefetch2_oai21_0, spare_prefetch2_inv_0, spare_prefetch2_nor2_0, spare_lookup0_inv_0, spare_lookup0_oai21_0,
+     spare_lookup0_inv_1
+   metal1: 58960 routed nets held, 29 to route
+   violation type: Short
+        srcs: net:_19699_ net:metal1_conf0_only_ring_next
+        bbox = (124.3350, 10.9800) - (124.4030, 10.9980) on Layer M2
+   metal1: _19699_ is to be routed again, since its wire and a new one broke a rule (short)
+   metal1: 58959 routed nets held, 30 to route
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   def_nets: 149206 components before, 149206 after, 0 changed
+   def_nets: SPECIALNETS equal
+   def_nets: PINS equal
+   def_nets: 13 new nets, 29 nets with changed connections, 30 nets rerouted
+   def_nets: 0 nets rerouted that NETS.txt does not name
+   gds_layers: all 217 cells below the top are equal
+
+The first round's one violation stayed through all 64 passes: the held M2 wire of ``_19699_`` (an inverted ring address bit
+in the ring node's decode) runs over the pin of ``spare_ring1_nor2_0`` that drives the ring copy's D. It is the one net that
+the router forced, and the second round routed it with the 29 that the change touches.
+
+.. list-table:: Nets routed again
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Nets
+     - Reason
+   * - 13 new nets (``metal1_*``)
+     - the change's own logic
+   * - ``_16736_``, ``_18018_``, ``_19550_``
+     - old next states of ``candidate_valid``, ``pr_conf[0]`` and ``ring_out_data[12]``, which lose their register or gain a
+       spare input
+   * - ``_20058_``, ``_39400_``, ``_39930_``, ``_41082_``, ``net658``, ``net9927``
+     - CONTROL read select, synchronized ring reset, inverted CONTROL write enable, inverted core-copy load,
+       ``ring_in_data[12]`` and core reset, each gaining spare inputs
+   * - ``spare_ring1_flop_0_qn``, ``spare_prefetch2_flop_0_qn``
+     - the used spare registers' outputs, which keep their scan connection and gain loads
+   * - five tie nets of ``ring1``, ``prefetch2`` and ``lookup0``
+     - they lose the used spares' inputs
+   * - ``_19699_``
+     - forced by the router: its M2 wire over the pin of ``spare_ring1_nor2_0`` shorted the new net on that pin
+
+.. list-table:: Mask layers, release 1.2 against the change (layer-by-layer comparison of the two GDS files)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Result
+   * - M1 to M7, V1 to V6
+     - differ: new wires and vias of the 30 routed nets (M1 only in via landing shapes)
+   * - every other layer (wells, fins, gates, active, implants, LIG, LISD, V0, V7, M8, V8, M9, boundary)
+     - equal, as are all 217 cell definitions and every placed cell
