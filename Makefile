@@ -535,7 +535,7 @@ $(METAL1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/metal1.sum
 	rm -f $@ $(METAL1_RESULTS)/6_final.*
 	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_change.tcl RUN_LOG_NAME_STEM=metal1_change
 	rm -f $(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_routed.def
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6 7 8; do \
 		rm -f $(METAL1_RESULTS)/metal1_route.retry; \
 		python3 eco/metal1_hold.py $(METAL1_RESULTS)/6_0_metal1_patched.def $(METAL1_RESULTS)/metal1_nets.txt \
 			$(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_held.def || exit 1; \

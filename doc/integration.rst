@@ -582,28 +582,31 @@ design's own registers do, and one with an enable holds its value through an AO2
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A change is made on a copy of the routed database (``6_final.odb``). No tool computes the patch. The changed RTL is
-synthesized, and its new logic is mapped by hand onto spares in the clusters nearest the cells that it touches. Every cell
-keeps its master and its place, and no cell is added or removed, so the base layers stay as they are and only vias and
-routing metal change. The steps in OpenROAD are:
+A change is made on the base variant's routed database (``6_final.odb``) in a flow variant of its own. No tool computes the
+patch. The changed RTL is synthesized, and its new logic is mapped by hand onto spares in the clusters nearest the cells that
+it touches. Every cell keeps its master and its place, and no cell is added or removed, so the base layers stay as they are
+and only vias and routing metal change. Release 1.3's change (``make metal1``) takes these steps:
 
-#. ``read_db`` the routed database, with the flow's Liberty and constraints so that the change can be timed.
-#. ``global_route -start_incremental``.
-#. For each spare used, clear its dont_touch flag (``$inst setDoNotTouch 0``), disconnect its inputs from the tie net and
-   connect its pins to the new nets. Disconnect every load that the change moves from its old driver.
-#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed, the tie nets that lost loads included.
-#. ``global_route -end_incremental``, then ``detailed_route`` with the flow's settings. The router can stop with DRT-1231 (a
-   pin without an access point) on nets that were not touched. Their wires are then destroyed too, and the route is run
-   again.
-#. Compare every instance's master, location and orientation with the routed database. They must all be the same, fill
-   cells included. An antenna violation on the new wires is mended by routing, with a jump to a higher layer, never by a
-   diode, since a diode is a cell.
-#. Write the result as a new database (``6_1_fill.odb`` and its ``.sdc``) in a flow variant of its own, and run the flow's
-   ``do-6_report`` and ``do-gds`` steps on it. The change is kept as a script on the routed database, with its RTL change
-   as a patch, and is signed off with a configuration of its own.
+#. ``eco/metal1_change.tcl`` reads the routed database with the flow's Liberty and constraints. For each spare used it clears
+   the dont_touch flag (``$inst setDoNotTouch 0``), takes the inputs off the tie net and connects the pins to the new nets,
+   and it takes every moved load off its old driver. It reads the new paths' timing on placement estimates, destroys the wire
+   of every net whose pins changed (the tie nets that lost loads included), and writes the patched database and its DEF.
+#. ``eco/metal1_hold.py`` marks the wiring of every other net FIXED in that DEF, and ``eco/metal1_route.tcl`` routes the
+   changed nets among them in a scratch database read from it. Read from the routed database itself, the detailed route
+   keeps routed nets only for its first passes, rewrites every wire that is not FIXED, and stopped on pin access points that
+   the base run had stored (DRT-0300). A held net that the new wires run into, or whose pin stops the route without an
+   access point (DRT-1231), is released and routed with the change in the next round, and the run record lists it with its
+   reason.
+#. ``eco/metal1_finish.tcl`` puts the new wires into the patched database and fails on an antenna violation, which must be
+   mended by routing and never by a diode, since a diode is a cell. It writes ``6_1_fill.odb`` and its ``.sdc``, and the
+   flow's ``do-6_report`` and ``do-gds`` steps follow.
+#. ``make metal1-layers`` compares every component, pin and supply wire of the two DEF files and lists the rerouted nets,
+   and compares the two GDS files layer by layer. The change's own sign-off configuration judges the rest.
 
-The spares have been through the whole flow and sign-off of run r14, and no check needed an entry for them. No metal-only
-change has been made yet, so this procedure has not been exercised.
+The spares went through the whole flow and sign-off of run r14 with no entry for them. The procedure has run on copies of
+run r16's build only (runs/metal1_change.rst): held as special wiring, the other nets were kept exactly, but the sign-off found
+corner spacing violations against them, and held as FIXED wiring the route had not ended after three rounds that each
+released a scan-enable net.
 
 Release 1.3 change
 ------------------
@@ -690,42 +693,42 @@ lengths and order and the scan chain description does not change. They take no a
 stand beside. The ring copy crosses to ``clk_core`` as the other bits do, held while the synchronized toggle crosses, and the
 core copy loads it only on the toggle's change.
 
-Timing before the change is routed, on the global route's estimate of run r16's database (``make metal1`` log), worst path
-through each new pin:
+Timing of the new paths, func mode, on the extracted routes of the first trial on a copy of run r16's build (the other
+nets held as special wiring, runs/metal1_change.rst), worst path through each endpoint:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Path
+   * - Endpoint
      - Check
      - Setup at SS, ps
      - Hold at FF, ps
-   * - ``ring_in_*`` to the ring copy
+   * - ring copy (``spare_ring1_flop_0``)
      - ``ring_clk``
-     - +1,748.8
-     - +37.4
-   * - ring node to ``ring_out_data[12]``
-     - ``ring_clk``
-     - +1,603.0
-     - n/a
-   * - ring copy to core copy
-     - 1,111 ps maximum delay
-     - +904.2
-     - n/a
-   * - core reset to core copy
+     - +1,761.3
+     - +38.5
+   * - ``ring_out_data[12]``
+     - 1,111 ps maximum delay from ``clk_core``, ``ring_clk``
+     - +531.4, +1,582.9
+     - +55.8
+   * - core copy (``spare_prefetch2_flop_0``)
+     - 1,111 ps maximum delay from the ring copy, ``clk_core``
+     - +908.3, +571.9
+     - +67.8
+   * - ``candidate_valid``
      - ``clk_core``
-     - +619.9
-     - +69.5
-   * - lookup P3 to ``candidate_valid``
+     - +52.2
+     - +101.4
+   * - ``pr_conf[0]``, a port register
      - ``clk_core``
-     - +217.6
-     - +79.8
+     - +238.5
+     - +87.9
 
-The candidate's path is the only tight one. Its next state and ``pr_conf[0]``'s come from the provider selection at
-(156, 120) and (117, 100) um, the gate stands in ``lookup0`` at (111, 103) um, and the gate's last inverter drives the 60 um
-wire down to ``candidate_valid`` at (117.5, 40.6) um, which the AND4 drove before. On release 1.2's extracted routes the same
-endpoint had +157.2 ps at SS.
+The candidate's path is the only tight one, +52.2 ps against +157.2 ps in release 1.2. Its next state and ``pr_conf[0]``'s
+come from the provider selection at (117, 100) and (156, 120) um, the gate stands in ``lookup0`` at (111, 103) um, and the
+gate's last inverter drives the 60 um wire down to ``candidate_valid`` at (117.5, 40.6) um, which the AND4 drove before. On
+placement estimates, before the route, the change script read +59.8 ps there.
 
 Known limits
 ------------

@@ -28,12 +28,13 @@ Three ways of routing came first, each on a copy of run r16's build:
   M3 between new wires and held ones, and ``drc`` 2 of rule M3.S.6 (corner-to-corner spacing). The detailed route does not
   check corner spacing against special wiring. Its figures are in the table below as the first trial.
 
-Trial on run r16's build
-------------------------
+First trial, held nets as special wiring
+---------------------------------------
 
-``make metal1`` was run in steps on a copy of run r16's build folder at commit a66357a's scripts, with 12 threads: 1.5
+``make metal1`` was run in steps on a copy of run r16's build folder with commit a66357a's scripts, with 12 threads: 1.5
 minutes to connect the spares, two rounds of route (6 minutes, then 3), 2 minutes to put the wires in, and 8.5 minutes for
-the report and GDS.
+the report and GDS. Then ``signoff run signoff/holme_ibp_metal1.toml -D run=r16 -j 8`` and the change's project checks
+ran on the result.
 
 .. code-block:: text
 
@@ -91,3 +92,70 @@ the router forced, and the second round routed it with the 29 that the change to
      - differ: new wires and vias of the 30 routed nets (M1 only in via landing shapes)
    * - every other layer (wells, fins, gates, active, implants, LIG, LISD, V0, V7, M8, V8, M9, boundary)
      - equal, as are all 217 cell definitions and every placed cell
+
+.. list-table:: Sign-off of the first trial against run r16 (release 1.2)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - r16
+     - First trial of the change
+   * - Verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 27 passed; failed routing, drc, record
+   * - Setup, func at SS
+     - +22.2 ps
+     - +21.7 ps, same path
+   * - Hold, func at FF
+     - +6.6 ps
+     - +6.6 ps
+   * - ``candidate_valid`` setup at SS
+     - +157.2 ps
+     - +52.2 ps
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (frozen and goals pass)
+   * - Nets rerouted
+     -
+     - 30
+   * - Routing
+     - pass
+     - 3 corner spacing violations on M2 and 11 on M3, each between a new or changed net and a held one
+   * - DRC
+     - pass
+     - 2 of M3.S.6 (corner-to-corner spacing), at (110.62, 74.33) and (110.73, 83.87) um
+   * - Equivalence with the changed RTL, RTL comparison, crossings, LVS, bench, gate simulation, coverage, mutants, IR
+     - pass
+     - pass
+   * - Record
+     - 23 of 23
+     - no row for ``holme_ibp_metal1`` in runs/signoff.csv, which only a ``--record`` run writes
+
+The setup path at SS is the same in both, ``u_lookup.p3_way_hit[9]`` to ``u_records.entry[4758]``. The net of ``_48207_``
+on it, an inverter with 27 loads in the lookup, reads 32.13 fF against 31.90 fF, since a new wire runs beside it, and the
+path arrives 0.5 ps later.
+
+The change's project checks passed on the trial's database: scan shift through all 16 chains (1,042 or 1,043 flops each,
+the two used spare registers still on theirs) from three starting states, MBIST through the TAP, the four-state check on
+the changed RTL, the layout figures (port registers -15.0 to +16.1 ps at SS, the farthest lockup latch 3.5 um from its flop),
+IR drop 2.71% VDD and 2.01% VSS at the full-rate load and 2.61% VDD at the MBIST load, and the views (every compared arc
+within 5 ps at SS).
+
+The detailed route checks corner spacing between its own wires but not against special wiring, so the held nets have to be
+FIXED regular wiring, which it checks like its own.
+
+Second trial, held nets as FIXED wiring
+---------------------------------------
+
+With the wiring FIXED, the scratch database's route handles every held net's pins, and it stopped in three rounds in a row
+at a scan-enable pin of an untouched flop without an access point (DRT-1231), each about ten minutes in:
+
+.. code-block:: text
+
+   metal1: net12918 is to be routed again, since no access point at u_records.entry\[3950\]$_DFF_P_/SE
+   metal1: net12721 is to be routed again, since no access point at u_prefetch.filter_line\[11\]\[6\]$_DFFE_PP_/SE
+   metal1: net12899 is to be routed again, since no access point at u_checkpoints.entry_history\[4625\]$_DFF_P_/SE
+
+The same pins stopped the first attempt in the routed database. The base run routed them, so their access exists. A fourth
+round was running when this record was written. Holding only the nets near the new routes as FIXED and the rest as special
+wiring, which keeps the pins far from the change out of the route, has not been tried.

@@ -22,6 +22,16 @@ about their own mean at SS against 30. `signoff run signoff/holme_ibp.toml --rel
 the same commit checked out, ended `SIGNOFF PASS holme_ibp: 29 passed` with the release bars, its record check 23 of 23, in
 37 minutes.
 
+**Release 1.3 is not signed off and not tagged.** It adds `CONTROL.prefetch_conf0_only` (bit 12, doc/interface.rst) to
+release 1.2 on 15 spare cells, in the metal and via layers of release 1.2's routed database (`make metal1`, signed off by
+`signoff/holme_ibp_metal1.toml`; runs/metal1_change.rst). The changed RTL, model and testbenches pass the change's bench,
+coverage, mutants and four-state check. On a copy of run r16's build, the change made with the other nets held as special
+wiring passed 27 of the change's sign-off checks, with no cell added, removed, moved or resized, 30 nets rerouted, setup
++21.7 ps at SS and hold +6.6 ps at FF, and failed `routing` and `drc` on corner spacing between new wires and held ones. The
+flow now holds them as FIXED wiring, which the router checks, and that route had not converged when this was written (see
+Open items). No clean `make signoff` of a commit with the change has passed, so `signoff run --release` has not been run and
+`v1.3` is not set.
+
 ## Targets and results
 
 Every figure below is from run r15, one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15` from a clean clone of
@@ -114,6 +124,8 @@ block off.
 | `make xcheck` | four-state Icarus run in which no control output may be unknown after reset |
 | `make ir-floorplan`, `make picture` | static drop at the floorplan; the layout picture in `runs/` |
 | `make views` | hand-off views of the routed block in `build/flow/main/views`: timing models of the func mode at SS and at FF without the ports' drivers and loads, compared with the block's own timing of the same arcs; the abstract LEF, the netlist without physical-only cells, the SPEF, the constraints of all four modes, and the scan chain description for chip test (doc/test.rst) |
+| `make metal1` | release 1.3's change: `eco/metal1.patch` applied to copies of the RTL, model and testbenches in `build/metal1/src` (`make metal1-src`), their synthesis, and the flow variant `metal1` made from the base variant's routed database by `eco/metal1_change.tcl`, `eco/metal1_route.tcl` and `eco/metal1_finish.tcl`, then the flow's report and GDS steps |
+| `make metal1-signoff` | the change's sign-off (`signoff/holme_ibp_metal1.toml`) beside the project's checks on the changed database and sources (`make metal1-checks`), and `make metal1-layers`: every component, pin and supply wire of the two DEF files compared and the rerouted nets listed (`eco/def_nets.py`), and the two GDS files compared layer by layer (`eco/gds_layers.py`); `make signoff` runs it beside the base sign-off |
 | `make *-bad` | each project check on its bad input from `tests/cases/`, passing only when the check fails |
 
 `build/` is a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
@@ -130,17 +142,35 @@ block off.
 | `signoff/` | the sign-off configuration, the specification's locked limits, and the pending list |
 | `doc/` | specification, interface, design review, integration notes, production test |
 | `runs/` | the run table, the records of decisive runs, and `runs/trials/` with trial scripts that are not part of the flow |
+| `eco/` | release 1.3's change: the patch to the RTL, model and testbenches, and the scripts of the metal-only change and its comparisons |
 | `tests/cases/` | inputs that the project's checks are shown to fail on |
 
 ## Open items
 
-signoff/pending is empty: runs r15 and r16 have no sign-off miss. The weaknesses found along the way:
+signoff/pending is empty: runs r15 and r16 have no sign-off miss, and release 1.3's configuration has not been run on a
+clean rebuild. Release 1.3 is open:
+
+- The change's route. Held as special wiring, the untouched nets are not checked for corner spacing by the detailed route, and
+  the sign-off found 14 corner spacing violations (M2 and M3) and 2 of rule M3.S.6 on run r16's copy. Held as FIXED wiring,
+  they are checked, but the detailed route stops at scan-enable pins of untouched flops without an access point (DRT-1231):
+  each such net is released into the next round and routed with the change, which took ten minutes a round, and three
+  rounds released `net12918`, `net12721` and `net12899` without reaching the end. A middle way, with only the nets near the
+  new routes FIXED, has not been tried.
+- No clean `make signoff` of a commit with the change has run. Run r17, started on commit a66357a, was stopped in its
+  global route once the special-wiring route had failed the trial sign-off.
+- The trial's setup at SS is +21.7 ps against r16's +22.2 ps, on the same worst path (`u_lookup.p3_way_hit[9]` to
+  `u_records.entry[4758]`). The net of `_48207_` on it, an inverter in the lookup with 27 loads, reads 32.13 fF against
+  31.90 fF, since a new wire now runs beside it, and the path arrives 0.5 ps later.
+- A SNAPSHOT write taken about two `ring_clk` cycles after `rst_n` falls, with an odd number of snapshots completed, is lost
+  in releases 1.2 and 1.3 (doc/design_review.rst, release 1.3 row 5). The bench's reset test requests its snapshot after an
+  even number and passes; a variant that shows the fault fails on both releases and is not in the bench.
+
+The weaknesses found along the way:
 
 - The lockup latch distance check (each latch within 10 um of its launching flop) came with commit 1880014, after the
   release: release 1.2's own `make figures` does not judge it. Run by hand with 1880014's script on r16's databases, the
   farthest latch is 3.5 um from its flop. No full `make signoff` of a commit with the check has been run.
 - Hold at FF is +6.6 ps in r15 and r16, on a scan path (r14: +0.9 ps, r13: +3.8 ps). The routed stage mends hold only below 0 ps.
-- The spares' metal-only procedure is written down in doc/integration.rst but has not been exercised.
 - The worst setup paths owe much of their margin to skew between gated and free branches (62 ps on r10's worst path). The
   repairs close them by speed; the clock trims do not address it.
 - The clock tree is the tree builder's with the project's trims, not the plan's drawn trunk, and has no double-spacing rule.
