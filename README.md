@@ -27,7 +27,8 @@ release 1.2 on 15 spare cells, in the metal and via layers of release 1.2's rout
 `signoff/holme_ibp_metal1.toml`; runs/metal1_change.rst). The changed RTL, model and testbenches pass the change's bench,
 coverage, mutants and four-state check. On a copy of run r16's build, the change made with the other nets held as special
 wiring passed 27 of the change's sign-off checks, with no cell added, removed, moved or resized, 30 nets rerouted, setup
-+21.7 ps at SS and hold +6.6 ps at FF, and failed `routing` and `drc` on corner spacing between new wires and held ones. The
++21.7 ps at SS and hold +6.6 ps at FF, and failed `routing` and `drc` on corner spacing between new wires and held ones (its layout, with the used spares in
+magenta: runs/holme_ibp_metal1_layout.png). The
 flow now holds them as FIXED wiring, which the router checks, and that route had not converged when this was written (see
 Open items). No clean `make signoff` of a commit with the change has passed, so `signoff run --release` has not been run and
 `v1.3` is not set.
@@ -62,7 +63,7 @@ command on a clean clone of the release commit 7cf4153, gave the same value in e
 | Timing models | within 5 ps of the block | every compared arc within 5 ps at SS and FF | r15, `make views` in the run |
 | Whole sign-off run | SIGNOFF PASS | r16 (7cf4153, clean rebuild): SIGNOFF PASS, 28 passed, `make signoff` exit 0; release run on r16's build: SIGNOFF PASS, 29 passed, record 23 of 23; r15 (dbc10a2): every design item passed, SIGNOFF FAIL on the stale pending row alone | r16, r15 |
 | Rebuild time | the project's aim: about 4.5 hours or less | 210 minutes on 12 threads, sign-off and project checks included, with CI beside its first 22 minutes (r15: 199 minutes) | r16 |
-| CI | the project's aim: about 20 minutes | 22 minutes (1,321 s) in a clean clone of 1880014 with an empty HOME, beside r16's early stages, with the layout figures and their bad input added; 21 minutes (1,238 s) for dbc10a2 and 26 minutes (1,566 s) for 7cf4153 | `.ci/run` |
+| CI | the project's aim: about 20 minutes | 27 minutes (1,633 s) in a clean clone of e633c0a with an empty HOME, which adds release 1.3's bench, coverage, mutants and four-state check, beside a 12-thread route trial; 22 minutes (1,321 s) in a clean clone of 1880014 with an empty HOME, beside r16's early stages, with the layout figures and their bad input added; 21 minutes (1,238 s) for dbc10a2 and 26 minutes (1,566 s) for 7cf4153 | `.ci/run` |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
 
@@ -114,7 +115,7 @@ block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage under `signoff` and the four-state reset check with its bad input, beside the flow through placement with its checks, the early sign-off run, the floorplan check and the layout figures of the placed database, each with a bad input |
+| `make ci` | the test command: testbench, mutants and coverage under `signoff` and the four-state reset check with its bad input, for release 1.2's sources and release 1.3's changed copies, beside the flow through placement with its checks, the early sign-off run, the floorplan check and the layout figures of the placed database, each with a bad input |
 | `make signoff` | outside CI: every stage to GDS from a clean checkout, then the whole `signoff` run beside the project's own checks below (`make project-checks`) |
 | `make bench` | the testbench alone under `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under `build/flow/main`; `grt` repairs on the global route (`flow/grt_repair.tcl`), `route` ends with threshold swaps chosen on the extracted routes for setup, hold and slew (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_swap.tcl`), and `final` writes the GDS |
