@@ -604,9 +604,9 @@ and only vias and routing metal change. Release 1.3's change (``make metal1``) t
    and compares the two GDS files layer by layer. The change's own sign-off configuration judges the rest.
 
 The spares went through the whole flow and sign-off of run r14 with no entry for them. The procedure has run on copies of
-run r16's build only (runs/metal1_change.rst): held as special wiring, the other nets were kept exactly, but the sign-off found
-corner spacing violations against them, and held as FIXED wiring the route had not ended after three rounds that each
-released a scan-enable net.
+run r16's build only (runs/metal1_change.rst). Held as special wiring, the other nets were kept exactly, but the sign-off
+found corner spacing violations against them, which the detailed route does not check against special wiring. Held as FIXED
+wiring, the route took four rounds, releasing three scan-enable nets, and the result passed the change's sign-off.
 
 Release 1.3 change
 ------------------
@@ -693,8 +693,8 @@ lengths and order and the scan chain description does not change. They take no a
 stand beside. The ring copy crosses to ``clk_core`` as the other bits do, held while the synchronized toggle crosses, and the
 core copy loads it only on the toggle's change.
 
-Timing of the new paths, func mode, on the extracted routes of the first trial on a copy of run r16's build (the other
-nets held as special wiring, runs/metal1_change.rst), worst path through each endpoint:
+Timing of the new paths, func mode, on the extracted routes of the second trial on a copy of run r16's build (the other
+nets held as FIXED wiring, runs/metal1_change.rst), worst path through each endpoint:
 
 .. list-table::
    :header-rows: 1
@@ -706,26 +706,26 @@ nets held as special wiring, runs/metal1_change.rst), worst path through each en
      - Hold at FF, ps
    * - ring copy (``spare_ring1_flop_0``)
      - ``ring_clk``
-     - +1,761.3
-     - +38.5
+     - +1,762.7
+     - +38.2
    * - ``ring_out_data[12]``
      - 1,111 ps maximum delay from ``clk_core``, ``ring_clk``
-     - +531.4, +1,582.9
-     - +55.8
+     - +527.8, +1,578.0
+     - +55.9
    * - core copy (``spare_prefetch2_flop_0``)
      - 1,111 ps maximum delay from the ring copy, ``clk_core``
-     - +908.3, +571.9
-     - +67.8
+     - +910.2, +572.6
+     - +66.9
    * - ``candidate_valid``
      - ``clk_core``
-     - +52.2
-     - +101.4
+     - +63.2
+     - +96.2
    * - ``pr_conf[0]``, a port register
      - ``clk_core``
-     - +238.5
-     - +87.9
+     - +233.9
+     - +89.1
 
-The candidate's path is the only tight one, +52.2 ps against +157.2 ps in release 1.2. Its next state and ``pr_conf[0]``'s
+The candidate's path is the only tight one, +63.2 ps against +157.2 ps in release 1.2 (+52.2 ps in the first trial). Its next state and ``pr_conf[0]``'s
 come from the provider selection at (117, 100) and (156, 120) um, the gate stands in ``lookup0`` at (111, 103) um, and the
 gate's last inverter drives the 60 um wire down to ``candidate_valid`` at (117.5, 40.6) um, which the AND4 drove before. On
 placement estimates, before the route, the change script read +59.8 ps there.

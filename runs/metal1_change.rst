@@ -79,10 +79,12 @@ the router forced, and the second round routed it with the 29 that the change to
      - the used spare registers' outputs, which keep their scan connection and gain loads
    * - five tie nets of ``ring1``, ``prefetch2`` and ``lookup0``
      - they lose the used spares' inputs
-   * - ``_19699_``
+   * - ``_19699_`` (first trial only)
      - forced by the router: its M2 wire over the pin of ``spare_ring1_nor2_0`` shorted the new net on that pin
+   * - ``net12918``, ``net12721``, ``net12899`` (second trial)
+     - forced by the router: scan-enable nets whose pins had no access point while their wires were held
 
-.. list-table:: Mask layers, release 1.2 against the change (layer-by-layer comparison of the two GDS files)
+.. list-table:: Mask layers, release 1.2 against the first trial (layer-by-layer comparison of the two GDS files)
    :header-rows: 1
    :widths: 40 60
 
@@ -147,15 +149,80 @@ FIXED regular wiring, which it checks like its own.
 Second trial, held nets as FIXED wiring
 ---------------------------------------
 
-With the wiring FIXED, the scratch database's route handles every held net's pins, and it stopped in three rounds in a row
-at a scan-enable pin of an untouched flop without an access point (DRT-1231), each about ten minutes in:
+The scripts of commit 5092efe ran by hand on a copy of run r16's build, with 12 threads, in four route rounds of about ten
+minutes each. With the wiring FIXED, the route handles every held net's pins, and it stopped in each of the first three
+rounds at a scan-enable pin of an untouched flop without an access point (DRT-1231). The same pins stopped the first attempt
+in the routed database; the base run had routed them. Each such net was released into the next round:
 
 .. code-block:: text
 
    metal1: net12918 is to be routed again, since no access point at u_records.entry\[3950\]$_DFF_P_/SE
    metal1: net12721 is to be routed again, since no access point at u_prefetch.filter_line\[11\]\[6\]$_DFFE_PP_/SE
    metal1: net12899 is to be routed again, since no access point at u_checkpoints.entry_history\[4625\]$_DFF_P_/SE
+   metal1: 58957 routed nets held as FIXED, 32 to route
+   [INFO DRT-0199]   Number of violations = 252.        (first pass of the fourth round)
+   [INFO DRT-0199]   Number of violations = 0.
+   metal1: 32 nets routed, 3 of them released
+   [INFO ANT-0002] Found 0 net violations.
 
-The same pins stopped the first attempt in the routed database. The base run routed them, so their access exists. A fourth
-round was running when this record was written. Holding only the nets near the new routes as FIXED and the rest as special
-wiring, which keeps the pins far from the change out of the route, has not been tried.
+The fourth round routed the 29 changed nets and the three scan-enable nets with no violation, and ``_19699_``, which the
+first trial had to release, kept its wire. The report and GDS steps took 8 minutes. Then
+``signoff run signoff/holme_ibp_metal1.toml -D run=r16 -j 12`` and the change's project checks ran on the result, with the
+goal for rerouted nets raised from 30 to 32 for the three released nets.
+
+.. list-table:: Sign-off of the second trial against run r16 (release 1.2)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - r16
+     - Second trial of the change
+   * - Verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 29 passed; failed record alone (runs/signoff.csv has no row for ``holme_ibp_metal1``, which only a
+       ``--record`` run writes)
+   * - Setup, func at SS
+     - +22.2 ps
+     - +22.2 ps
+   * - Hold, func at FF
+     - +6.6 ps
+     - +6.6 ps
+   * - ``candidate_valid`` setup at SS
+     - +157.2 ps
+     - +63.2 ps
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (frozen and goals pass)
+   * - Nets rerouted
+     -
+     - 32: the 29 that the change touches and net12918, net12721, net12899
+   * - Routing, DRC, LVS, equivalence with the changed RTL, RTL comparison, crossings, clocks, bench, gate simulation,
+       coverage, mutants, IR
+     - pass
+     - pass
+   * - Worst clock pin slew at TT
+     - 49.7 ps
+     - 49.7 ps
+
+``make metal1-checks`` passed on the second trial's database: scan shift through all 16 chains from three starting states,
+MBIST through the TAP, the four-state check on the changed RTL, the layout figures (port registers -15.0 to +16.1 ps at SS
+and -8.2 to +12.5 ps at FF), IR drop 2.71% VDD and 2.01% VSS at the full-rate load, 2.61% and 1.95% at the MBIST load, the
+views (every compared arc within 5 ps at SS and FF), and the comparisons with release 1.2:
+
+.. code-block:: text
+
+   def_nets: 149206 components before, 149206 after, 0 changed
+   def_nets: SPECIALNETS equal
+   def_nets: PINS equal
+   def_nets: 13 new nets, 29 nets with changed connections, 32 nets rerouted
+   def_nets: 0 nets rerouted that NETS.txt does not name
+   gds_layers: all 217 cells below the top are equal
+   gds_layers: layers that differ: M1 drawing, M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing,
+     V4 drawing, M5 drawing, V5 drawing, M6 drawing, V6 drawing, M7 drawing
+
+Both bad inputs failed as they must: an extra M8 rectangle (``| M8 drawing | 47 | 48 | 1.160 | 2750 | 2750 | FAIL |``) and
+one moved component (``def_nets: 149206 components before, 149206 after, 1 changed``).
+
+So the masks that differ between release 1.2 and this change are M1 to M7 and V1 to V6. M1 differs only in via landing
+shapes, and wells, fins, gates, active, implants, LIG, LISD, V0, V7, M8, V8 and M9 are equal. None of this is a release yet:
+no clean ``make signoff`` of a commit with the change has run.

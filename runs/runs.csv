@@ -52,3 +52,4 @@ r15 detailed route (extraction before the routed stage; lockup latches at the la
 r15 sign-off run on the routed database and GDS (commit dbc10a2; make signoff with --record): SIGNOFF FAIL on the stale pending clock-slew row only (worst clock pin 49.7 ps at TT); every project check passed,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,release_rebuild.rst
 r16 sign-off run on the routed database and GDS (release commit 7cf4153 rebuilt clean; make signoff with --record): SIGNOFF PASS; every project check passed; make signoff exit 0; every figure equal to r15,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,release_rebuild.rst
 r16 metal1 trial (release 1.3 change on a copy of r16's build; other nets held as special wiring; scripts of commit a66357a): SIGNOFF FAIL on routing and drc; 27 checks passed; 0 cells added or moved; 30 nets rerouted,final,+0.0217,0.000,+0.0066 (FF; scan SI path),0,14 corner spacing (routing) and 2 M3.S.6 (drc) between new and held wires; lvs pass,18202,metal1_change.rst
+r16 metal1 second trial (release 1.3 change on a copy of r16's build; other nets held as FIXED wiring; scripts of commit 5092efe; four route rounds releasing three scan-enable nets): SIGNOFF FAIL on record alone (no --record); 29 checks passed; 0 cells added or moved; 32 nets rerouted; every change project check passed,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass,18202,metal1_change.rst

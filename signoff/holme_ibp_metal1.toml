@@ -36,12 +36,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 29 nets whose pins the change moves, and _19699_, whose M2 wire over
-# the pin of spare_ring1_nor2_0 shorted the new net on that pin until it was
-# routed again too
+# the 29 nets whose pins the change moves, and three scan-enable nets
+# (net12918, net12721, net12899) whose pins stopped the detailed route
+# without an access point while they were held, and which it routed again
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 32
 
 [[mode]]
 name = "func"

@@ -25,13 +25,12 @@ the same commit checked out, ended `SIGNOFF PASS holme_ibp: 29 passed` with the 
 **Release 1.3 is not signed off and not tagged.** It adds `CONTROL.prefetch_conf0_only` (bit 12, doc/interface.rst) to
 release 1.2 on 15 spare cells, in the metal and via layers of release 1.2's routed database (`make metal1`, signed off by
 `signoff/holme_ibp_metal1.toml`; runs/metal1_change.rst). The changed RTL, model and testbenches pass the change's bench,
-coverage, mutants and four-state check. On a copy of run r16's build, the change made with the other nets held as special
-wiring passed 27 of the change's sign-off checks, with no cell added, removed, moved or resized, 30 nets rerouted, setup
-+21.7 ps at SS and hold +6.6 ps at FF, and failed `routing` and `drc` on corner spacing between new wires and held ones (its layout, with the used spares in
-magenta: runs/holme_ibp_metal1_layout.png). The
-flow now holds them as FIXED wiring, which the router checks, and that route had not converged when this was written (see
-Open items). No clean `make signoff` of a commit with the change has passed, so `signoff run --release` has not been run and
-`v1.3` is not set.
+coverage, mutants and four-state check. On a copy of run r16's build, the change as committed (the other nets held as FIXED
+wiring, three scan-enable nets released by the router) passed every check of the change's sign-off but the record, which
+only a `--record` run writes: no cell added, removed, moved or resized, 32 nets rerouted, routing, DRC, LVS, equivalence with
+the changed RTL, setup +22.2 ps at SS and hold +6.6 ps at FF as in r16, and every project check on the changed database (its layout,
+with the used spares in magenta: runs/holme_ibp_metal1_layout.png). No clean `make signoff` of a commit with the change has
+run yet, so `signoff run --release` has not been run and `v1.3` is not set.
 
 ## Targets and results
 
@@ -151,17 +150,15 @@ block off.
 signoff/pending is empty: runs r15 and r16 have no sign-off miss, and release 1.3's configuration has not been run on a
 clean rebuild. Release 1.3 is open:
 
-- The change's route. Held as special wiring, the untouched nets are not checked for corner spacing by the detailed route, and
-  the sign-off found 14 corner spacing violations (M2 and M3) and 2 of rule M3.S.6 on run r16's copy. Held as FIXED wiring,
-  they are checked, but the detailed route stops at scan-enable pins of untouched flops without an access point (DRT-1231):
-  each such net is released into the next round and routed with the change, which took ten minutes a round, and three
-  rounds released `net12918`, `net12721` and `net12899` without reaching the end. A middle way, with only the nets near the
-  new routes FIXED, has not been tried.
+- The change's route releases three scan-enable nets of untouched flops (net12918, net12721, net12899), whose pins stopped
+  the detailed route without an access point while their wires were held, so they are rerouted with the change. Holding the
+  nets as special wiring instead kept every other wire, but the sign-off then found corner spacing violations against them.
+- The change as committed has been run on a copy of run r16's build only, by hand, in the recipe's steps.
 - No clean `make signoff` of a commit with the change has run. Run r17, started on commit a66357a, was stopped in its
   global route once the special-wiring route had failed the trial sign-off.
-- The trial's setup at SS is +21.7 ps against r16's +22.2 ps, on the same worst path (`u_lookup.p3_way_hit[9]` to
-  `u_records.entry[4758]`). The net of `_48207_` on it, an inverter in the lookup with 27 loads, reads 32.13 fF against
-  31.90 fF, since a new wire now runs beside it, and the path arrives 0.5 ps later.
+- In the first trial, with the nets held as special wiring, setup at SS read +21.7 ps against r16's +22.2 ps on the same
+  path (`u_lookup.p3_way_hit[9]` to `u_records.entry[4758]`), a new wire beside the net of `_48207_` adding 0.23 fF. The
+  second trial's routes read +22.2 ps.
 - A SNAPSHOT write taken about two `ring_clk` cycles after `rst_n` falls, with an odd number of snapshots completed, is lost
   in releases 1.2 and 1.3 (doc/design_review.rst, release 1.3 row 5). The bench's reset test requests its snapshot after an
   even number and passes; a variant that shows the fault fails on both releases and is not in the bench.
