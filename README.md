@@ -153,7 +153,8 @@ clean rebuild. Release 1.3 is open:
 - The change's route releases three scan-enable nets of untouched flops (net12918, net12721, net12899), whose pins stopped
   the detailed route without an access point while their wires were held, so they are rerouted with the change. Holding the
   nets as special wiring instead kept every other wire, but the sign-off then found corner spacing violations against them.
-- The change as committed has been run on a copy of run r16's build only, by hand, in the recipe's steps.
+- The change as committed has been run on a copy of run r16's build only, by hand, in the recipe's steps. Its four route
+  rounds took about 45 minutes, each whole-die first pass about ten, which a clean rebuild adds to its length.
 - No clean `make signoff` of a commit with the change has run. Run r17, started on commit a66357a, was stopped in its
   global route once the special-wiring route had failed the trial sign-off.
 - In the first trial, with the nets held as special wiring, setup at SS read +21.7 ps against r16's +22.2 ps on the same
