@@ -11,7 +11,9 @@ by the routed stage (runs/third_route.rst). The rows below give its figures wher
 passed and the whole sign-off run ended SIGNOFF PASS in every mode at SS, TT and FF (runs/closing_rebuild.rst). Run r13
 (commit 3a88e94, the port-register branch and a second repair round) passed them again and ended SIGNOFF PASS
 (runs/branch_rebuild.rst). Run r16, the clean rebuild of the release 1.2 commit 7cf4153, passed every bench test, ended
-SIGNOFF PASS and passed every project check, with the same figures as run r15 (runs/release_rebuild.rst). The rows' run
+SIGNOFF PASS and passed every project check, with the same figures as run r15 (runs/release_rebuild.rst). Run r18, the clean
+rebuild of the release 1.3 commit 7201ee5, passed every bench test on release 1.2's and release 1.3's sources, and both
+sign-offs ended SIGNOFF PASS with every project check passing (runs/metal1_change.rst). The rows' run
 figures stay those of the run they name.
 
 First review

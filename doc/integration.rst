@@ -603,8 +603,8 @@ and only vias and routing metal change. Release 1.3's change (``make metal1``) t
 #. ``make metal1-layers`` compares every component, pin and supply wire of the two DEF files and lists the rerouted nets,
    and compares the two GDS files layer by layer. The change's own sign-off configuration judges the rest.
 
-The spares went through the whole flow and sign-off of run r14 with no entry for them. The procedure has run on copies of
-run r16's build only (runs/metal1_change.rst). Held as special wiring, the other nets were kept exactly, but the sign-off
+The spares went through the whole flow and sign-off of run r14 with no entry for them. The procedure ran on copies of
+run r16's build first, and then in run r18, the clean rebuild of release 1.3 (runs/metal1_change.rst). Held as special wiring, the other nets were kept exactly, but the sign-off
 found corner spacing violations against them, which the detailed route does not check against special wiring. Held as FIXED
 wiring, the route took four rounds, releasing three scan-enable nets, and the result passed the change's sign-off.
 
@@ -694,7 +694,8 @@ stand beside. The ring copy crosses to ``clk_core`` as the other bits do, held w
 core copy loads it only on the toggle's change.
 
 Timing of the new paths, func mode, on the extracted routes of the second trial on a copy of run r16's build (the other
-nets held as FIXED wiring, runs/metal1_change.rst), worst path through each endpoint:
+nets held as FIXED wiring, runs/metal1_change.rst), whose routed DEF has the same bytes as run r18's, worst path through
+each endpoint:
 
 .. list-table::
    :header-rows: 1
@@ -741,10 +742,11 @@ Known limits
      - Figure
      - Source
    * - Whole sign-off run
-     - SIGNOFF PASS, 28 checks passed, in run r16, the clean rebuild of release 1.2's commit; the sign-off's port-skew bar is
+     - SIGNOFF PASS, 28 checks passed, in run r16, the clean rebuild of release 1.2's commit, and again in run r18 with
+       the release 1.3 change's own sign-off passing too (29 checks); the sign-off's port-skew bar is
        5% of the period (55.6 ps), looser than the specification's 30 ps, which ``make figures`` judges (r12's port-register
        miss, below, was the project's own row in ``signoff/pending``)
-     - r12 and r16 sign-off runs
+     - r12, r16 and r18 sign-off runs
    * - Port-register spread from their own mean
      - -14.2 to +37.4 ps at SS in r12 and -15.7 to +30.2 ps in r13, against 30 ps. In r14 the routed stage's SLVT clock-buffer
        swaps bring them to -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, within the target.

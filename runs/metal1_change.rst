@@ -224,5 +224,91 @@ Both bad inputs failed as they must: an extra M8 rectangle (``| M8 drawing | 47 
 one moved component (``def_nets: 149206 components before, 149206 after, 1 changed``).
 
 So the masks that differ between release 1.2 and this change are M1 to M7 and V1 to V6. M1 differs only in via landing
-shapes, and wells, fins, gates, active, implants, LIG, LISD, V0, V7, M8, V8 and M9 are equal. None of this is a release yet:
-no clean ``make signoff`` of a commit with the change has run.
+shapes, and wells, fins, gates, active, implants, LIG, LISD, V0, V7, M8, V8 and M9 are equal. The trials were no release: run r18, below, is the
+clean rebuild.
+
+Run r18: the clean rebuild with the change
+------------------------------------------
+
+Run r18 is one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r18`` from a clean clone of commit 7201ee5, placed where
+the lock check applies, in an empty build folder, in an empty environment (``env -i`` with ``PATH`` and an empty ``HOME``).
+It started at 05:19 and ended at 10:10 (291 minutes). Beside its first 171 minutes, ``make metal1 RUN=r16 NUM_CORES=4``
+ran in another clean clone of the same commit over a copy of run r16's build (below).
+
+======================  =========================================================================================
+Stage                   r18, minutes from the start
+======================  =========================================================================================
+Synthesis to placement  15
+Clock tree              31
+Global route and its    82
+repair
+Detailed route          142; no violation after eight passes (38,925, 7,468, 6,177, 387, 29, 3, 3, 0), the same
+                        counts as r15 and r16
+Routed stage, finish    160; ``6_final.def`` and ``6_final.v`` have the same bytes as run r16's
+Base sign-off and       161 to 219, side by side with the change's route
+project checks
+The change              161 to 238: connecting the spares 1 minute, then four route rounds of 19, 20, 16 and 21
+                        minutes beside the base sign-off, and the wires put in at 238; then report, GDS and the
+                        change's synthesis
+The change's sign-off   250 to 291, beside ``make metal1-checks``
+======================  =========================================================================================
+
+The base sign-off ended::
+
+    SIGNOFF PASS holme_ibp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every figure equal to run r16's (setup +22.2 ps at SS, hold +6.6 ps at FF, worst clock pin 49.7 ps at TT), its
+``--record`` writing runs/signoff.csv's ``holme_ibp`` rows with the same bytes, and every project check passed: scan and
+MBIST simulation from three starting states, ``figures`` (port registers -15.0 to +16.1 ps about their own mean at SS; the
+farthest lockup latch, ``scan_lockup_4_257``, 3.5 um from its launching flop, 0 of 993 over 10 um, the first full rebuild
+with that figure), ``ir-loads``, ``xcheck`` and ``views``.
+
+The change ran through ``make metal1`` as one recipe. The route released the same three scan-enable nets, in the same
+order, as the second trial:
+
+.. code-block:: text
+
+   metal1: 58960 routed nets held as FIXED, 29 to route
+   metal1: net12918 is to be routed again, since no access point at u_records.entry\[3950\]$_DFF_P_/SE
+   metal1: 58959 routed nets held as FIXED, 30 to route
+   metal1: net12721 is to be routed again, since no access point at u_prefetch.filter_line\[11\]\[6\]$_DFFE_PP_/SE
+   metal1: 58958 routed nets held as FIXED, 31 to route
+   metal1: net12899 is to be routed again, since no access point at u_checkpoints.entry_history\[4625\]$_DFF_P_/SE
+   metal1: 58957 routed nets held as FIXED, 32 to route
+   metal1: 32 nets routed, 3 of them released
+
+The change's sign-off ended::
+
+    SIGNOFF PASS holme_ibp_metal1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff`` exited 0. The record check does not apply when ``--record`` writes the figures: the run wrote the 21
+``holme_ibp_metal1`` rows of runs/signoff.csv beside the base run's ``holme_ibp`` rows, which came out with the same bytes.
+The frozen check (base layers, pins, outline, ports, M8 and M9) and the goals (0 cells added, removed, moved or resized, 32
+nets rerouted against at most 32) passed, as did routing, DRC, LVS, equivalence with the changed RTL, crossings (19 items,
+the new register's entry among them), clocks and slack in every mode: setup +22.2 ps at SS, +166.2 ps at TT and +229.7 ps at
+FF, hold +6.6 ps at FF, drop at the workload 1.47%, 62.5 mW at TT.
+
+``make metal1-checks`` passed in the same run: scan shift through all 16 chains from three starting states, MBIST through the
+TAP, the four-state check on the changed RTL, the layout figures, IR at both loads, the views at SS and FF, and the
+comparisons with release 1.2 (0 of 149,206 components changed, special nets and pins equal, 13 new nets, 29 with changed
+connections, 32 rerouted; the GDS differing on M1 to M7 and V1 to V6 alone, all 217 cell definitions equal), with both bad
+inputs failing as they must.
+
+The change's routed DEF (``6_0_metal1_routed.def``), ``6_final.def`` and ``6_final.v`` have the same bytes as the second
+trial's, so the new paths' timing in the integration notes (``candidate_valid`` +63.2 ps at SS) is this build's.
+
+``make metal1 RUN=r16 NUM_CORES=4``, run in a clean clone of commit 7201ee5 over a copy of run r16's build beside r18, took
+171 minutes at four threads (each route round about 25 minutes), released the same three nets, and wrote a routed DEF with
+the same bytes as r18's and the second trial's, which ran at 12 threads.
+
+Release run on r18's build
+--------------------------
+
+``signoff run signoff/holme_ibp_metal1.toml --release -D run=r18 -j 12``, in a folder of its own, on r18's build with
+commit 7201ee5 checked out and runs/signoff.csv as r18's ``--record`` left it, with nothing beside it, took 42 minutes and
+ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS holme_ibp_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report reads verdict PASS, release true, and nothing left unrun. Commit 7201ee5 is tagged ``v1.3``.

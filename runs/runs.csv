@@ -53,3 +53,6 @@ r15 sign-off run on the routed database and GDS (commit dbc10a2; make signoff wi
 r16 sign-off run on the routed database and GDS (release commit 7cf4153 rebuilt clean; make signoff with --record): SIGNOFF PASS; every project check passed; make signoff exit 0; every figure equal to r15,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,release_rebuild.rst
 r16 metal1 trial (release 1.3 change on a copy of r16's build; other nets held as special wiring; scripts of commit a66357a): SIGNOFF FAIL on routing and drc; 27 checks passed; 0 cells added or moved; 30 nets rerouted,final,+0.0217,0.000,+0.0066 (FF; scan SI path),0,14 corner spacing (routing) and 2 M3.S.6 (drc) between new and held wires; lvs pass,18202,metal1_change.rst
 r16 metal1 second trial (release 1.3 change on a copy of r16's build; other nets held as FIXED wiring; scripts of commit 5092efe; four route rounds releasing three scan-enable nets): SIGNOFF FAIL on record alone (no --record); 29 checks passed; 0 cells added or moved; 32 nets rerouted; every change project check passed,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass,18202,metal1_change.rst
+r18 sign-off run on the routed database and GDS (commit 7201ee5 rebuilt clean; make signoff with --record): SIGNOFF PASS holme_ibp with 28 passed; every project check passed; make signoff exit 0; base figures and DEF equal to r16,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,metal1_change.rst
+r18 metal1 (release 1.3 change made by make metal1 in the same make signoff; four route rounds releasing three scan-enable nets): SIGNOFF PASS holme_ibp_metal1 with 29 passed; 0 cells added or moved; 32 nets rerouted; every change project check passed; routed DEF equal to the second trial's,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass,18202,metal1_change.rst
+make metal1 RUN=r16 NUM_CORES=4 (clean clone of 7201ee5 over a copy of r16's build; 171 minutes): same three nets released; routed DEF equal to r18's,metal1 route,not timed,not timed,not timed,0,0 route violations,18202,metal1_change.rst

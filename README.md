@@ -22,22 +22,27 @@ about their own mean at SS against 30. `signoff run signoff/holme_ibp.toml --rel
 the same commit checked out, ended `SIGNOFF PASS holme_ibp: 29 passed` with the release bars, its record check 23 of 23, in
 37 minutes.
 
-**Release 1.3 is not signed off and not tagged.** It adds `CONTROL.prefetch_conf0_only` (bit 12, doc/interface.rst) to
-release 1.2 on 15 spare cells, in the metal and via layers of release 1.2's routed database (`make metal1`, signed off by
-`signoff/holme_ibp_metal1.toml`; runs/metal1_change.rst). The changed RTL, model and testbenches pass the change's bench,
-coverage, mutants and four-state check. On a copy of run r16's build, the change as committed (the other nets held as FIXED
-wiring, three scan-enable nets released by the router) passed every check of the change's sign-off but the record, which
-only a `--record` run writes: no cell added, removed, moved or resized, 32 nets rerouted, routing, DRC, LVS, equivalence with
-the changed RTL, setup +22.2 ps at SS and hold +6.6 ps at FF as in r16, and every project check on the changed database (its layout,
-with the used spares in magenta: runs/holme_ibp_metal1_layout.png). No clean `make signoff` of a commit with the change has
-run yet, so `signoff run --release` has not been run and `v1.3` is not set.
+**Release 1.3 is commit 7201ee5, and its own clean rebuild passes both sign-offs.** It adds `CONTROL.prefetch_conf0_only`
+(bit 12, doc/interface.rst) to release 1.2 on 15 spare cells, in the metal and via layers of release 1.2's routed database
+(`make metal1`, signed off by `signoff/holme_ibp_metal1.toml`; runs/metal1_change.rst). Run r18 is one
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r18` from a clean clone of commit 7201ee5 in an empty build folder, in
+291 minutes: `SIGNOFF PASS holme_ibp: 28 passed` for the base layout (the same DEF as release 1.2's run r16),
+`SIGNOFF PASS holme_ibp_metal1: 29 passed` for the change, every project check on both databases passed, and `make signoff`
+exited 0. The change adds, removes, moves and resizes no cell, reroutes 32 nets (the 29 it touches and three scan-enable
+nets that the router released), and changes the masks M1 to M7 and V1 to V6 alone (M1 in via landing shapes only); setup
+is +22.2 ps at SS and hold +6.6 ps at FF, as in release 1.2. Its layout, with the used spares in magenta:
+runs/holme_ibp_metal1_layout.png, drawn from the second trial on a copy of run r16's build, whose DEF has the same bytes
+as r18's. `signoff run signoff/holme_ibp_metal1.toml --release -D run=r18` on that build ended
+`SIGNOFF PASS holme_ibp_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the release bars and its record check 23 of 23, in 42 minutes. Commit 7201ee5 is
+tagged `v1.3`.
 
 ## Targets and results
 
 Every figure below is from run r15, one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r15` from a clean clone of
 commit dbc10a2 in an empty build folder (runs/release_rebuild.rst), unless the row names another run. Run r16, the same
 command on a clean clone of the release commit 7cf4153, gave the same value in every row that names r15. Runs r13 (commit
-3a88e94) and r14 (commit 5ae39ab) are given where they differ.
+3a88e94) and r14 (commit 5ae39ab) are given where they differ. Run r18 (commit 7201ee5, release 1.3) rebuilt the base layout with the
+same DEF as r16 and the same figures; the rows that name r18 give release 1.3's change.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -60,11 +65,41 @@ command on a clean clone of the release commit 7cf4153, gave the same value in e
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 100% and 100% | r13 sign-off run; pass in r15 |
 | Routing, DRC, LVS | clean | detailed route with no violation after eight passes; routing, DRC and LVS pass | r15 sign-off run |
 | Timing models | within 5 ps of the block | every compared arc within 5 ps at SS and FF | r15, `make views` in the run |
-| Whole sign-off run | SIGNOFF PASS | r16 (7cf4153, clean rebuild): SIGNOFF PASS, 28 passed, `make signoff` exit 0; release run on r16's build: SIGNOFF PASS, 29 passed, record 23 of 23; r15 (dbc10a2): every design item passed, SIGNOFF FAIL on the stale pending row alone | r16, r15 |
-| Rebuild time | the project's aim: about 4.5 hours or less | 210 minutes on 12 threads, sign-off and project checks included, with CI beside its first 22 minutes (r15: 199 minutes) | r16 |
-| CI | the project's aim: about 20 minutes | 27 minutes (1,633 s) in a clean clone of e633c0a with an empty HOME, which adds release 1.3's bench, coverage, mutants and four-state check, beside a 12-thread route trial; 22 minutes (1,321 s) in a clean clone of 1880014 with an empty HOME, beside r16's early stages, with the layout figures and their bad input added; 21 minutes (1,238 s) for dbc10a2 and 26 minutes (1,566 s) for 7cf4153 | `.ci/run` |
+| Whole sign-off run | SIGNOFF PASS | r18 (7201ee5, clean rebuild, release 1.3): SIGNOFF PASS holme_ibp, 28 passed, and SIGNOFF PASS holme_ibp_metal1, 29 passed, `make signoff` exit 0; release run of the change on r18's build: SIGNOFF PASS, 30 passed, record 23 of 23; r16 (7cf4153, release 1.2): SIGNOFF PASS, 28 passed, and its release run SIGNOFF PASS, 29 passed, record 23 of 23 | r18, r16 |
+| Metal-only change (release 1.3) | cells unchanged; only metal and via layers | 0 cells added, removed, moved or resized; 32 nets rerouted (goal at most 32); GDS differs on M1 to M7 and V1 to V6 alone, M8, M9 and every base layer equal; setup +22.2 ps at SS, hold +6.6 ps at FF; `candidate_valid` +63.2 ps at SS (1.2: +157.2 ps) | r18 change sign-off and `make metal1-layers` |
+| Rebuild time | the project's aim: about 4.5 hours or less | 291 minutes on 12 threads with release 1.3's change and its sign-off, over the aim by 21 minutes: the change's four route rounds took 77 minutes beside the base sign-off (about 45 alone); 210 minutes for release 1.2 alone (r16) | r18, r16 |
+| CI | the project's aim: about 20 minutes | 20 minutes (1,178 s) for 7201ee5, the release 1.3 commit, in the project's CI; 27 minutes (1,633 s) in a clean clone of e633c0a with an empty HOME, which adds release 1.3's bench, coverage, mutants and four-state check, beside a 12-thread route trial; 22 minutes (1,321 s) in a clean clone of 1880014 with an empty HOME, beside r16's early stages, with the layout figures and their bad input added; 21 minutes (1,238 s) for dbc10a2 and 26 minutes (1,566 s) for 7cf4153 | `.ci/run` |
 
 Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
+
+## Release 1.3
+
+Release 1.3 is commit 7201ee5, tagged `v1.3`. Its build is run r18's: one `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=r18`
+from a clean clone of that commit, in an empty build folder where the lock check applies, in an empty environment. It built
+release 1.2's layout again (the same `6_final.def` and netlist as run r16) and signed it off (`SIGNOFF PASS holme_ibp: 28
+passed`), then made the change with `make metal1` on that routed database and signed it off with
+`signoff/holme_ibp_metal1.toml` (`SIGNOFF PASS holme_ibp_metal1: 29 passed`); the project's checks passed on both databases
+and `make signoff` exited 0, in 291 minutes. Its `--record` wrote the change's 21 rows in runs/signoff.csv. Then `signoff run signoff/holme_ibp_metal1.toml --release -D run=r18`,
+on that build with the same commit checked out and a folder of its own, ended `SIGNOFF PASS holme_ibp_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults`
+with the release bars and nothing open, in 42 minutes; its record check compared the figures with runs/signoff.csv and passed
+(23 of 23 items). It goes out with no pending row. The tagged commit predates the recorded rows: they are in runs/signoff.csv from the commit
+that records run r18.
+
+What changes against release 1.2:
+
+- `CONTROL` bit 12, `prefetch_conf0_only`, reset 0: with it set, a provider of confidence 1 makes no prefetch candidate
+  (doc/interface.rst, sections *Prefetch* and *Register ring*). It is read back, crosses from the ring as bits 0 to 11 do,
+  and takes the same resets. The RTL, model and testbenches of release 1.3 are release 1.2's with `eco/metal1.patch`.
+- Mask layers: M1 to M7 and V1 to V6 change, M1 only in via landing shapes. Wells, fins, gates, active, implants, LIG, LISD,
+  V0, V7, M8, V8 and M9 are release 1.2's, as are all 217 cell definitions and every placed cell (`make metal1-layers`).
+- Spares: 15 of the 556 used, in clusters `ring1`, `prefetch2` and `lookup0` (doc/integration.rst, section *Release 1.3
+  change*). The two used spare registers stay on their scan chains, so the chains and the scan chain description are
+  unchanged.
+- Nets rerouted: 32, the 29 that the change touches and the scan-enable nets net12918, net12721 and net12899, which the
+  router released because their pins had no access point while their wires were held.
+- Timing: setup +22.2 ps at SS and hold +6.6 ps at FF, as in release 1.2. `candidate_valid` has +63.2 ps at SS, against
+  +157.2 ps in release 1.2.
+- Hand-off views: those that r18's `make metal1-checks` wrote from the changed database (`build/flow/r18/metal1/views`).
 
 ## Release 1.2
 
@@ -147,28 +182,22 @@ block off.
 
 ## Open items
 
-signoff/pending is empty: runs r15 and r16 have no sign-off miss, and release 1.3's configuration has not been run on a
-clean rebuild. Release 1.3 is open:
+signoff/pending is empty: runs r16 and r18 have no sign-off miss in either configuration. Open with release 1.3:
 
 - The change's route releases three scan-enable nets of untouched flops (net12918, net12721, net12899), whose pins stopped
   the detailed route without an access point while their wires were held, so they are rerouted with the change. Holding the
   nets as special wiring instead kept every other wire, but the sign-off then found corner spacing violations against them.
-- The change as committed has been run on a copy of run r16's build only, by hand, in the recipe's steps. Its four route
-  rounds took about 45 minutes, each whole-die first pass about ten, which a clean rebuild adds to its length.
-- No clean `make signoff` of a commit with the change has run. Run r17, started on commit a66357a, was stopped in its
-  global route once the special-wiring route had failed the trial sign-off.
-- In the first trial, with the nets held as special wiring, setup at SS read +21.7 ps against r16's +22.2 ps on the same
-  path (`u_lookup.p3_way_hit[9]` to `u_records.entry[4758]`), a new wire beside the net of `_48207_` adding 0.23 fF. The
-  second trial's routes read +22.2 ps.
+- The change's route rounds add 77 minutes to a rebuild when they run beside the base sign-off (about 45 alone), which takes
+  `make signoff` to 291 minutes, over the project's aim of about 4.5 hours.
 - A SNAPSHOT write taken about two `ring_clk` cycles after `rst_n` falls, with an odd number of snapshots completed, is lost
   in releases 1.2 and 1.3 (doc/design_review.rst, release 1.3 row 5). The bench's reset test requests its snapshot after an
   even number and passes; a variant that shows the fault fails on both releases and is not in the bench.
 
 The weaknesses found along the way:
 
-- The lockup latch distance check (each latch within 10 um of its launching flop) came with commit 1880014, after the
-  release: release 1.2's own `make figures` does not judge it. Run by hand with 1880014's script on r16's databases, the
-  farthest latch is 3.5 um from its flop. No full `make signoff` of a commit with the check has been run.
+- The lockup latch distance check (each latch within 10 um of its launching flop) came with commit 1880014, after release
+  1.2: release 1.2's own `make figures` does not judge it. Run r18 is the first full `make signoff` with it: the farthest
+  latch is 3.5 um from its flop, 0 of 993 over.
 - Hold at FF is +6.6 ps in r15 and r16, on a scan path (r14: +0.9 ps, r13: +3.8 ps). The routed stage mends hold only below 0 ps.
 - The worst setup paths owe much of their margin to skew between gated and free branches (62 ps on r10's worst path). The
   repairs close them by speed; the clock trims do not address it.
