@@ -40,12 +40,13 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-# a stamp is rewritten only when the hash of its inputs changes, so make's
-# date comparison against it follows content
+# A stamp is rewritten only when the hash of its inputs changes, so make's
+# date comparison against it follows content. Each make hashes into a file
+# of its own, because make signoff builds one change beside the other's checks.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth
@@ -333,12 +334,14 @@ PROJECT_CHECKS := scan-sim mbist-sim figures ir-loads xcheck views
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory project-checks > $(WORK)/project_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory metal1-signoff > $(WORK)/metal1_signoff.log 2>&1 & metal1=$$!; \
+	$(MAKE) --no-print-directory changes-signoff > $(WORK)/changes_signoff.log 2>&1 & changes=$$!; \
 	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp || status=1; \
 	wait $$checks || status=1; \
-	wait $$metal1 || status=1; \
+	wait $$changes || status=1; \
 	cat $(WORK)/project_checks.log; \
 	cat $(WORK)/metal1_signoff.log; \
+	cat $(WORK)/snapshot_fix_signoff.log; \
+	cat $(WORK)/changes_signoff.log; \
 	exit $$status
 
 project-checks:
@@ -508,7 +511,8 @@ METAL1_RTL     := $(addprefix $(METAL1_SRC)/,$(RTL))
 METAL1_RESULTS := $(WORK)/results/asap7/holme_ibp/metal1
 ORFS_METAL1     = $(ORFS_CALL) FLOW_VARIANT=metal1 VERILOG_FILES="$(abspath $(METAL1_RTL))"
 METAL1_SYNTH_INPUTS := $(METAL1_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
-METAL1_INPUTS       := eco/metal1_change.tcl eco/metal1_hold.py eco/metal1_route.tcl eco/metal1_wires.py eco/metal1_finish.tcl
+METAL1_INPUTS       := eco/metal1_change.tcl eco/metal1_hold.py eco/metal1_route.tcl eco/metal1_wires.py eco/metal1_finish.tcl \
+	eco/pin_access_scan.tcl
 
 .PHONY: metal1-src metal1 metal1-signoff metal1-checks metal1-layers metal1-layers-bad metal1-def-bad
 
@@ -535,6 +539,10 @@ $(METAL1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/metal1.sum
 	rm -f $@ $(METAL1_RESULTS)/6_final.*
 	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_change.tcl RUN_LOG_NAME_STEM=metal1_change
 	rm -f $(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_routed.def
+	python3 eco/metal1_hold.py $(METAL1_RESULTS)/6_0_metal1_patched.def $(METAL1_RESULTS)/metal1_nets.txt \
+		$(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_held.def
+	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/pin_access_scan.tcl RUN_LOG_NAME_STEM=metal1_pin_access \
+		IBP_HELD_DEF=$(METAL1_RESULTS)/6_0_metal1_held.def IBP_RELEASED=$(METAL1_RESULTS)/metal1_released.txt
 	for round in 1 2 3 4 5 6 7 8; do \
 		rm -f $(METAL1_RESULTS)/metal1_route.retry; \
 		python3 eco/metal1_hold.py $(METAL1_RESULTS)/6_0_metal1_patched.def $(METAL1_RESULTS)/metal1_nets.txt \
@@ -555,6 +563,75 @@ $(METAL1_RESULTS)/6_final.gds: $(METAL1_RESULTS)/6_1_fill.odb
 	$(ORFS_METAL1) do-gds
 
 metal1: $(METAL1_RESULTS)/6_final.gds $(METAL1_RESULTS)/1_2_yosys.v
+endif
+
+# Release 1.4, the snapshot handshake through the resets mended on spare cells
+# of release 1.3's routed database. Its patch applies to a copy of the
+# sources on top of release 1.3's, and the copy is replaced only where its
+# content changes.
+SNAPSHOT_FIX_SRC := build/snapshot_fix/src
+SNAPSHOT_FIX_RTL := $(addprefix $(SNAPSHOT_FIX_SRC)/,$(RTL))
+
+.PHONY: snapshot-fix-src
+
+snapshot-fix-src:
+	rm -rf $(SNAPSHOT_FIX_SRC).new
+	mkdir -p $(SNAPSHOT_FIX_SRC).new
+	cp -r rtl model tb $(SNAPSHOT_FIX_SRC).new/
+	patch -s --no-backup-if-mismatch -d $(SNAPSHOT_FIX_SRC).new -p1 < eco/metal1.patch
+	patch -s --no-backup-if-mismatch -d $(SNAPSHOT_FIX_SRC).new -p1 < eco/snapshot_fix.patch
+	$(PYTHON_EXE) eco/metal1_design.py design.json $(SNAPSHOT_FIX_SRC) > $(SNAPSHOT_FIX_SRC).new/design.json
+	if diff -r $(SNAPSHOT_FIX_SRC).new $(SNAPSHOT_FIX_SRC) > /dev/null 2>&1; then rm -rf $(SNAPSHOT_FIX_SRC).new; \
+	else rm -rf $(SNAPSHOT_FIX_SRC); mv $(SNAPSHOT_FIX_SRC).new $(SNAPSHOT_FIX_SRC); fi
+
+# The change is made on the metal1 variant's routed database. Its route and
+# finish steps are eco/change_route.tcl and eco/change_finish.tcl, which take
+# the change's name from IBP_CHANGE. The held DEF and the wire commands come
+# from release 1.3's Python scripts, which are given every file by argument.
+SNAPSHOT_FIX_RESULTS := $(WORK)/results/asap7/holme_ibp/snapshot_fix
+ORFS_SNAPSHOT_FIX     = $(ORFS_CALL) FLOW_VARIANT=snapshot_fix VERILOG_FILES="$(abspath $(SNAPSHOT_FIX_RTL))" IBP_CHANGE=snapshot_fix
+SNAPSHOT_FIX_SYNTH_INPUTS := $(SNAPSHOT_FIX_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
+SNAPSHOT_FIX_INPUTS       := eco/snapshot_fix_change.tcl eco/metal1_hold.py eco/change_route.tcl eco/metal1_wires.py \
+	eco/change_finish.tcl eco/pin_access_scan.tcl
+
+.PHONY: snapshot-fix snapshot-fix-signoff snapshot-fix-checks snapshot-fix-layers snapshot-fix-layers-bad snapshot-fix-def-bad
+
+ifeq ($(FLOW_VARIANT),base)
+$(STAMPS)/snapshot_fix_synth.sum: snapshot-fix-src
+
+$(SNAPSHOT_FIX_RESULTS)/1_2_yosys.v: $(STAMPS)/snapshot_fix_synth.sum
+	$(ORFS_SNAPSHOT_FIX) clean_synth
+	$(ORFS_SNAPSHOT_FIX) synth
+
+$(SNAPSHOT_FIX_RESULTS)/6_1_fill.odb: $(METAL1_RESULTS)/6_final.gds $(STAMPS)/snapshot_fix.sum
+	mkdir -p $(SNAPSHOT_FIX_RESULTS) $(WORK)/logs/asap7/holme_ibp/snapshot_fix $(WORK)/reports/asap7/holme_ibp/snapshot_fix
+	rm -f $@ $(SNAPSHOT_FIX_RESULTS)/6_final.*
+	$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/snapshot_fix_change.tcl RUN_LOG_NAME_STEM=snapshot_fix_change
+	rm -f $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_routed.def
+	python3 eco/metal1_hold.py $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_patched.def $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_nets.txt \
+		$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_held.def
+	$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/pin_access_scan.tcl RUN_LOG_NAME_STEM=snapshot_fix_pin_access \
+		IBP_HELD_DEF=$(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_held.def IBP_RELEASED=$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt
+	for round in 1 2 3 4 5 6 7 8; do \
+		rm -f $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_route.retry; \
+		python3 eco/metal1_hold.py $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_patched.def \
+			$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_nets.txt $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt \
+			$(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_held.def || exit 1; \
+		$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/change_route.tcl RUN_LOG_NAME_STEM=snapshot_fix_route_$$round && break; \
+		test -f $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_route.retry || exit 1; \
+	done
+	test -s $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_routed.def
+	python3 eco/metal1_wires.py $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_routed.def \
+		$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_routed_nets.txt $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_wires.tcl
+	$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/change_finish.tcl RUN_LOG_NAME_STEM=snapshot_fix_finish
+	test -s $@
+
+$(SNAPSHOT_FIX_RESULTS)/6_final.gds: $(SNAPSHOT_FIX_RESULTS)/6_1_fill.odb
+	cp $(SNAPSHOT_FIX_RESULTS)/6_1_fill.sdc $(SNAPSHOT_FIX_RESULTS)/6_final.sdc
+	$(ORFS_SNAPSHOT_FIX) do-6_report
+	$(ORFS_SNAPSHOT_FIX) do-gds
+
+snapshot-fix: $(SNAPSHOT_FIX_RESULTS)/6_final.gds $(SNAPSHOT_FIX_RESULTS)/1_2_yosys.v
 endif
 
 # the project's checks on the changed database, with the changed sources
@@ -579,12 +656,17 @@ METAL1_LYP    := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 METAL1_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 METAL1_FIGURES = $(WORK)/metal1/figures
 
+# each comparison's own status counts, which a pipe through tee would lose
 metal1-layers:
 	mkdir -p $(METAL1_FIGURES)
+	status=0; \
 	python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/6_final.def --touched $(METAL1_RESULTS)/metal1_routed_nets.txt \
-		| tee $(METAL1_FIGURES)/def_nets.txt
+		> $(METAL1_FIGURES)/def_nets.txt || status=1; \
+	cat $(METAL1_FIGURES)/def_nets.txt; \
 	$(PYTHON_EXE) eco/gds_layers.py $(RESULTS)/6_final.gds $(METAL1_RESULTS)/6_final.gds --lyp $(METAL1_LYP) \
-		--allow $(METAL1_LAYERS) | tee $(METAL1_FIGURES)/gds_layers.txt
+		--allow $(METAL1_LAYERS) > $(METAL1_FIGURES)/gds_layers.txt || status=1; \
+	cat $(METAL1_FIGURES)/gds_layers.txt; \
+	exit $$status
 
 # an extra M8 rectangle in the GDS and one moved cell in the DEF must each fail
 metal1-layers-bad:
@@ -608,4 +690,83 @@ metal1-signoff: metal1
 		|| status=1; \
 	wait $$checks || status=1; \
 	cat $(WORK)/metal1_checks.log; \
+	exit $$status
+
+# the project's checks on release 1.4's database, with its sources
+SNAPSHOT_FIX_CHECKS = $(MAKE) --no-print-directory FLOW_VARIANT=snapshot_fix RTL="$(SNAPSHOT_FIX_RTL)" \
+	BENCH_SOURCES="$(SNAPSHOT_FIX_SRC)/model/ibp_model.sv $(SNAPSHOT_FIX_SRC)/tb/holme_ibp_tb.sv" \
+	XCHECK_TB=$(SNAPSHOT_FIX_SRC)/tb/holme_ibp_xcheck_tb.sv XCHECK_DIR=build/xcheck-snapshot-fix \
+	PLACED_DB=$(RESULTS)/3_place.odb FIGURES=$(WORK)/snapshot_fix/figures VIEWS=$(WORK)/snapshot_fix/views \
+	SIM_DIR=build/scan_helper/snapshot_fix
+
+snapshot-fix-checks: snapshot-fix
+	status=0; \
+	$(SNAPSHOT_FIX_CHECKS) project-checks || status=1; \
+	for check in snapshot-fix-layers snapshot-fix-layers-bad snapshot-fix-def-bad; do \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "snapshot-fix-checks: $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+# Release 1.3 against release 1.4: every component, pin and supply wire as
+# before, and no rerouted net outside the route's list. Against the GDS of
+# release 1.3 and of release 1.2, only the signal routing layers may differ.
+SNAPSHOT_FIX_FIGURES = $(WORK)/snapshot_fix/figures
+
+snapshot-fix-layers:
+	mkdir -p $(SNAPSHOT_FIX_FIGURES)
+	status=0; \
+	python3 eco/def_nets.py $(METAL1_RESULTS)/6_final.def $(SNAPSHOT_FIX_RESULTS)/6_final.def \
+		--touched $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_routed_nets.txt > $(SNAPSHOT_FIX_FIGURES)/def_nets.txt || status=1; \
+	cat $(SNAPSHOT_FIX_FIGURES)/def_nets.txt; \
+	for before in metal1 base; do \
+		$(PYTHON_EXE) eco/gds_layers.py $(WORK)/results/asap7/holme_ibp/$$before/6_final.gds $(SNAPSHOT_FIX_RESULTS)/6_final.gds \
+			--lyp $(METAL1_LYP) --allow $(METAL1_LAYERS) > $(SNAPSHOT_FIX_FIGURES)/gds_layers_$$before.txt || status=1; \
+		echo "against the $$before variant:"; \
+		cat $(SNAPSHOT_FIX_FIGURES)/gds_layers_$$before.txt; \
+	done; \
+	exit $$status
+
+# an extra M8 rectangle in the GDS and one moved cell in the DEF must each fail
+snapshot-fix-layers-bad:
+	mkdir -p $(SNAPSHOT_FIX_FIGURES)/bad
+	$(PYTHON_EXE) tests/cases/gds_extra_shape.py $(SNAPSHOT_FIX_RESULTS)/6_final.gds $(SNAPSHOT_FIX_FIGURES)/bad/extra_m8.gds 80 0
+	! $(PYTHON_EXE) eco/gds_layers.py $(METAL1_RESULTS)/6_final.gds $(SNAPSHOT_FIX_FIGURES)/bad/extra_m8.gds --lyp $(METAL1_LYP) \
+		--allow $(METAL1_LAYERS) > $(SNAPSHOT_FIX_FIGURES)/bad/gds_layers.txt
+	grep "| M8 drawing .* FAIL |" $(SNAPSHOT_FIX_FIGURES)/bad/gds_layers.txt
+
+snapshot-fix-def-bad:
+	mkdir -p $(SNAPSHOT_FIX_FIGURES)/bad
+	python3 tests/cases/def_moved_component.py $(SNAPSHOT_FIX_RESULTS)/6_final.def $(SNAPSHOT_FIX_FIGURES)/bad/moved.def
+	! python3 eco/def_nets.py $(METAL1_RESULTS)/6_final.def $(SNAPSHOT_FIX_FIGURES)/bad/moved.def \
+		--touched $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_routed_nets.txt > $(SNAPSHOT_FIX_FIGURES)/bad/def_nets.txt
+	grep "def_nets: .* 1 changed" $(SNAPSHOT_FIX_FIGURES)/bad/def_nets.txt
+
+snapshot-fix-signoff: snapshot-fix
+	status=0; \
+	$(MAKE) --no-print-directory snapshot-fix-checks > $(WORK)/snapshot_fix_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/holme_ibp_snapshot_fix.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
+		--out build/signoff/holme_ibp_snapshot_fix || status=1; \
+	wait $$checks || status=1; \
+	cat $(WORK)/snapshot_fix_checks.log; \
+	exit $$status
+
+# Each change is built on the one before. Release 1.3's is built beside the
+# base sign-off, release 1.4's beside release 1.3's sign-off and checks, and
+# release 1.4's sign-off and checks come last. A sign-off whose change did not
+# build is not run, and counts as failed.
+.PHONY: changes-signoff
+changes-signoff:
+	rm -f $(WORK)/metal1_signoff.log $(WORK)/snapshot_fix_signoff.log
+	status=0; \
+	if $(MAKE) --no-print-directory metal1 > $(WORK)/metal1_signoff.log 2>&1; then \
+		$(MAKE) --no-print-directory snapshot-fix > $(WORK)/snapshot_fix_signoff.log 2>&1 & change=$$!; \
+		$(MAKE) --no-print-directory metal1-signoff >> $(WORK)/metal1_signoff.log 2>&1 || status=1; \
+		if wait $$change; then \
+			$(MAKE) --no-print-directory snapshot-fix-signoff >> $(WORK)/snapshot_fix_signoff.log 2>&1 || status=1; \
+		else \
+			status=1; echo "changes-signoff: snapshot-fix did not build, its sign-off and checks were not run"; \
+		fi; \
+	else \
+		status=1; echo "changes-signoff: metal1 did not build, neither change was signed off"; \
+	fi; \
 	exit $$status

@@ -241,3 +241,56 @@ written. Row 5 is a fault of release 1.2 that release 1.3 does not mend.
      - low
      - The specification gives the window from the assertion to 8 ``clk_core`` plus 4 ``ring_clk`` cycles after release.
      - bench ``reset,resets``, ``ring_rst_n`` alone, the change placed inside the window in both rounds
+
+Release 1.4 change
+------------------
+
+Before the change was routed, the specification of the snapshot handshake, the RTL patch and the plan of the change
+(runs/snapshot_fix_change.rst) went to a reviewer who had no part in them. It worked the cases through them, by hand and
+in a zero-delay simulation of the ring node with the clock phase and the reset times swept, and checked the gate mapping
+against release 1.3's routed netlist. Rows 1 to 5 are its findings. The reviewer ran no gate-level simulation, timing
+or extraction, and judged metastability from the clock periods alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the acknowledge cleared by the core reset, as in releases 1.2 and 1.3, a core reset shorter than about two
+       ``ring_clk`` cycles that falls after a request's first copy lowers the acknowledge for so short a time that the
+       ring side sees it fall and rise again. ``SNAPSHOT`` then read 1, 0, 1, 0 after one write, a second write was taken
+       and cut to one cycle, and its copy was made while ``SNAPSHOT`` already read 0.
+     - medium
+     - The core reset no longer clears the acknowledge. It may fall with the request but not rise, so it only moves the
+       way the request does. Holding it outright left it unknown after power-up, which the four-state check showed.
+     - the four-state check on release 1.4's RTL, run by hand. The bench's sweep of short core resets is not in the bench
+       yet
+   * - 2
+     - The row for the first cycle after a reset said that a ``COUNT`` read after ``ring_rst_n`` returns the last copy,
+       while it returns zero while ``SNAPSHOT`` still reads 1 for a request that the ring reset took down.
+     - low
+     - The row gives zero while ``SNAPSHOT`` reads 1.
+     - not covered yet. The bench's ring reset cases are not in the bench
+   * - 3
+     - ``rst_n`` clears the snapshot copy at a ``clk_core`` edge that is not aligned to ``ring_clk``, and nothing qualifies
+       that clear, so a ``COUNT`` read in the cycle in which ``rst_n`` falls can take a mix of old and cleared bits.
+     - low
+     - Not mended, because a fix needs logic on 480 registers. The specification gives such a read as undefined, and the
+       crossing's reason in the change's sign-off configuration names it.
+     - the specification's reset table, and no test
+   * - 4
+     - The plan said that every new path ran from a ring node flop through at most three gates, while one starts at the
+       ``ring_in_addr`` inputs and the pending bit runs on through the read multiplexer.
+     - low
+     - The plan names the paths as they are. Their margins are several nanoseconds at SS.
+     - the change's timing report before the route, and its sign-off timing
+   * - 5
+     - The patch's new comments were capitalized prose that restated the design.
+     - low
+     - Shortened to the hazard that they guard.
+     - none needed

@@ -731,6 +731,24 @@ come from the provider selection at (117, 100) and (156, 120) um, the gate stand
 gate's last inverter drives the 60 um wire down to ``candidate_valid`` at (117.5, 40.6) um, which the AND4 drove before. On
 placement estimates, before the route, the change script read +59.8 ps there.
 
+Snapshot erratum of releases 1.2 and 1.3
+----------------------------------------
+
+In releases 1.2 and 1.3 the snapshot request and its acknowledge are toggles, and the core reset clears the acknowledge
+(runs/snapshot_fix_change.rst). This has three effects that software can see:
+
+* After an odd number of completed snapshots, a core reset makes ``SNAPSHOT`` read 1 with no write, and a snapshot of
+  the cleared counters is made after the reset.
+* After an odd number of completed snapshots, a ``SNAPSHOT`` write taken in the first ``ring_clk`` cycles after ``rst_n``
+  falls is lost, and ``SNAPSHOT`` reads 0 at once.
+* A ``ring_rst_n`` while a request is pending can drop the request, or copy the counters again on every lap of the
+  handshake while the ring reset is held.
+
+Software can avoid all three on these releases. It must not write ``SNAPSHOT`` while ``rst_n`` is asserted or in the
+8 ``ring_clk`` cycles after it falls, and after a core reset it must read ``SNAPSHOT`` until it reads 0 before the next
+request. It must wait for ``SNAPSHOT`` to read 0 before it asserts ``ring_rst_n``. Release 1.4 has none of the three
+effects.
+
 Known limits
 ------------
 

@@ -476,11 +476,13 @@ Reset
        ``rt_ready``, ``pr_valid`` and ``pf_valid`` go low as ``rst_n`` falls. History, checkpoints, records, pipeline, prefetch
        queue and filter, misprediction and blocked counts, event counters and their snapshot are cleared, the core copy of
        ``CONTROL`` returns to its reset value, and a running MBIST stops. After release the sweep runs, then the readies rise.
-     - The fill bus passes as usual. The ring node keeps its registers, and a snapshot requested during the reset completes after
-       it. The TAP keeps its state. If ``MBIST_CTRL.start`` is still set, MBIST starts again after the reset.
+     - The fill bus passes as usual. The ring node keeps its registers, and a snapshot requested before or during the reset
+       completes after it (see `Snapshots`_). The TAP keeps its state. If ``MBIST_CTRL.start`` is still set, MBIST starts again
+       after the reset.
    * - ``ring_rst_n``
      - Asserted at once, released on the second ``ring_clk`` edge. ``ring_out_valid`` is low and packets arriving meanwhile are
-       lost. ``CONTROL`` returns to its reset value. The ``COUNT`` registers keep the last snapshot, which lives in ``clk_core``.
+       lost. ``CONTROL`` returns to its reset value. A pending snapshot request is taken down, and the snapshot is still made
+       (see `Snapshots`_). The ``COUNT`` registers keep the last snapshot, which lives in ``clk_core``.
      - The core copy of ``CONTROL`` takes the reset value at some point from the assertion to 8 ``clk_core`` cycles plus 4
        ``ring_clk`` cycles after release. Prediction goes on.
    * - ``trst_n``
@@ -536,8 +538,7 @@ Addresses count 32-bit registers. Unused bits read as zero.
 write packet leaves the node, and all of its bits change in the same ``clk_core`` cycle. A lookup answered in cycle *n*
 (``pr_valid`` high) follows the core copy held in cycle *n* - 1. So every lookup answered before the write packet leaves the
 node follows the old value, every lookup answered more than 9 ``clk_core`` cycles plus 4 ``ring_clk`` cycles after it follows
-the new value, and the lookups answered in between change over once, in the order of their answers. A snapshot copies all
-counters in one ``clk_core`` cycle. A ``COUNT`` read while ``SNAPSHOT`` is pending returns zero.
+the new value, and the lookups answered in between change over once, in the order of their answers.
 
 Event counters, 32 bits, wrapping, in ``clk_core``:
 
@@ -576,6 +577,64 @@ Event counters, 32 bits, wrapping, in ``clk_core``:
      - prefetch candidates dropped on a full queue
    * - 14
      - redirects whose record cut was outside the allocated positions
+
+Snapshots
+~~~~~~~~~
+
+This section holds from release 1.4. Releases 1.2 and 1.3 can lose a request around ``rst_n`` and can drop or repeat a snapshot
+around ``ring_rst_n``. The integration notes give the erratum.
+
+A ``SNAPSHOT`` write that is taken while ``SNAPSHOT`` reads 0 raises a request, and ``SNAPSHOT`` reads 1 from the next
+``ring_clk`` cycle until the request has ended. A write that is taken while it reads 1 has no effect. The request crosses to
+``clk_core``, which copies all counters in one cycle as the request arrives and again as its end arrives, and ``COUNT`` returns
+the second copy. A ``COUNT`` read while ``SNAPSHOT`` reads 1 returns zero. Cycles are counted in ``ring_clk`` from the cycle *n*
+in which the write packet is at the node's input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Cycle
+   * - ``SNAPSHOT`` reads 1
+     - *n* + 1 to *n* + 5, at least
+   * - counters first copied
+     - at a ``clk_core`` edge in cycle *n* + 1
+   * - counters copied for ``COUNT``
+     - at a ``clk_core`` edge in cycle *n* + 4, or *n* + 5 where a synchronizer resolves late
+   * - ``SNAPSHOT`` reads 0 again
+     - from *n* + 6, *n* + 7 or *n* + 8, the later two where a synchronizer resolves late
+
+No reset raises a request, so ``SNAPSHOT`` reads 1 only after a write. Through the resets a request behaves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour
+   * - request standing while ``rst_n`` is asserted
+     - No copy is made while the core reset is asserted. A request raised by a write during the reset, or standing when
+       ``rst_n`` falls before its first copy, keeps ``SNAPSHOT`` at 1 through the reset. After the release it ends as above,
+       counted from the ``ring_clk`` cycle in which the core reset is released (the second ``clk_core`` edge after ``rst_n``
+       rises), and ``SNAPSHOT`` reads 0 again by the eighth cycle after it. ``COUNT`` returns counters copied after the
+       release. A request whose first copy was made before ``rst_n`` fell ends within the cycles of the table above, and
+       ``COUNT`` then returns zero or counters copied after the release.
+   * - ``COUNT`` read as ``rst_n`` falls
+     - The reset clears the copy at a ``clk_core`` edge that is not aligned to ``ring_clk``, so a ``COUNT`` read in the
+       ``ring_clk`` cycle in which ``rst_n`` falls, or in the next, returns an undefined value. Later reads return zero until
+       the next copy.
+   * - ``ring_rst_n`` while a request is pending
+     - The ring reset takes the request down at its first ``ring_clk`` edge. Since a request stands for at least one
+       ``ring_clk`` cycle, ``clk_core`` sees it rise and fall and copies the counters as for a normal request, unless ``rst_n``
+       is asserted at the time. ``SNAPSHOT`` can read 1 in the first 3 cycles after the ring reset is released, while the
+       acknowledge returns, and a write taken then has no effect.
+   * - both resets
+     - A request that the ring reset takes down while the core reset is asserted is dropped without a copy, and ``COUNT``
+       returns zero.
+   * - first cycle after a reset
+     - A ``SNAPSHOT`` write follows the rules above. A ``COUNT`` read returns zero while ``SNAPSHOT`` reads 1, zero after
+       ``rst_n`` until the next copy, and otherwise the last copy.
 
 Test access port
 ----------------

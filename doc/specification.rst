@@ -357,3 +357,9 @@ Release 1.2 is the routed design that ``make`` builds from the RTL in ``rtl/``. 
 is release 1.2's with ``eco/metal1.patch`` applied. The ring copy of the bit, its readback and its core copy follow bits 0 to
 11 of ``CONTROL``, so the crossing, the resets and the readback work as for the other bits. Where the spares stand and which
 nets were routed again is given in :doc:`integration`, section *Release 1.3 change*.
+
+Release 1.4 mends the snapshot handshake through the resets. Its request becomes a level that the acknowledge's return
+takes down, in place of a toggle, so that a request is neither lost nor raised by a reset in either domain
+(:doc:`interface`, section *Snapshots*). It is made on spare cells of release 1.3's routed database, again in the metal
+and via layers alone, and its RTL is release 1.3's with ``eco/snapshot_fix.patch`` applied. Releases 1.2 and 1.3 carry the
+fault, which :doc:`integration` gives as an erratum with what software can do about it.
