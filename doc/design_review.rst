@@ -248,7 +248,8 @@ Release 1.4 change
 Before the change was routed, the specification of the snapshot handshake, the RTL patch and the plan of the change
 (runs/snapshot_fix_change.rst) went to a reviewer who had no part in them. It worked the cases through them, by hand and
 in a zero-delay simulation of the ring node with the clock phase and the reset times swept, and checked the gate mapping
-against release 1.3's routed netlist. Rows 1 to 5 are its findings. The reviewer ran no gate-level simulation, timing
+against release 1.3's routed netlist. Rows 1 to 5 are its findings. Its sweeps were then run again on the fixed RTL, about
+416,000 runs, which showed no handshake failure and found rows 6 to 8 in the specification. The reviewer ran no gate-level simulation, timing
 or extraction, and judged metastability from the clock periods alone.
 
 .. list-table::
@@ -294,3 +295,23 @@ or extraction, and judged metastability from the clock periods alone.
      - low
      - Shortened to the hazard that they guard.
      - none needed
+   * - 6
+     - For a request held through the core reset the specification counted the normal figures from the release, while
+       the release plays the part of cycle *n* + 1, so ``SNAPSHOT`` read 0 one cycle sooner than the figures said.
+     - low
+     - The row gives the held request's own figures from the release cycle *R*.
+     - not covered yet in the bench
+   * - 7
+     - The row for both resets said that a request taken down by the ring reset during the core reset is dropped without a
+       copy, while a core reset released within about two ``clk_core`` cycles of the ring reset's first edge still lets
+       ``clk_core`` see it and copy twice after the release.
+     - low
+     - The row allows zero or counters copied after the release.
+     - not covered yet in the bench
+   * - 8
+     - At power-up with unknown registers, a ring reset over only two ``ring_clk`` edges leaves the acknowledge's second
+       synchronizer stage unknown in the first cycle after it, so ``SNAPSHOT`` could read 1 with no write.
+     - low
+     - The reset table asks for ``ring_rst_n`` over at least two ``ring_clk`` rising edges at power-up with ``clk_core``
+       running.
+     - the four-state check, whose resets are longer than that

@@ -481,7 +481,8 @@ Reset
        after the reset.
    * - ``ring_rst_n``
      - Asserted at once, released on the second ``ring_clk`` edge. ``ring_out_valid`` is low and packets arriving meanwhile are
-       lost. ``CONTROL`` returns to its reset value. A pending snapshot request is taken down, and the snapshot is still made
+       lost. At power-up it must stay asserted over at least two ``ring_clk`` rising edges while ``clk_core`` runs, so that
+       the snapshot handshake starts known. ``CONTROL`` returns to its reset value. A pending snapshot request is taken down, and the snapshot is still made
        (see `Snapshots`_). The ``COUNT`` registers keep the last snapshot, which lives in ``clk_core``.
      - The core copy of ``CONTROL`` takes the reset value at some point from the assertion to 8 ``clk_core`` cycles plus 4
        ``ring_clk`` cycles after release. Prediction goes on.
@@ -615,10 +616,11 @@ No reset raises a request, so ``SNAPSHOT`` reads 1 only after a write. Through t
      - Behaviour
    * - request standing while ``rst_n`` is asserted
      - No copy is made while the core reset is asserted. A request raised by a write during the reset, or standing when
-       ``rst_n`` falls before its first copy, keeps ``SNAPSHOT`` at 1 through the reset. After the release it ends as above,
-       counted from the ``ring_clk`` cycle in which the core reset is released (the second ``clk_core`` edge after ``rst_n``
-       rises), and ``SNAPSHOT`` reads 0 again by the eighth cycle after it. ``COUNT`` returns counters copied after the
-       release. A request whose first copy was made before ``rst_n`` fell ends within the cycles of the table above, and
+       ``rst_n`` falls before its first copy, keeps ``SNAPSHOT`` at 1 through the reset. With *R* the ``ring_clk`` cycle in
+       which the core reset is released (the second ``clk_core`` edge after ``rst_n`` rises), the first copy is made in
+       *R* or *R* + 1 and the copy for ``COUNT`` in *R* + 3 or *R* + 4, each one cycle later where a synchronizer resolves
+       late. ``SNAPSHOT`` reads 1 through *R* + 4 and reads 0 again from *R* + 5 or *R* + 6, and by *R* + 8 at the latest.
+       ``COUNT`` returns counters copied after the release. A request whose first copy was made before ``rst_n`` fell ends within the cycles of the table above, and
        ``COUNT`` then returns zero or counters copied after the release.
    * - ``COUNT`` read as ``rst_n`` falls
      - The reset clears the copy at a ``clk_core`` edge that is not aligned to ``ring_clk``, so a ``COUNT`` read in the
@@ -630,8 +632,8 @@ No reset raises a request, so ``SNAPSHOT`` reads 1 only after a write. Through t
        is asserted at the time. ``SNAPSHOT`` can read 1 in the first 3 cycles after the ring reset is released, while the
        acknowledge returns, and a write taken then has no effect.
    * - both resets
-     - A request that the ring reset takes down while the core reset is asserted is dropped without a copy, and ``COUNT``
-       returns zero.
+     - A request that the ring reset takes down while the core reset is asserted ends, and ``COUNT`` returns zero or
+       counters copied after the core reset's release, when ``clk_core`` still sees the request after it.
    * - first cycle after a reset
      - A ``SNAPSHOT`` write follows the rules above. A ``COUNT`` read returns zero while ``SNAPSHOT`` reads 1, zero after
        ``rst_n`` until the next copy, and otherwise the last copy.
