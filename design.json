@@ -46,14 +46,14 @@
       "+test=full_rate",
       "+test=redirect,records",
       "+test=reset,resets",
-      "+test=update,stale",
-      "+test=prefetch",
+      "+test=update,stale,throttle,aging",
+      "+test=prefetch,ring",
       "+test=mbist,tap",
-      "+test=ring",
-      "+test=throttle,aging",
       "+test=alias_tag,alias_index_low,alias_index_high",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=snapshot_core,snapshot_cycles",
+      "+test=snapshot_ring,snapshot_both,snapshot_traffic"
     ]
   },
   "spec": "doc/interface.rst",

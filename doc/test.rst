@@ -488,3 +488,112 @@ Conditions during MBIST
        run, as described under MBIST in :doc:`interface`
    * - ``fill_in_*``
      - free. The fill bus passes with its usual two cycles
+
+Testbench runs
+--------------
+
+The self-checking testbench drives ``holme_ibp`` at its ports and checks every answer, prefetch line, ready and ring
+packet against the reference model and the rules of :doc:`interface`. Sign-off runs it once for each row below, with
+``+period_ns=1.111``. A run takes one test or several separated by commas, and each test after the first starts from a
+reset of ``rst_n``. Releases 1.3 and 1.4 run the same list on their patched copies of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - ``+test``
+     - Checks
+   * - ``workload``
+     - sustained lookups with a retire every eight cycles, the throughput and latency figures and the activity for power
+   * - ``full_rate``
+     - a lookup in every cycle for 2,000 cycles
+   * - ``redirect,records``
+     - redirects after every kind, held and lost checkpoints, squashes at every offset, and the record queue filled
+   * - ``reset,resets``
+     - each reset alone in mid-traffic, fill beats across ``rst_n``, and an access in the first cycle after each reset
+   * - ``update,stale,throttle,aging``
+     - useful bits, stale records, and the throttle and aging of each tagged table
+   * - ``prefetch,ring``
+     - the prefetch filter and queue, ``CONTROL.prefetch_conf0_only``, ring registers and event counters
+   * - ``mbist,tap``
+     - MBIST passes through the TAP, with the block idle and under traffic, and every instruction code
+   * - ``alias_tag,alias_index_low,alias_index_high``
+     - pairs of branches that differ in one tag or index bit of each table
+   * - ``random`` with ``+seed=1`` and ``+seed=2``
+     - random traffic with redirects, mispredictions and a slow prefetch port
+   * - ``snapshot_core,snapshot_cycles``
+     - the cycle figures of a snapshot, and a snapshot request around ``rst_n``
+   * - ``snapshot_ring,snapshot_both,snapshot_traffic``
+     - a snapshot request around ``ring_rst_n``, around both resets, and around each reset in mid-traffic
+
+Snapshot tests
+~~~~~~~~~~~~~~
+
+The snapshot tests send one ring packet in every ``ring_clk`` cycle and read ``SNAPSHOT`` in every cycle that carries no
+other access. Cycle *n* is the cycle in which a packet is at the node's input, as in the *Snapshots* section of
+:doc:`interface`, and every edge of ``rst_n``, ``ring_rst_n`` and the core release is placed in the cycle that holds it. The
+core release is the second ``clk_core`` edge after ``rst_n`` rises. Expected ``COUNT`` values are the model's counters at
+an edge of the allowed cycles. In quiet tests an event may reach a copy one or two edges after the edge that takes it, and
+the fifteen registers, where all are read, must come from one edge. Under traffic each counter is judged alone and may lag five edges, because
+an allocation or a prefetch is counted later than the retire or answer at which the model counts it. Each trial stretches
+one ``clk_core`` cycle by an eighth of its period, so the trials meet the synchronizers at every phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Test
+     - Stimulus
+     - Pass condition
+   * - ``snapshot_cycles``
+     - 32 writes under a lookup of kind none in every cycle, so that ``COUNT0`` gives the edge of the copy. Every other
+       write is followed by ``COUNT0`` reads in *n* + 1 to *n* + 5
+     - ``SNAPSHOT`` reads 1 from *n* + 1 to *n* + 5 and 0 from *n* + 6, *n* + 7 or *n* + 8. ``COUNT`` holds the counters
+       of an edge in *n* + 4 or *n* + 5, and ``COUNT0`` reads zero while ``SNAPSHOT`` reads 1
+   * - ``snapshot_core``
+     - ``rst_n`` falling 0.45, 1.7, 2.95 or 4.2 ns into a cycle and held three or seven cycles, after an odd and an even
+       number of snapshots. A write in each cycle from three before the fall to two or three after the release, one
+       trial without a write, and one with ``COUNT0`` read in every cycle
+     - see the table below. ``COUNT`` reads zero after the reset, and ``COUNT0`` reads the last snapshot before the fall
+       and zero from the second cycle after it
+   * - ``snapshot_ring``
+     - ``ring_rst_n`` falling one to six cycles after the write, held 45 ns or for 1.8 ns within one cycle, then a
+       ``SNAPSHOT`` read, a ``COUNT0`` read or a write in the first cycle after the release. A lookup follows the copy
+       while the reset is held
+     - ``SNAPSHOT`` reads 1 in *n* + 1, never again once it has read 0, and after the reset only in its first three
+       cycles. ``COUNT`` holds the counters of one edge in the two cycles after the reset's first edge, or in
+       *n* + 4 and *n* + 5 where the request could have ended before it, and ``COUNT0`` in the first cycle after the
+       reset reads the same. A write in the first cycle after a 45 ns reset raises a request
+   * - ``snapshot_both``
+     - a write during ``rst_n`` with ``ring_rst_n`` falling while the request stands, released ring first or core first,
+       and a write before ``rst_n`` that falls after the first copy
+     - ``SNAPSHOT`` reads 1 from *n* + 1 until the ring reset where the write came during ``rst_n``, and 0 from the
+       fourth cycle after the ring reset. ``COUNT0`` reads zero in the first cycle after the ring reset when it comes
+       last, and a write just after the core release raises a request when that comes last. ``COUNT`` reads zero at
+       the end
+   * - ``snapshot_traffic``
+     - the cases of ``snapshot_core`` and ``snapshot_ring`` under lookups, retires and prefetch
+     - as in those tests, with each counter judged alone
+
+For a write in cycle *n*, with ``rst_n`` falling in cycle *k* and the core released in cycle *m*, ``snapshot_core``
+judges the first cycle *e* in which ``SNAPSHOT`` reads 0 again. ``SNAPSHOT`` must read 1 in *n* + 1 and must not read 1
+again after *e*, and it must never read 1 in a trial without a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Write
+     - Allowed *e*
+   * - in cycle *m* or later
+     - *n* + 6 to *n* + 8
+   * - in *k* - 2 or earlier, the first copy made before the fall
+     - *n* + 6 to *n* + 8
+   * - in *k* - 1, the first copy made before or after the fall
+     - *n* + 6 to *n* + 8, or *m* + 5 to *m* + 8
+   * - from *k* to *m* - 1, during the reset
+     - *m* + 5 to *m* + 8
+
+Both resets together clear the request and its acknowledge in every release, so ``snapshot_core`` restarts its count of
+snapshots there, before the write trials of each phase and again before its trials without a write. In releases 1.2 and 1.3 a lost write still flips the request, and
+a count carried over would no longer match it.

@@ -33,15 +33,19 @@ module holme_ibp_tb;
   real core_period = 1.111;
   real core_high;
   real core_low;
+  real core_stretch = 0.0;
 
   initial begin
     int period_ps;
+    real stretch;
     void'($value$plusargs("period_ns=%f", core_period));
     period_ps = $rtoi(core_period * 1000.0 + 0.5);
     core_high = (period_ps / 2) / 1000.0;
     core_low = (period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(core_low) clk_core = 1'b1;
+      stretch = core_stretch;
+      core_stretch = 0.0;
+      #(core_low + stretch) clk_core = 1'b1;
       #(core_high) clk_core = 1'b0;
     end
   end
@@ -1070,6 +1074,10 @@ module holme_ibp_tb;
   // reset of the clk_core domain, asserted a little after an edge
   task automatic core_reset_assert();
     step_in();
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
     rst_n = 1'b0;
     core_in_reset = 1;
     reset_release_cycle = -1;
@@ -2596,6 +2604,701 @@ module holme_ibp_tb;
     check_counters("aging");
   endtask
 
+  // snapshot handshake: one ring packet a cycle, and every event placed in the ring_clk cycle that holds it
+  localparam longint RING_PERIOD_PS = 5000;
+  localparam int HISTORY = 512;
+  localparam int TRIAL_WRITE = 0;
+  localparam int TRIAL_QUIET = 1;
+  localparam int TRIAL_COUNT = 2;
+  localparam int FIRST_READ = 0;
+  localparam int FIRST_COUNT = 1;
+  localparam int FIRST_WRITE = 2;
+
+  realtime ring_first_edge = -1.0;
+  realtime ring_step_time = -1.0;
+  realtime core_edge_time = 0.0;
+  longint core_release_cycle = -1;
+  int snapshots_made = 0;
+  bit [31:0] last_count0 = 0;
+  bit [31:0] count_read [15];
+  bit [31:0] count_history [HISTORY][15];
+  realtime edge_history [HISTORY];
+  bit trial_reads [longint];
+  int tally [string];
+
+  always @(posedge ring_clk)
+    if (ring_first_edge < 0.0)
+      ring_first_edge = $realtime;
+
+  // the model's counters after each clk_core edge
+  always @(posedge clk_core) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    core_edge_time = edge_time;
+    #(DRIVE_DELAY / 2);
+    edge_history[cycle % HISTORY] = edge_time;
+    for (int i = 0; i < 15; i++)
+      count_history[cycle % HISTORY][i] = model.counter[i];
+  end
+
+  // cycle n of ring_clk ends with the edge that takes a packet placed at the input during it
+  function automatic longint ring_cycle_at(realtime moment);
+    longint since = longint'((moment - ring_first_edge) * 1000.0);
+    return (since + RING_PERIOD_PS - 1) / RING_PERIOD_PS + 1;
+  endfunction
+
+  function automatic realtime ring_edge(longint number);
+    return ring_first_edge + (number - 1) * RING_PERIOD_PS / 1000.0;
+  endfunction
+
+  task automatic node_align();
+    if ($realtime != ring_step_time) begin
+      @(posedge ring_clk);
+      #0.3;
+      ring_step_time = $realtime;
+    end
+  endtask
+
+  // one packet, placed just after an edge and judged just after the next; the input idles between packets
+  task automatic node_packet(bit write, bit [7:0] address, output bit [31:0] data);
+    node_align();
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_ack = 1'b0;
+    ring_in_addr = RING_BASE | 16'(address);
+    ring_in_data = $urandom();
+    @(posedge ring_clk);
+    #0.3;
+    ring_step_time = $realtime;
+    ring_in_valid = 1'b0;
+    data = ring_out_data;
+    if (ring_out_valid !== 1'b1 || ring_out_ack !== 1'b1 || ring_out_write !== write ||
+        ring_out_addr !== (RING_BASE | 16'(address)))
+      fail($sformatf("ring packet %h of cycle %0d lost or changed", RING_BASE | 16'(address), ring_cycle));
+  endtask
+
+  task automatic node_idle(longint count);
+    node_align();
+    repeat (count) begin
+      @(posedge ring_clk);
+      #0.3;
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring packet out in cycle %0d with none sent", ring_cycle));
+    end
+    ring_step_time = $realtime;
+  endtask
+
+  task automatic read_snapshot(output bit pending);
+    bit [31:0] data;
+    node_packet(0, 8'h02, data);
+    if (data[31:1] !== 31'h0)
+      fail($sformatf("SNAPSHOT reads %h", data));
+    pending = data[0];
+  endtask
+
+  task automatic read_counts();
+    for (int i = 0; i < 15; i++)
+      node_packet(0, 8'h10 + 8'(i), count_read[i]);
+  endtask
+
+  // An event reaches a copy of the counters some edges after the edge that takes it: in the quiet tests one or two,
+  // in traffic up to five, since an allocation or a prefetch is counted later than the retire or answer at which the
+  // model counts it. So in traffic each counter is judged on its own.
+  function automatic bit copied_in(longint first, longint last, int width, bit each, output longint found);
+    realtime from = ring_edge(first - 1);
+    realtime latest = ring_edge(last);
+    int lags = each ? 5 : 2;
+    bit matched [15];
+    bit whole;
+    found = -1;
+    foreach (matched[i])
+      matched[i] = i >= width;
+    for (longint c = cycle - HISTORY + 8; c < cycle; c++) begin
+      if (c < 8 || edge_history[c % HISTORY] <= from || edge_history[c % HISTORY] > latest)
+        continue;
+      for (int lag = 1; lag <= lags; lag++) begin
+        whole = 1;
+        for (int i = 0; i < width; i++)
+          if (count_history[(c - lag) % HISTORY][i] == count_read[i])
+            matched[i] = 1;
+          else
+            whole = 0;
+        if (whole && found < 0)
+          found = c - lag;
+      end
+    end
+    if (!each)
+      return found >= 0;
+    foreach (matched[i])
+      if (!matched[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // lookups counted by the last edge of a cycle
+  function automatic bit [31:0] lookups_by(longint last);
+    bit [31:0] value = 0;
+    for (longint c = cycle - HISTORY + 8; c < cycle; c++)
+      if (c >= 8 && edge_history[c % HISTORY] <= ring_edge(last))
+        value = count_history[c % HISTORY][0];
+    return value;
+  endfunction
+
+  task automatic judge_copy(string where, longint first, longint last, int width, bit each, bit [31:0] previous);
+    longint found;
+    int differs = 0;
+    if (copied_in(first, last, width, each, found))
+      return;
+    for (int i = width - 1; i >= 0; i--)
+      if (count_history[(cycle - 1) % HISTORY][i] != count_read[i])
+        differs = i;
+    if (count_read[0] == previous && lookups_by(last) != previous)
+      fail($sformatf("%s: snapshot lost, COUNT0 still reads %0d", where, previous));
+    else if (count_read[0] > lookups_by(last))
+      fail($sformatf("%s: snapshot taken twice, COUNT0 reads %0d, %0d lookups by cycle %0d", where, count_read[0],
+                     lookups_by(last), last));
+    else
+      fail($sformatf("%s: COUNT%0d reads %0d, not the counters of cycles %0d to %0d (now %0d)", where, differs,
+                     count_read[differs], first, last, count_history[(cycle - 1) % HISTORY][differs]));
+  endtask
+
+  // A SNAPSHOT write with nothing in its way. Strict holds it to the cycle figures of the specification. Loose asks
+  // only what every release does: SNAPSHOT reads 1 from the next cycle until the request ends, by n + 8, and COUNT
+  // holds the counters of an edge from n + 1 to n + 5.
+  task automatic snapshot_request(bit strict, bit count_early, bit each, output bit [31:0] count0);
+    bit [31:0] data;
+    bit pending;
+    longint written;
+    longint found;
+    int ended = 0;
+
+    node_packet(1, 8'h02, data);
+    written = ring_cycle;
+    for (int offset = 1; offset <= 12 && ended == 0; offset++)
+      if (count_early && offset <= 5) begin
+        node_packet(0, 8'h10, data);
+        if (data !== 32'h0)
+          fail($sformatf("COUNT0 reads %0d in cycle n + %0d, while SNAPSHOT reads 1", data, offset));
+      end
+      else begin
+        read_snapshot(pending);
+        if (!pending)
+          ended = offset;
+      end
+    if (ended == 0)
+      fail("snapshot not ended 12 cycles after the write");
+    else if (ended == 1)
+      fail("snapshot lost: SNAPSHOT reads 0 in the cycle after the write");
+    else if (strict && ended < 6)
+      fail($sformatf("SNAPSHOT reads 0 in cycle n + %0d, before n + 6", ended));
+    else if (ended > 8)
+      fail($sformatf("SNAPSHOT still reads 1 in cycle n + %0d", ended - 1));
+    snapshots_made++;
+
+    if (strict || each)
+      read_counts();
+    else
+      node_packet(0, 8'h10, count_read[0]);
+    judge_copy("snapshot", written + (strict ? 4 : 1), written + 5, (strict || each) ? 15 : 1, each, last_count0);
+
+    if (strict) begin
+      tally[$sformatf("SNAPSHOT reads 0 again from n + %0d", ended)]++;
+      if (copied_in(written - 2, written + 8, 15, 0, found)) begin
+        tally[$sformatf("COUNT holds the events taken up to an edge in n + %0d",
+                        ring_cycle_at(edge_history[found % HISTORY]) - written)]++;
+        tally[$sformatf("copy at an edge in n + %0d, counting each event at its own edge",
+                        ring_cycle_at(edge_history[(found + 1) % HISTORY]) - written)]++;
+      end
+    end
+    last_count0 = count_read[0];
+    count0 = count_read[0];
+  endtask
+
+  // readies up, and COUNT holding a snapshot of counters that are not zero, after an even or odd number of them
+  task automatic snapshot_prepare(bit odd, bit busy, output bit [31:0] count0);
+    wait_ready();
+    if (!busy) begin
+      run_program(6, 0, 0);
+      quiesce();
+    end
+    snapshot_request(0, 0, busy, count0);
+    if (snapshots_made % 2 != int'(odd))
+      snapshot_request(0, 0, busy, count0);
+  endtask
+
+  // Both resets together leave the request and its acknowledge at zero in every release, so the count of snapshots
+  // starts again there. Releases 1.2 and 1.3 can otherwise lose track of it once a write is lost.
+  task automatic snapshot_count_reset();
+    node_align();
+    core_reset_now();
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1;
+    ring_control = CONTROL_RESET;
+    repeat (4) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_in_reset = 0;
+    core_reset_release();
+    snapshots_made = 0;
+    last_count0 = 0;
+  endtask
+
+  // rst_n falls at phase ns into ring_clk cycle fall and rises hold cycles later, at rise ns into that cycle
+  task automatic core_pulse(longint fall, real phase, longint hold, real rise);
+    #(ring_edge(fall - 1) + phase - $realtime);
+    core_reset_now();
+    #(ring_edge(fall - 1 + hold) + rise - $realtime);
+
+    // kept clear of a clk_core edge, so that the edge that releases the reset is known
+    if ($realtime - core_edge_time < 0.03 || $realtime - core_edge_time > core_period - 0.03)
+      #0.06;
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    repeat (2) @(posedge clk_core);
+    core_release_cycle = ring_cycle_at($realtime);
+  endtask
+
+  // ring_rst_n low from phase ns into cycle fall for length ns
+  task automatic ring_pulse(longint fall, real phase, real length);
+    #(ring_edge(fall - 1) + phase - $realtime);
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1;
+    ring_control = CONTROL_RESET;
+    #(length);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_in_reset = 0;
+  endtask
+
+  function automatic string trial_shape(longint first, longint last, longint written);
+    string shape = "";
+    for (longint tag = first; tag <= last; tag++)
+      if (tag == written)
+        shape = {shape, "w"};
+      else if (trial_reads.exists(tag))
+        shape = {shape, trial_reads[tag] ? "1" : "0"};
+      else
+        shape = {shape, "."};
+    return shape;
+  endfunction
+
+  // the request of a write in cycle written, with rst_n falling in cycle fall and the core reset ending in released
+  task automatic judge_core_write(longint first, longint written, longint fall, longint released, output longint ended);
+    ended = -1;
+    for (longint tag = written + 1; trial_reads.exists(tag) && ended < 0; tag++)
+      if (!trial_reads[tag])
+        ended = tag;
+    for (longint tag = first; tag < written; tag++)
+      if (trial_reads.exists(tag) && trial_reads[tag]) begin
+        fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d", tag));
+        break;
+      end
+    if (ended >= 0)
+      for (longint tag = ended + 1; trial_reads.exists(tag); tag++)
+        if (trial_reads[tag]) begin
+          fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d after the request ended in %0d", tag, ended));
+          break;
+        end
+
+    if (ended == written + 1)
+      fail("snapshot lost: SNAPSHOT reads 0 in the cycle after the write");
+
+    // written after the release, or pending as rst_n falls with the first copy made in n + 1 before it
+    else if (written >= released || fall >= written + 2 ||
+             (fall == written + 1 && ended >= written + 6 && ended <= written + 8)) begin
+      if (ended < 0 || ended > written + 8)
+        fail($sformatf("snapshot not ended by n + 8, %0s", (written >= released) ? "written after the core reset" :
+                       $sformatf("rst_n falling in n + %0d", fall - written)));
+      else if (ended < written + 6)
+        fail($sformatf("SNAPSHOT reads 0 in cycle n + %0d, before n + 6, %0s", ended - written,
+                       (written >= released) ? "written after the core reset" :
+                       $sformatf("rst_n falling in n + %0d", fall - written)));
+      else if (written >= released)
+        tally[$sformatf("written after the release, reads 0 again from n + %0d", ended - written)]++;
+      else
+        tally[$sformatf("pending as rst_n fell in n + %0d, reads 0 again from n + %0d", fall - written,
+                        ended - written)]++;
+    end
+
+    // written during the reset, or pending as it falls before the first copy
+    else if (ended >= 0 && ended <= released)
+      fail($sformatf("SNAPSHOT not pending during rst_n: request of cycle %0d reads 0 in cycle %0d, core reset ends in %0d",
+                     written, ended, released));
+    else if (ended < released + 5)
+      fail($sformatf("snapshot ended in cycle %0d, %0d after the core reset, before the fifth", ended, ended - released));
+    else if (ended < 0 || ended > released + 8)
+      fail("snapshot not ended by the eighth cycle after the core reset");
+    else
+      tally[$sformatf("held through rst_n, reads 0 again from the release + %0d", ended - released)]++;
+  endtask
+
+  // A write placed at offset cycles from the fall of rst_n, no write, or COUNT0 read every cycle, with rst_n held
+  // three or seven cycles. Each trial shifts clk_core against ring_clk by an eighth of its period.
+  task automatic core_trial(bit odd, int phase_index, int offset, int kind, bit busy);
+    real phases [4] = '{0.45, 1.7, 2.95, 4.2};
+    real rises [4] = '{2.3, 4.55, 0.6, 3.35};
+    int holds [4] = '{3, 7, 3, 7};
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit pending;
+    longint first;
+    longint fall;
+    longint written = -100;
+    longint ended = -1;
+    int errors_before;
+
+    core_stretch = core_period / 8.0;
+    snapshot_prepare(odd, busy, previous);
+    errors_before = errors;
+    trial_reads.delete();
+    node_align();
+    first = ring_cycle + 1;
+    fall = first + 4;
+    if (kind == TRIAL_WRITE)
+      written = fall + offset;
+    core_release_cycle = -1;
+    fork
+      core_pulse(fall, phases[phase_index], holds[phase_index], rises[phase_index]);
+    join_none
+
+    for (longint tag = first; core_release_cycle < 0 || tag <= core_release_cycle + 10 || tag <= written + 10; tag++)
+      if (tag == written)
+        node_packet(1, 8'h02, data);
+      else if (kind == TRIAL_COUNT) begin
+        node_packet(0, 8'h10, data);
+        if (tag < fall && data !== previous)
+          fail($sformatf("COUNT0 reads %0d in cycle %0d before rst_n, expected %0d", data, tag, previous));
+
+        // undefined in the cycle of the fall and the next, since the clear is not aligned to ring_clk
+        else if (tag > fall + 1 && data !== 32'h0)
+          fail($sformatf("COUNT0 reads %0d in cycle %0d, rst_n fell in %0d and the core reset ended in %0d", data, tag,
+                         fall, core_release_cycle));
+      end
+      else begin
+        read_snapshot(pending);
+        trial_reads[tag] = pending;
+      end
+
+    if (kind == TRIAL_WRITE)
+      judge_core_write(first, written, fall, core_release_cycle, ended);
+    else if (kind == TRIAL_QUIET)
+      foreach (trial_reads[tag])
+        if (trial_reads[tag]) begin
+          fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d, rst_n fell in %0d", tag, fall));
+          break;
+        end
+    if (kind == TRIAL_QUIET || ended >= 0) begin
+      read_counts();
+      foreach (count_read[i])
+        if (count_read[i] !== 32'h0)
+          fail($sformatf("COUNT%0d reads %0d after rst_n, expected zero", i, count_read[i]));
+      last_count0 = 0;
+    end
+
+    // A write counts whatever became of it, since in releases 1.2 and 1.3 even a lost one flips the request.
+    if (kind == TRIAL_WRITE)
+      snapshots_made++;
+    if (errors > errors_before)
+      $display("trace: %0s snapshots, rst_n falls %0.2f ns into cycle %0d, core reset ends in %0d, write in %0d; from %0d: %s",
+               odd ? "odd" : "even", phases[phase_index], fall, core_release_cycle, written, first,
+               trial_shape(first, ring_cycle, written));
+  endtask
+
+  // ring_rst_n point cycles after a SNAPSHOT write, long or within one cycle, then an access in the first cycle after
+  // the release
+  task automatic ring_trial(int point, bit long_reset, real phase, int access, bit busy);
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [31:0] first_count;
+    bit pending;
+    bit seen_end = 0;
+    longint written;
+    longint down;
+    longint up;
+    longint high;
+    longint ended = -1;
+    real length = long_reset ? 45.3 : 1.8;
+    int errors_before;
+    int last_one = 0;
+
+    core_stretch = core_period / 8.0;
+    snapshot_prepare((snapshots_made + 1) % 2, busy, previous);
+    if (!busy) begin
+      run_program(5, 0, 0);
+      quiesce();
+    end
+    errors_before = errors;
+    trial_reads.delete();
+    node_packet(1, 8'h02, data);
+    written = ring_cycle;
+    down = written + point;
+    up = ring_cycle_at(ring_edge(down - 1) + phase + length);
+    high = ((down < written + 3) ? down : written + 3) + 2;
+
+    // a lookup after the copy, so that a second copy would show
+    fork
+      ring_pulse(down, phase, length);
+      if (!busy) begin
+        #(ring_edge(high + 1) + 0.5 - $realtime);
+        push_script(random_pc(), KIND_NONE, '0);
+      end
+    join_none
+
+    while (ring_cycle < down - 1) begin
+      read_snapshot(pending);
+      trial_reads[ring_cycle] = pending;
+    end
+    node_idle(up + 1 - ring_cycle);
+
+    case (access)
+      FIRST_READ: begin
+        read_snapshot(pending);
+        trial_reads[ring_cycle] = pending;
+      end
+      FIRST_COUNT:
+        node_packet(0, 8'h10, first_count);
+      default:
+        node_packet(1, 8'h02, data);
+    endcase
+    while (ring_cycle < up + 12) begin
+      read_snapshot(pending);
+      trial_reads[ring_cycle] = pending;
+    end
+
+    // before the reset
+    if (!trial_reads.exists(written + 1) || !trial_reads[written + 1]) begin
+      if (point > 1)
+        fail("snapshot lost: SNAPSHOT reads 0 in the cycle after the write");
+    end
+    for (longint tag = written + 1; tag < down; tag++)
+      if (!trial_reads[tag])
+        seen_end = 1;
+      else if (seen_end) begin
+        fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d", tag));
+        break;
+      end
+
+    // after the release
+    seen_end = 0;
+    for (longint tag = up + 2; tag <= up + 12; tag++) begin
+      if (!trial_reads.exists(tag))
+        continue;
+      if (access == FIRST_WRITE) begin
+        if (tag == up + 3 && !trial_reads[tag])
+          fail("snapshot lost: a SNAPSHOT write in the first cycle after ring_rst_n");
+        if (!trial_reads[tag] && ended < 0)
+          ended = tag;
+        else if (trial_reads[tag] && ended >= 0) begin
+          fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d", tag));
+          break;
+        end
+      end
+      else if (trial_reads[tag]) begin
+        last_one = int'(tag - up - 1);
+        if (seen_end) begin
+          fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d after ring_rst_n", tag));
+          break;
+        end
+        else if (tag > up + 4) begin
+          fail($sformatf("SNAPSHOT reads 1 in cycle %0d, %0d cycles after ring_rst_n", tag, tag - up - 1));
+          break;
+        end
+      end
+      else
+        seen_end = 1;
+    end
+    if (access == FIRST_WRITE && (ended < 0 || ended > up + 10))
+      fail("snapshot written in the first cycle after ring_rst_n not ended by n + 8");
+    if (access != FIRST_WRITE)
+      tally[$sformatf("%0s ring_rst_n: SNAPSHOT reads 1 in the first %0d cycles after it", long_reset ? "long" : "short",
+                      last_one)]++;
+
+    read_counts();
+    if (access == FIRST_WRITE) begin
+      judge_copy("write in the first cycle after ring_rst_n", up + 3, up + 7, 15, busy, last_count0);
+      snapshots_made += 2;
+    end
+    else begin
+      judge_copy($sformatf("ring_rst_n in cycle n + %0d", point), high - 1, high, 15, busy, previous);
+      if (access == FIRST_COUNT && first_count !== count_read[0])
+        fail($sformatf("COUNT0 reads %0d in the first cycle after ring_rst_n, then %0d", first_count, count_read[0]));
+      snapshots_made++;
+    end
+    last_count0 = count_read[0];
+    if (errors > errors_before)
+      $display("trace: write in %0d, ring_rst_n falls %0.2f ns into cycle %0d for %0.1f ns, takes packets from %0d; from %0d: %s",
+               written, phase, down, length, up + 2, written, trial_shape(written, ring_cycle, written));
+  endtask
+
+  // ring_rst_n takes a request down while rst_n is asserted. Form 0 has the write during rst_n and the ring out of
+  // reset first, form 1 the same with the core out first, form 2 the write before rst_n, which falls after the first
+  // copy.
+  task automatic both_trial(int form, real phase);
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit pending;
+    bit late_write = 0;
+    longint first;
+    longint written;
+    longint core_fall;
+    longint ring_fall;
+    longint ring_up;
+    longint rewritten = -100;
+    longint hold;
+    real ring_length = (form == 1) ? 40.3 : 15.3;
+    int errors_before;
+
+    core_stretch = core_period / 8.0;
+    snapshot_prepare((snapshots_made + 1) % 2, 0, previous);
+    errors_before = errors;
+    trial_reads.delete();
+    node_align();
+    first = ring_cycle + 1;
+    written = first + 2;
+    core_fall = (form == 2) ? written + 2 : written - 1;
+    ring_fall = (form == 2) ? written + 3 : written + 2;
+    ring_up = ring_cycle_at(ring_edge(ring_fall - 1) + phase + ring_length);
+    hold = (form == 1) ? ring_fall + 3 - core_fall : ring_up + 3 - core_fall;
+    core_release_cycle = -1;
+    fork
+      core_pulse(core_fall, 4.6 - phase, hold, 2.45);
+      ring_pulse(ring_fall, phase, ring_length);
+    join_none
+
+    for (longint tag = first; core_release_cycle < 0 || tag <= core_release_cycle + 10 || tag <= ring_up + 12; tag++)
+      if (tag >= ring_fall && tag <= ring_up + 1)
+        node_idle(1);
+      else if (tag == written)
+        node_packet(1, 8'h02, data);
+      else if (form == 1 && tag == ring_up + 2) begin
+        node_packet(0, 8'h10, data);
+        if (data !== 32'h0)
+          fail($sformatf("COUNT0 reads %0d in the first cycle after both resets, expected zero", data));
+      end
+      else if (form != 1 && !late_write && core_release_cycle >= 0) begin
+        late_write = 1;
+        rewritten = tag;
+        node_packet(1, 8'h02, data);
+      end
+      else begin
+        read_snapshot(pending);
+        trial_reads[tag] = pending;
+      end
+
+    if (!trial_reads[written + 1])
+      fail("snapshot lost: SNAPSHOT reads 0 in the cycle after the write");
+    else if (form != 2)
+      for (longint tag = written + 1; tag < ring_fall; tag++)
+        if (!trial_reads[tag]) begin
+          fail($sformatf("SNAPSHOT not pending during rst_n: request of cycle %0d reads 0 in cycle %0d", written, tag));
+          break;
+        end
+    for (longint tag = ring_up + 5; tag <= ring_cycle; tag++)
+      if (tag != rewritten && trial_reads.exists(tag) && trial_reads[tag] &&
+          !(rewritten >= 0 && tag > rewritten && tag <= rewritten + 8)) begin
+        fail($sformatf("snapshot not dropped: SNAPSHOT reads 1 in cycle %0d after both resets", tag));
+        break;
+      end
+    if (rewritten >= 0) begin
+      if (!trial_reads[rewritten + 1])
+        fail("snapshot lost: a SNAPSHOT write just after both resets");
+      if (trial_reads[rewritten + 8])
+        fail("snapshot written just after both resets not ended by n + 8");
+      snapshots_made++;
+    end
+
+    read_counts();
+    foreach (count_read[i])
+      if (count_read[i] !== 32'h0)
+        fail($sformatf("COUNT%0d reads %0d after both resets, expected zero", i, count_read[i]));
+    last_count0 = 0;
+    if (errors > errors_before)
+      $display("trace: form %0d, write in %0d, rst_n falls in %0d and ends in %0d, ring_rst_n falls in %0d, packets from %0d; from %0d: %s",
+               form, written, core_fall, core_release_cycle, ring_fall, ring_up + 2, first,
+               trial_shape(first, ring_cycle, written));
+  endtask
+
+  task automatic snapshot_finish(string label);
+    foreach (tally[key])
+      $display("%s: %s, %0d times", label, key, tally[key]);
+    tally.delete();
+    wait_ready();
+    node_idle(2);
+    ring_expect.delete();
+    ring_expect_cycle.delete();
+    ring_expect_data.delete();
+    ring_judge = 1;
+    settle();
+    check_counters(label);
+  endtask
+
+  // the cycle figures, under lookups in every cycle so that COUNT0 tells the edge of the copy
+  task automatic test_snapshot_cycles();
+    bit [31:0] count0;
+    ring_judge = 0;
+    run_program(40, 0, 0);
+    for (int i = 0; i < 32; i++) begin
+      core_stretch = core_period / 8.0;
+      snapshot_request(1, i % 2 == 1, 0, count0);
+    end
+    snapshot_finish("snapshot cycles");
+  endtask
+
+  task automatic test_snapshot_core();
+    ring_judge = 0;
+    for (int odd = 1; odd >= 0; odd--)
+      for (int phase = 0; phase < 4; phase++) begin
+        snapshot_count_reset();
+        for (int offset = 0; offset <= ((phase % 2 == 1) ? 10 : 6); offset++)
+          core_trial(odd, phase, offset, TRIAL_WRITE, 0);
+        for (int offset = -3; offset < 0; offset++)
+          core_trial(odd, phase, offset, TRIAL_WRITE, 0);
+        snapshot_count_reset();
+        core_trial(odd, phase, 0, TRIAL_QUIET, 0);
+        core_trial(odd, phase, 0, TRIAL_COUNT, 0);
+      end
+    snapshot_finish("snapshot over rst_n");
+  endtask
+
+  task automatic test_snapshot_ring();
+    real phases [6] = '{0.45, 2.2, 3.9, 1.3, 2.9, 0.8};
+    ring_judge = 0;
+    for (int point = 1; point <= 6; point++) begin
+      ring_trial(point, 1, phases[point - 1], FIRST_READ, 0);
+      ring_trial(point, 1, phases[6 - point], FIRST_COUNT, 0);
+      ring_trial(point, 1, phases[point % 6], FIRST_WRITE, 0);
+      ring_trial(point, 0, phases[point - 1] > 3.0 ? 0.6 : phases[point - 1], FIRST_READ, 0);
+    end
+    snapshot_finish("snapshot over ring_rst_n");
+  endtask
+
+  task automatic test_snapshot_both();
+    ring_judge = 0;
+    for (int form = 0; form < 3; form++) begin
+      both_trial(form, 0.7);
+      both_trial(form, 3.3);
+    end
+    snapshot_finish("snapshot over both resets");
+  endtask
+
+  // each reset alone under lookups, retires and prefetch, with a snapshot around it
+  task automatic test_snapshot_traffic();
+    ring_judge = 0;
+    pf_mode = 2;
+    run_program(600, 1);
+    core_trial((snapshots_made + 1) % 2, 1, -1, TRIAL_WRITE, 1);
+    run_program(300, 1);
+    core_trial((snapshots_made + 1) % 2, 2, 2, TRIAL_WRITE, 1);
+    run_program(300, 1);
+    ring_trial(2, 1, 1.3, FIRST_READ, 1);
+    run_program(100, 1);
+    ring_trial(4, 0, 2.1, FIRST_READ, 1);
+    run_program(100, 1);
+    ring_trial(1, 1, 3.4, FIRST_WRITE, 1);
+    snapshot_finish("snapshot in traffic");
+  endtask
+
   // Every test waits in a process of its own. Called from one case statement, all of them were inlined into one
   // function of about 650,000 lines of C++, which took the compiler over half an hour. The forever loop stops
   // version 5.046 of Verilator from splitting a test's body, which left the forks in it without their join.
@@ -2610,6 +3313,11 @@ module holme_ibp_tb;
     MBIST,
     RING,
     RANDOM,
+    SNAPSHOT_CYCLES,
+    SNAPSHOT_CORE,
+    SNAPSHOT_RING,
+    SNAPSHOT_BOTH,
+    SNAPSHOT_TRAFFIC,
     // directed tests, which drive the fetch and retire ports themselves
     ALIAS_TAG,
     ALIAS_INDEX_LOW,
@@ -2675,6 +3383,36 @@ module holme_ibp_tb;
   initial forever begin
     wait (running == RANDOM);
     test_random();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == SNAPSHOT_CYCLES);
+    test_snapshot_cycles();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == SNAPSHOT_CORE);
+    test_snapshot_core();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == SNAPSHOT_RING);
+    test_snapshot_ring();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == SNAPSHOT_BOTH);
+    test_snapshot_both();
+    running = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running == SNAPSHOT_TRAFFIC);
+    test_snapshot_traffic();
     running = NO_TEST;
   end
 

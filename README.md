@@ -87,9 +87,9 @@ domain, whatever the number of snapshots before it. The RTL, model and testbench
 `eco/snapshot_fix.patch` (`make snapshot-fix-src`), and the change is made by `eco/snapshot_fix_change.tcl` on release
 1.3's routed database, with its route and finish in `eco/change_route.tcl` and `eco/change_finish.tcl`.
 
-The testbench runs that show the fault, sweep a `SNAPSHOT` write through each reset for both parities and check the
-cycles of the specification are not in the bench yet, so the bench of every configuration still passes and
-`signoff/pending` has no row for the fault. CI does not yet run release 1.4's bench, mutants, coverage and four-state
+The testbench runs that show the fault sweep a `SNAPSHOT` write through each reset for both parities and check the
+cycles of the specification. They fail on releases 1.2 and 1.3, whose bench, mutants and netlist simulations stand in
+`signoff/pending`, and pass on release 1.4's sources. CI does not yet run release 1.4's bench, mutants, coverage and four-state
 check; the four-state check passed on release 1.4's RTL when run by hand (`make xcheck` with its sources).
 
 Trials on copies of run r18's build, where release 1.3's layout is that of the release:
@@ -221,17 +221,17 @@ block off.
 
 ## Open items
 
-signoff/pending is empty: runs r16 and r18 have no sign-off miss in either configuration. Open with release 1.3:
+Runs r16 and r18 had no sign-off miss in either configuration; `signoff/pending` now lists the snapshot fault of both. Open with release 1.3:
 
 - The change's route releases three scan-enable nets of untouched flops (net12918, net12721, net12899), whose pins stopped
   the detailed route without an access point while their wires were held, so they are rerouted with the change. Holding the
   nets as special wiring instead kept every other wire, but the sign-off then found corner spacing violations against them.
 - The change's route rounds add 77 minutes to a rebuild when they run beside the base sign-off (about 45 alone), which takes
   `make signoff` to 291 minutes, over the project's aim of about 4.5 hours.
-- A SNAPSHOT write taken about two `ring_clk` cycles after `rst_n` falls, with an odd number of snapshots completed, is lost
-  in releases 1.2 and 1.3 (doc/design_review.rst, release 1.3 row 5), and release 1.4 is to mend it. The bench's reset
-  test requests its snapshot after an even number and passes; the runs that show the fault are not in the bench yet, so
-  no configuration fails on it and `signoff/pending` has no row for it.
+- The snapshot fault of releases 1.2 and 1.3 is now in the bench of every configuration: runs
+  `snapshot_core,snapshot_cycles` and `snapshot_ring,snapshot_both,snapshot_traffic` fail on the sources of both releases
+  (`SNAPSHOT not pending during rst_n`, `ring_rst_n in cycle n + 1: snapshot taken twice`), so their bench, mutants and
+  netlist simulations stand in `signoff/pending` as misses. On release 1.4's sources the same runs pass with no row.
 - Release 1.4: no clean rebuild, no sign-off of the committed mapping that has ended, no release run and no tag. The
   rebuild with both changes must end within 330 minutes; with the pin-access scan release 1.3's route is one round
   (about 34 minutes at 12 threads in place of 77), which is measured but has not run inside `make signoff`.
