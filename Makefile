@@ -282,7 +282,7 @@ XCHECK_DIR    ?= build/xcheck
 XCHECK_RTL    ?= $(RTL)
 XCHECK_TB     ?= tb/holme_ibp_xcheck_tb.sv
 
-.PHONY: xcheck xcheck-bad
+.PHONY: xcheck xcheck-bad status-sim status-sim-bad
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
@@ -304,6 +304,28 @@ xcheck-bad:
 	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=build/xcheck/bad XCHECK_RTL="$(addprefix build/xcheck/bad/,$(RTL))"
 	grep -q 'pf_valid is unknown' build/xcheck/bad/xcheck.log
 
+# status reads of the TAP alone while done and running arrive around a tck edge
+STATUS_DIR ?= build/status
+STATUS_TAP ?= rtl/ibp_tap.sv
+
+status-sim:
+	@mkdir -p $(STATUS_DIR)
+	iverilog -g2012 -o $(STATUS_DIR)/status.vvp -s ibp_tap_status_tb \
+		tb/ibp_tap_status_tb.sv $(STATUS_TAP) rtl/ibp_sync.sv
+	vvp -n $(STATUS_DIR)/status.vvp > $(STATUS_DIR)/status.log
+	@grep -m 20 '^ERROR' $(STATUS_DIR)/status.log || true
+	@grep -A 1 'reads, .* errors' $(STATUS_DIR)/status.log
+	@grep -qx 'STATUS PASS' $(STATUS_DIR)/status.log
+
+# status-sim must fail on a copy of the TAP that captures running without masking it by done
+status-sim-bad:
+	rm -rf build/status/bad
+	mkdir -p build/status/bad/rtl
+	cp rtl/ibp_tap.sv build/status/bad/rtl/
+	patch -s -d build/status/bad -p1 < tests/cases/tap_status_running_unmasked.patch
+	! $(MAKE) --no-print-directory status-sim STATUS_DIR=build/status/bad STATUS_TAP=build/status/bad/rtl/ibp_tap.sv
+	grep -q '^ERROR fault case: read 0x800001' build/status/bad/status.log
+
 # The simulations run beside the flow through placement, each with its own
 # threads, and the simulations' log follows the flow's.
 ci:
@@ -319,29 +341,22 @@ ci-simulation:
 	signoff run signoff/holme_ibp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-ci
 	$(MAKE) xcheck
 	$(MAKE) xcheck-bad
-	$(MAKE) metal1-src
-	signoff run signoff/holme_ibp_metal1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-		--out build/signoff-ci-metal1
-	$(METAL1_CHECKS) xcheck
+	$(MAKE) status-sim
+	$(MAKE) status-sim-bad
 
 # The whole rebuild, outside CI: every stage to GDS, then the sign-off run and
 # the project's own checks side by side. Every check runs even when one
 # before it fails. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS := scan-sim mbist-sim figures ir-loads xcheck views
+PROJECT_CHECKS := scan-sim mbist-sim figures ir-loads xcheck status-sim views
 .PHONY: signoff project-checks
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory project-checks > $(WORK)/project_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory changes-signoff > $(WORK)/changes_signoff.log 2>&1 & changes=$$!; \
 	signoff run signoff/holme_ibp.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp || status=1; \
 	wait $$checks || status=1; \
-	wait $$changes || status=1; \
 	cat $(WORK)/project_checks.log; \
-	cat $(WORK)/metal1_signoff.log; \
-	cat $(WORK)/snapshot_fix_signoff.log; \
-	cat $(WORK)/changes_signoff.log; \
 	exit $$status
 
 project-checks:
@@ -499,274 +514,3 @@ mbist-sim-bad: sim-netlist
 		MBIST_WORK=$(SIM_DIR)/mbist_corrupt > $(SIM_DIR)/mbist_corrupt.log 2>&1
 	grep "^status .* done 1 fail 0x020 address 0x5a macro 5" $(SIM_DIR)/mbist_corrupt.log
 	grep "^MBIST FAIL" $(SIM_DIR)/mbist_corrupt.log
-
-# Release 1.3, CONTROL.prefetch_conf0_only, made on spare cells of the base
-# variant's routed database in the metal and via layers alone. The patch
-# changes copies of the RTL, model and testbenches, which are synthesized
-# for the sign-off's equivalence check, and eco/metal1_change.tcl writes the
-# metal1 variant's 6_1_fill.odb, from which the flow's report and GDS steps
-# go on. The copy is replaced only where its content changes.
-METAL1_SRC     := build/metal1/src
-METAL1_RTL     := $(addprefix $(METAL1_SRC)/,$(RTL))
-METAL1_RESULTS := $(WORK)/results/asap7/holme_ibp/metal1
-ORFS_METAL1     = $(ORFS_CALL) FLOW_VARIANT=metal1 VERILOG_FILES="$(abspath $(METAL1_RTL))"
-METAL1_SYNTH_INPUTS := $(METAL1_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
-METAL1_INPUTS       := eco/metal1_change.tcl eco/metal1_hold.py eco/metal1_route.tcl eco/metal1_wires.py eco/metal1_finish.tcl \
-	eco/pin_access_scan.tcl
-
-.PHONY: metal1-src metal1 metal1-signoff metal1-checks metal1-layers metal1-layers-bad metal1-def-bad
-
-metal1-src:
-	rm -rf $(METAL1_SRC).new
-	mkdir -p $(METAL1_SRC).new
-	cp -r rtl model tb $(METAL1_SRC).new/
-	patch -s --no-backup-if-mismatch -d $(METAL1_SRC).new -p1 < eco/metal1.patch
-	$(PYTHON_EXE) eco/metal1_design.py design.json $(METAL1_SRC) > $(METAL1_SRC).new/design.json
-	if diff -r $(METAL1_SRC).new $(METAL1_SRC) > /dev/null 2>&1; then rm -rf $(METAL1_SRC).new; \
-	else rm -rf $(METAL1_SRC); mv $(METAL1_SRC).new $(METAL1_SRC); fi
-
-# the change's stages are rules of the base variant's make alone; with
-# FLOW_VARIANT=metal1 the project's checks read them
-ifeq ($(FLOW_VARIANT),base)
-$(STAMPS)/metal1_synth.sum: metal1-src
-
-$(METAL1_RESULTS)/1_2_yosys.v: $(STAMPS)/metal1_synth.sum
-	$(ORFS_METAL1) clean_synth
-	$(ORFS_METAL1) synth
-
-$(METAL1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/metal1.sum
-	mkdir -p $(METAL1_RESULTS) $(WORK)/logs/asap7/holme_ibp/metal1 $(WORK)/reports/asap7/holme_ibp/metal1
-	rm -f $@ $(METAL1_RESULTS)/6_final.*
-	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_change.tcl RUN_LOG_NAME_STEM=metal1_change
-	rm -f $(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_routed.def
-	python3 eco/metal1_hold.py $(METAL1_RESULTS)/6_0_metal1_patched.def $(METAL1_RESULTS)/metal1_nets.txt \
-		$(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_held.def
-	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/pin_access_scan.tcl RUN_LOG_NAME_STEM=metal1_pin_access \
-		IBP_HELD_DEF=$(METAL1_RESULTS)/6_0_metal1_held.def IBP_RELEASED=$(METAL1_RESULTS)/metal1_released.txt
-	for round in 1 2 3 4 5 6 7 8; do \
-		rm -f $(METAL1_RESULTS)/metal1_route.retry; \
-		python3 eco/metal1_hold.py $(METAL1_RESULTS)/6_0_metal1_patched.def $(METAL1_RESULTS)/metal1_nets.txt \
-			$(METAL1_RESULTS)/metal1_released.txt $(METAL1_RESULTS)/6_0_metal1_held.def || exit 1; \
-		$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_route.tcl RUN_LOG_NAME_STEM=metal1_route_$$round && break; \
-		test -f $(METAL1_RESULTS)/metal1_route.retry || exit 1; \
-	done
-	test -s $(METAL1_RESULTS)/6_0_metal1_routed.def
-	python3 eco/metal1_wires.py $(METAL1_RESULTS)/6_0_metal1_routed.def $(METAL1_RESULTS)/metal1_routed_nets.txt \
-		$(METAL1_RESULTS)/metal1_wires.tcl
-	$(ORFS_METAL1) run RUN_SCRIPT=$(CURDIR)/eco/metal1_finish.tcl RUN_LOG_NAME_STEM=metal1_finish \
-		IBP_METAL1_WIRES=$(METAL1_RESULTS)/metal1_wires.tcl
-	test -s $@
-
-$(METAL1_RESULTS)/6_final.gds: $(METAL1_RESULTS)/6_1_fill.odb
-	cp $(METAL1_RESULTS)/6_1_fill.sdc $(METAL1_RESULTS)/6_final.sdc
-	$(ORFS_METAL1) do-6_report
-	$(ORFS_METAL1) do-gds
-
-metal1: $(METAL1_RESULTS)/6_final.gds $(METAL1_RESULTS)/1_2_yosys.v
-endif
-
-# Release 1.4, the snapshot handshake through the resets mended on spare cells
-# of release 1.3's routed database. Its patch applies to a copy of the
-# sources on top of release 1.3's, and the copy is replaced only where its
-# content changes.
-SNAPSHOT_FIX_SRC := build/snapshot_fix/src
-SNAPSHOT_FIX_RTL := $(addprefix $(SNAPSHOT_FIX_SRC)/,$(RTL))
-
-.PHONY: snapshot-fix-src
-
-snapshot-fix-src:
-	rm -rf $(SNAPSHOT_FIX_SRC).new
-	mkdir -p $(SNAPSHOT_FIX_SRC).new
-	cp -r rtl model tb $(SNAPSHOT_FIX_SRC).new/
-	patch -s --no-backup-if-mismatch -d $(SNAPSHOT_FIX_SRC).new -p1 < eco/metal1.patch
-	patch -s --no-backup-if-mismatch -d $(SNAPSHOT_FIX_SRC).new -p1 < eco/snapshot_fix.patch
-	$(PYTHON_EXE) eco/metal1_design.py design.json $(SNAPSHOT_FIX_SRC) > $(SNAPSHOT_FIX_SRC).new/design.json
-	if diff -r $(SNAPSHOT_FIX_SRC).new $(SNAPSHOT_FIX_SRC) > /dev/null 2>&1; then rm -rf $(SNAPSHOT_FIX_SRC).new; \
-	else rm -rf $(SNAPSHOT_FIX_SRC); mv $(SNAPSHOT_FIX_SRC).new $(SNAPSHOT_FIX_SRC); fi
-
-# The change is made on the metal1 variant's routed database. Its route and
-# finish steps are eco/change_route.tcl and eco/change_finish.tcl, which take
-# the change's name from IBP_CHANGE. The held DEF and the wire commands come
-# from release 1.3's Python scripts, which are given every file by argument.
-SNAPSHOT_FIX_RESULTS := $(WORK)/results/asap7/holme_ibp/snapshot_fix
-ORFS_SNAPSHOT_FIX     = $(ORFS_CALL) FLOW_VARIANT=snapshot_fix VERILOG_FILES="$(abspath $(SNAPSHOT_FIX_RTL))" IBP_CHANGE=snapshot_fix
-SNAPSHOT_FIX_SYNTH_INPUTS := $(SNAPSHOT_FIX_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
-SNAPSHOT_FIX_INPUTS       := eco/snapshot_fix_change.tcl eco/metal1_hold.py eco/change_route.tcl eco/metal1_wires.py \
-	eco/change_finish.tcl eco/pin_access_scan.tcl
-
-.PHONY: snapshot-fix snapshot-fix-signoff snapshot-fix-checks snapshot-fix-layers snapshot-fix-layers-bad snapshot-fix-def-bad
-
-ifeq ($(FLOW_VARIANT),base)
-$(STAMPS)/snapshot_fix_synth.sum: snapshot-fix-src
-
-$(SNAPSHOT_FIX_RESULTS)/1_2_yosys.v: $(STAMPS)/snapshot_fix_synth.sum
-	$(ORFS_SNAPSHOT_FIX) clean_synth
-	$(ORFS_SNAPSHOT_FIX) synth
-
-$(SNAPSHOT_FIX_RESULTS)/6_1_fill.odb: $(METAL1_RESULTS)/6_final.gds $(STAMPS)/snapshot_fix.sum
-	mkdir -p $(SNAPSHOT_FIX_RESULTS) $(WORK)/logs/asap7/holme_ibp/snapshot_fix $(WORK)/reports/asap7/holme_ibp/snapshot_fix
-	rm -f $@ $(SNAPSHOT_FIX_RESULTS)/6_final.*
-	$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/snapshot_fix_change.tcl RUN_LOG_NAME_STEM=snapshot_fix_change
-	rm -f $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_routed.def
-	python3 eco/metal1_hold.py $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_patched.def $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_nets.txt \
-		$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_held.def
-	$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/pin_access_scan.tcl RUN_LOG_NAME_STEM=snapshot_fix_pin_access \
-		IBP_HELD_DEF=$(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_held.def IBP_RELEASED=$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt
-	for round in 1 2 3 4 5 6 7 8; do \
-		rm -f $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_route.retry; \
-		python3 eco/metal1_hold.py $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_patched.def \
-			$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_nets.txt $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_released.txt \
-			$(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_held.def || exit 1; \
-		$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/change_route.tcl RUN_LOG_NAME_STEM=snapshot_fix_route_$$round && break; \
-		test -f $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_route.retry || exit 1; \
-	done
-	test -s $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_routed.def
-	python3 eco/metal1_wires.py $(SNAPSHOT_FIX_RESULTS)/6_0_snapshot_fix_routed.def \
-		$(SNAPSHOT_FIX_RESULTS)/snapshot_fix_routed_nets.txt $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_wires.tcl
-	$(ORFS_SNAPSHOT_FIX) run RUN_SCRIPT=$(CURDIR)/eco/change_finish.tcl RUN_LOG_NAME_STEM=snapshot_fix_finish
-	test -s $@
-
-$(SNAPSHOT_FIX_RESULTS)/6_final.gds: $(SNAPSHOT_FIX_RESULTS)/6_1_fill.odb
-	cp $(SNAPSHOT_FIX_RESULTS)/6_1_fill.sdc $(SNAPSHOT_FIX_RESULTS)/6_final.sdc
-	$(ORFS_SNAPSHOT_FIX) do-6_report
-	$(ORFS_SNAPSHOT_FIX) do-gds
-
-snapshot-fix: $(SNAPSHOT_FIX_RESULTS)/6_final.gds $(SNAPSHOT_FIX_RESULTS)/1_2_yosys.v
-endif
-
-# the project's checks on the changed database, with the changed sources
-METAL1_CHECKS = $(MAKE) --no-print-directory FLOW_VARIANT=metal1 RTL="$(METAL1_RTL)" \
-	BENCH_SOURCES="$(METAL1_SRC)/model/ibp_model.sv $(METAL1_SRC)/tb/holme_ibp_tb.sv" \
-	XCHECK_TB=$(METAL1_SRC)/tb/holme_ibp_xcheck_tb.sv XCHECK_DIR=build/xcheck-metal1 PLACED_DB=$(RESULTS)/3_place.odb \
-	FIGURES=$(WORK)/metal1/figures VIEWS=$(WORK)/metal1/views SIM_DIR=build/scan_helper/metal1
-
-metal1-checks: metal1
-	status=0; \
-	$(METAL1_CHECKS) project-checks || status=1; \
-	$(MAKE) --no-print-directory metal1-layers || { status=1; echo "metal1-checks: metal1-layers FAILED"; }; \
-	for check in metal1-layers-bad metal1-def-bad; do \
-		$(MAKE) --no-print-directory $$check || { status=1; echo "metal1-checks: $$check FAILED"; }; \
-	done; \
-	exit $$status
-
-# Release 1.2 against the change: every component, pin and supply wire as
-# before, the nets that the router moved, and the GDS layers that differ.
-# Only the signal routing layers may.
-METAL1_LYP    := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-METAL1_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
-METAL1_FIGURES = $(WORK)/metal1/figures
-
-# each comparison's own status counts, which a pipe through tee would lose
-metal1-layers:
-	mkdir -p $(METAL1_FIGURES)
-	status=0; \
-	python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_RESULTS)/6_final.def --touched $(METAL1_RESULTS)/metal1_routed_nets.txt \
-		> $(METAL1_FIGURES)/def_nets.txt || status=1; \
-	cat $(METAL1_FIGURES)/def_nets.txt; \
-	$(PYTHON_EXE) eco/gds_layers.py $(RESULTS)/6_final.gds $(METAL1_RESULTS)/6_final.gds --lyp $(METAL1_LYP) \
-		--allow $(METAL1_LAYERS) > $(METAL1_FIGURES)/gds_layers.txt || status=1; \
-	cat $(METAL1_FIGURES)/gds_layers.txt; \
-	exit $$status
-
-# an extra M8 rectangle in the GDS and one moved cell in the DEF must each fail
-metal1-layers-bad:
-	mkdir -p $(METAL1_FIGURES)/bad
-	$(PYTHON_EXE) tests/cases/gds_extra_shape.py $(METAL1_RESULTS)/6_final.gds $(METAL1_FIGURES)/bad/extra_m8.gds 80 0
-	! $(PYTHON_EXE) eco/gds_layers.py $(RESULTS)/6_final.gds $(METAL1_FIGURES)/bad/extra_m8.gds --lyp $(METAL1_LYP) \
-		--allow $(METAL1_LAYERS) > $(METAL1_FIGURES)/bad/gds_layers.txt
-	grep "| M8 drawing .* FAIL |" $(METAL1_FIGURES)/bad/gds_layers.txt
-
-metal1-def-bad:
-	mkdir -p $(METAL1_FIGURES)/bad
-	python3 tests/cases/def_moved_component.py $(METAL1_RESULTS)/6_final.def $(METAL1_FIGURES)/bad/moved.def
-	! python3 eco/def_nets.py $(RESULTS)/6_final.def $(METAL1_FIGURES)/bad/moved.def \
-		--touched $(METAL1_RESULTS)/metal1_routed_nets.txt > $(METAL1_FIGURES)/bad/def_nets.txt
-	grep "def_nets: .* 1 changed" $(METAL1_FIGURES)/bad/def_nets.txt
-
-metal1-signoff: metal1
-	status=0; \
-	$(MAKE) --no-print-directory metal1-checks > $(WORK)/metal1_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/holme_ibp_metal1.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/holme_ibp_metal1 \
-		|| status=1; \
-	wait $$checks || status=1; \
-	cat $(WORK)/metal1_checks.log; \
-	exit $$status
-
-# the project's checks on release 1.4's database, with its sources
-SNAPSHOT_FIX_CHECKS = $(MAKE) --no-print-directory FLOW_VARIANT=snapshot_fix RTL="$(SNAPSHOT_FIX_RTL)" \
-	BENCH_SOURCES="$(SNAPSHOT_FIX_SRC)/model/ibp_model.sv $(SNAPSHOT_FIX_SRC)/tb/holme_ibp_tb.sv" \
-	XCHECK_TB=$(SNAPSHOT_FIX_SRC)/tb/holme_ibp_xcheck_tb.sv XCHECK_DIR=build/xcheck-snapshot-fix \
-	PLACED_DB=$(RESULTS)/3_place.odb FIGURES=$(WORK)/snapshot_fix/figures VIEWS=$(WORK)/snapshot_fix/views \
-	SIM_DIR=build/scan_helper/snapshot_fix
-
-snapshot-fix-checks: snapshot-fix
-	status=0; \
-	$(SNAPSHOT_FIX_CHECKS) project-checks || status=1; \
-	for check in snapshot-fix-layers snapshot-fix-layers-bad snapshot-fix-def-bad; do \
-		$(MAKE) --no-print-directory $$check || { status=1; echo "snapshot-fix-checks: $$check FAILED"; }; \
-	done; \
-	exit $$status
-
-# Release 1.3 against release 1.4: every component, pin and supply wire as
-# before, and no rerouted net outside the route's list. Against the GDS of
-# release 1.3 and of release 1.2, only the signal routing layers may differ.
-SNAPSHOT_FIX_FIGURES = $(WORK)/snapshot_fix/figures
-
-snapshot-fix-layers:
-	mkdir -p $(SNAPSHOT_FIX_FIGURES)
-	status=0; \
-	python3 eco/def_nets.py $(METAL1_RESULTS)/6_final.def $(SNAPSHOT_FIX_RESULTS)/6_final.def \
-		--touched $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_routed_nets.txt > $(SNAPSHOT_FIX_FIGURES)/def_nets.txt || status=1; \
-	cat $(SNAPSHOT_FIX_FIGURES)/def_nets.txt; \
-	for before in metal1 base; do \
-		$(PYTHON_EXE) eco/gds_layers.py $(WORK)/results/asap7/holme_ibp/$$before/6_final.gds $(SNAPSHOT_FIX_RESULTS)/6_final.gds \
-			--lyp $(METAL1_LYP) --allow $(METAL1_LAYERS) > $(SNAPSHOT_FIX_FIGURES)/gds_layers_$$before.txt || status=1; \
-		echo "against the $$before variant:"; \
-		cat $(SNAPSHOT_FIX_FIGURES)/gds_layers_$$before.txt; \
-	done; \
-	exit $$status
-
-# an extra M8 rectangle in the GDS and one moved cell in the DEF must each fail
-snapshot-fix-layers-bad:
-	mkdir -p $(SNAPSHOT_FIX_FIGURES)/bad
-	$(PYTHON_EXE) tests/cases/gds_extra_shape.py $(SNAPSHOT_FIX_RESULTS)/6_final.gds $(SNAPSHOT_FIX_FIGURES)/bad/extra_m8.gds 80 0
-	! $(PYTHON_EXE) eco/gds_layers.py $(METAL1_RESULTS)/6_final.gds $(SNAPSHOT_FIX_FIGURES)/bad/extra_m8.gds --lyp $(METAL1_LYP) \
-		--allow $(METAL1_LAYERS) > $(SNAPSHOT_FIX_FIGURES)/bad/gds_layers.txt
-	grep "| M8 drawing .* FAIL |" $(SNAPSHOT_FIX_FIGURES)/bad/gds_layers.txt
-
-snapshot-fix-def-bad:
-	mkdir -p $(SNAPSHOT_FIX_FIGURES)/bad
-	python3 tests/cases/def_moved_component.py $(SNAPSHOT_FIX_RESULTS)/6_final.def $(SNAPSHOT_FIX_FIGURES)/bad/moved.def
-	! python3 eco/def_nets.py $(METAL1_RESULTS)/6_final.def $(SNAPSHOT_FIX_FIGURES)/bad/moved.def \
-		--touched $(SNAPSHOT_FIX_RESULTS)/snapshot_fix_routed_nets.txt > $(SNAPSHOT_FIX_FIGURES)/bad/def_nets.txt
-	grep "def_nets: .* 1 changed" $(SNAPSHOT_FIX_FIGURES)/bad/def_nets.txt
-
-snapshot-fix-signoff: snapshot-fix
-	status=0; \
-	$(MAKE) --no-print-directory snapshot-fix-checks > $(WORK)/snapshot_fix_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/holme_ibp_snapshot_fix.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
-		--out build/signoff/holme_ibp_snapshot_fix || status=1; \
-	wait $$checks || status=1; \
-	cat $(WORK)/snapshot_fix_checks.log; \
-	exit $$status
-
-# Each change is built on the one before. Release 1.3's is built beside the
-# base sign-off, release 1.4's beside release 1.3's sign-off and checks, and
-# release 1.4's sign-off and checks come last. A sign-off whose change did not
-# build is not run, and counts as failed.
-.PHONY: changes-signoff
-changes-signoff:
-	rm -f $(WORK)/metal1_signoff.log $(WORK)/snapshot_fix_signoff.log
-	status=0; \
-	if $(MAKE) --no-print-directory metal1 > $(WORK)/metal1_signoff.log 2>&1; then \
-		$(MAKE) --no-print-directory snapshot-fix > $(WORK)/snapshot_fix_signoff.log 2>&1 & change=$$!; \
-		$(MAKE) --no-print-directory metal1-signoff >> $(WORK)/metal1_signoff.log 2>&1 || status=1; \
-		if wait $$change; then \
-			$(MAKE) --no-print-directory snapshot-fix-signoff >> $(WORK)/snapshot_fix_signoff.log 2>&1 || status=1; \
-		else \
-			status=1; echo "changes-signoff: snapshot-fix did not build, its sign-off and checks were not run"; \
-		fi; \
-	else \
-		status=1; echo "changes-signoff: metal1 did not build, neither change was signed off"; \
-	fi; \
-	exit $$status

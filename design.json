@@ -45,7 +45,7 @@
       "+test=workload",
       "+test=full_rate",
       "+test=redirect,records",
-      "+test=reset,resets",
+      "+test=reset,resets,control_resets",
       "+test=update,stale,throttle,aging",
       "+test=prefetch,ring",
       "+test=mbist,tap",

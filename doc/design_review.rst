@@ -242,11 +242,12 @@ written. Row 5 is a fault of release 1.2 that release 1.3 does not mend.
      - The specification gives the window from the assertion to 8 ``clk_core`` plus 4 ``ring_clk`` cycles after release.
      - bench ``reset,resets``, ``ring_rst_n`` alone, the change placed inside the window in both rounds
 
-Release 1.4 change
-------------------
+Release 1.4
+-----------
 
-Before the change was routed, the specification of the snapshot handshake, the RTL patch and the plan of the change
-(runs/snapshot_fix_change.rst) went to a reviewer who had no part in them. It worked the cases through them, by hand and
+Release 1.4 was first planned as a second metal-only change that mended only the snapshot handshake. Before that change
+was routed, the specification of the handshake, the RTL patch and the plan of the change (runs/snapshot_fix_change.rst)
+went to a reviewer who had no part in them. It worked the cases through them, by hand and
 in a zero-delay simulation of the ring node with the clock phase and the reset times swept, and checked the gate mapping
 against release 1.3's routed netlist. Rows 1 to 5 are its findings. Its sweeps were then run again on the fixed RTL, about
 416,000 runs, which showed no handshake failure and found rows 6 to 8 in the specification. The reviewer ran no gate-level simulation, timing
@@ -281,9 +282,9 @@ or extraction, and judged metastability from the clock periods alone.
      - ``rst_n`` clears the snapshot copy at a ``clk_core`` edge that is not aligned to ``ring_clk``, and nothing qualifies
        that clear, so a ``COUNT`` read in the cycle in which ``rst_n`` falls can take a mix of old and cleared bits.
      - low
-     - Not mended, because a fix needs logic on 480 registers. The specification gives such a read as undefined, and the
-       crossing's reason in the change's sign-off configuration names it.
-     - the specification's reset table, and no test
+     - Mended in release 1.4's new layout: only the ring reset, through its ``clk_core`` synchronizer, clears the copy, and
+       the ring reads nothing while it is in reset. The core reset leaves the copy alone (row 12 gives what remains).
+     - bench ``snapshot_core,snapshot_cycles``, ``COUNT`` read through ``rst_n``
    * - 4
      - The plan said that every new path ran from a ring node flop through at most three gates, while one starts at the
        ``ring_in_addr`` inputs and the pending bit runs on through the read multiplexer.
@@ -315,3 +316,63 @@ or extraction, and judged metastability from the clock periods alone.
      - The reset table asks for ``ring_rst_n`` over at least two ``ring_clk`` rising edges at power-up with ``clk_core``
        running.
      - the four-state check, whose resets are longer than that
+
+Release 1.4 then mends two more faults of the earlier releases in the RTL and is laid out anew: the ``clk_core`` copy of
+``CONTROL`` took the core reset, so a write during that reset was lost and after any core reset the block acted on another
+setting than the one ``CONTROL`` read, and ``MBIST_STATUS`` could read ``running`` and ``done`` together. With row 3, the
+copies of ``CONTROL`` and of the snapshot take the ring reset alone. The mends, their specification and the constraints
+went to a second reviewer who had no part in them, who worked the cases through the RTL by hand and in small zero-delay
+Icarus and Verilator runs of the ring node and the TAP, before the layout was made. Rows 9 to 14 are its findings. It did
+not run timing, a placed netlist, the scan simulation or the crossing check, and judged metastability from the clock
+periods and the structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - The ring reset's first ``clk_core`` synchronizer cleared asynchronously, so ``ring_rst_n`` reached the core copy of
+       ``CONTROL`` at any phase of ``clk_core``. With ``CONTROL`` at 0x0834 and retires flowing, a fall inside an edge's
+       window let each of bits 0 and 7:4 keep its value, take the reset value or go metastable for a cycle, so an update could
+       allocate with a setting that was neither.
+     - medium
+     - The synchronizer is a plain two-flop one, so the copies assert and release the ring reset on ``clk_core`` edges,
+       at the third or fourth edge after ``ring_rst_n`` falls.
+     - the sign-off's crossing check; the bench's ring reset cases for the value taken. No simulation shows the
+       metastability itself
+   * - 10
+     - The asynchronous synchronizer's flops would have been on no scan chain and outside the scan check's exempt list, so
+       ``make scan-sim`` would have failed.
+     - medium
+     - The plain synchronizer's flops are scan flops on the chains like the other synchronizers.
+     - ``make scan-sim`` in the rebuild
+   * - 11
+     - The *Snapshots* row for a request whose first copy was made before ``rst_n`` fell left out the second copy, which is
+       kept when it was made before the fall.
+     - low
+     - The row names the second copy.
+     - bench ``snapshot_core,snapshot_cycles``
+   * - 12
+     - ``rst_n`` asserts asynchronously, so a snapshot copy whose edge meets its fall can take a mix of old and new bits, and
+       no longer cleared by the core reset, the mix stays until the next snapshot.
+     - low
+     - Not mended. The *Snapshots* table gives such a copy as undefined until the next snapshot.
+     - the specification, and no test
+   * - 13
+     - The bench, the model and the test document still expected the core copy and the snapshot to take the core reset,
+       and applied a ring reset shorter than two ``ring_clk`` edges.
+     - low
+     - The model, the runs and the test document follow the new reset table.
+     - bench
+   * - 14
+     - The status read after ``rst_n`` was given as not valid without a window, while the synchronized ``done`` stays set
+       for up to three ``tck`` edges after the clear, so a short core reset with ``start`` set could read a clean pass of a
+       run that had only restarted.
+     - low
+     - The production test gives the window, from the fall of ``rst_n`` to the third rising edge of ``tck`` after it.
+     - the specification, and no test

@@ -305,12 +305,14 @@ Resets
 ------
 
 Each of the three resets is asserted asynchronously and can be asserted and released alone, in any order. No order between
-them is required at power-up or later. Their effect on the other domains is specified under Reset in :doc:`interface`.
+them is required at power-up or later, but each must be asserted at power-up: ``trst_n`` asserted or held low, since the TAP's
+flops have no other reset. Their effect on the other domains is specified under Reset in :doc:`interface`.
 
 - ``rst_n`` is released on the second ``clk_core`` edge after it rises. The initialization sweep then takes 256 cycles, and
   only after it do ``fe_ready``, ``fe_redirect_ready`` and ``rt_ready`` rise. ``clk_core`` must run for the release to happen.
-- ``ring_rst_n`` is released on the second ``ring_clk`` edge. Packets that arrive during the reset are lost, those for other
-  nodes included, so the ring must carry no packet through the node until the release.
+- ``ring_rst_n`` is released on the second ``ring_clk`` edge. It must stay asserted over at least two ``ring_clk`` rising
+  edges while ``clk_core`` runs. Packets that arrive during the reset are lost, those for other nodes included, so the ring
+  must carry no packet through the node until the release.
 - ``trst_n`` puts the TAP in Test-Logic-Reset at once. It may be held low throughout functional use. Asserted while MBIST runs,
   it stops MBIST, and the sweep runs before the readies rise again.
 
@@ -582,8 +584,9 @@ design's own registers do, and one with an enable holds its value through an AO2
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A change is made on the base variant's routed database (``6_final.odb``) in a flow variant of its own. No tool computes the
-patch. The changed RTL is synthesized, and its new logic is mapped by hand onto spares in the clusters nearest the cells that
+A change is made on a released routed database (``6_final.odb``) in a flow variant of its own. No tool computes the
+patch. Release 1.3 was made this way on release 1.2's database, with the scripts that stay in ``eco/`` and run at commit
+b8f93ca (``make metal1``); release 1.4 is a new layout, and every spare in it is unused. The changed RTL is synthesized, and its new logic is mapped by hand onto spares in the clusters nearest the cells that
 it touches. Every cell keeps its master and its place, and no cell is added or removed, so the base layers stay as they are
 and only vias and routing metal change. Release 1.3's change (``make metal1``) takes these steps:
 
@@ -608,134 +611,33 @@ run r16's build first, and then in run r18, the clean rebuild of release 1.3 (ru
 found corner spacing violations against them, which the detailed route does not check against special wiring. Held as FIXED
 wiring, the route took four rounds, releasing three scan-enable nets, and the result passed the change's sign-off.
 
-Release 1.3 change
-------------------
+Errata of releases 1.0 to 1.3
+-----------------------------
 
-Release 1.3 adds ``CONTROL.prefetch_conf0_only`` (bit 12, see :doc:`interface`) to release 1.2 on spare cells, in the metal and
-via layers of release 1.2's routed database. The changed RTL is release 1.2's with ``control_q``, the core copy and the
-``control`` bus one bit wider, bit 12 on the read path, and one more term in the prefetch candidate's condition
-(``eco/metal1.patch``). ``eco/metal1_change.tcl`` makes the change (``make metal1``), and ``signoff/holme_ibp_metal1.toml``
-signs it off against the changed RTL.
+Releases 1.0 to 1.3 carry three faults that release 1.4 mends. Each is described with what software or a tester can do on
+those releases.
 
-.. list-table:: Spares used
-   :header-rows: 1
-   :widths: 16 30 54
+``CONTROL`` through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Cluster
-     - Spares
-     - Function
-   * - ``ring1``
-     - ``flop_0``, ``nand2_0``, ``oai21_0``, ``inv_0``, ``nor2_0``
-     - Ring copy of bit 12 (``ring_clk``). D is ``ring_reset_n & (control_write ? ring_in_data[12] : q)``, made from the
-       same inverted write enable (``_39930_``) and synchronized ring reset (``_39400_``) as ``control_q[11:0]``
-   * - ``ring1``
-     - ``inv_1``, ``ao22_0``
-     - Readback. The ring copy's true value is ORed, under the CONTROL read select (``_20058_``), into the next state of
-       ``ring_out_data[12]``, whose old logic gives 0 on a CONTROL read
-   * - ``prefetch2``
-     - ``flop_0``, ``nand2_0``, ``oai21_0``, ``inv_0``, ``nor2_0``
-     - Core copy of bit 12 (``clk_core``). D is ``core_reset_n & (load ? ring copy : q)``, with the inverted load
-       (``_41082_``, the XNOR of ``u_config_sync.q`` and ``config_seen_q``) and the core reset (``net9927``) that the core
-       copies of bits 0 to 11 use
-   * - ``lookup0``
-     - ``inv_0``, ``oai21_0``, ``inv_1``
-     - Candidate gate. The next state of ``candidate_valid`` becomes ``old & !(core copy & conf0)``, where conf0 is the next
-       state of ``pr_conf[0]``, which equals the provider's confidence bit 0 whenever a candidate can be made, since both
-       need a hit
+The core reset returns the ``clk_core`` copy of ``CONTROL`` to its reset value, while the ring node keeps the written value.
+After any core reset, ``CONTROL`` reads the written value but the block acts on ``0x0000_08C7`` (release 1.3's bit 12 included),
+and a ``CONTROL`` write taken while ``rst_n`` is asserted never reaches the core. Software must write ``CONTROL`` again after
+every core reset, once ``fe_ready`` is high, with the value it wants, and count the change from that write as specified under
+Register ring in :doc:`interface`.
 
-.. list-table:: Spares after release 1.3
-   :header-rows: 1
+MBIST status
+~~~~~~~~~~~~
 
-   * - Function
-     - In all
-     - Used by release 1.3
-     - Left
-   * - ``inv``
-     - 68
-     - 5 (``ring1`` both, ``prefetch2`` ``inv_0``, ``lookup0`` both)
-     - 63
-   * - ``nand2``
-     - 68
-     - 2 (``ring1`` and ``prefetch2`` ``nand2_0``)
-     - 66
-   * - ``nor2``
-     - 68
-     - 2 (``ring1`` and ``prefetch2`` ``nor2_0``)
-     - 66
-   * - ``oai21``
-     - 34
-     - 3 (``ring1``, ``prefetch2``, ``lookup0``)
-     - 31
-   * - ``ao22``
-     - 34
-     - 1 (``ring1``)
-     - 33
-   * - ``buf``, ``aoi21``, ``aoi22``, ``oai22``, ``xor2``
-     - 34 each
-     - none
-     - 34 each
-   * - ``flop``
-     - 46
-     - 2 (``ring1`` ``flop_0`` on ``ring_clk``, ``prefetch2`` ``flop_0`` on ``clk_core``)
-     - 44, of which 5 on ``ring_clk``
-   * - ``tie``
-     - 68
-     - none (the used spares' inputs left them)
-     - 68
+``running`` and ``done`` are synchronized into ``tck`` as two independent bits, so a status read near the end of a run can
+return ``0x800001`` on a clean pass, or ``running`` set beside any failure word. A tester must treat a word with bits 23 and 0
+both set as not yet done and read the status again, and judge the run only on a word with bit 23 clear and bit 0 set.
 
-The used spares are drawn in magenta in ``runs/holme_ibp_metal1_layout.png``. ``ring1`` and ``prefetch2`` each keep their
-second register (``flop_1``), and ``ring1`` keeps no inverter, so a later change to the ring node's registers with inverted
-outputs takes its inverters from ``ring0`` or ``ring2``.
+Snapshots
+~~~~~~~~~
 
-The spare registers have QN outputs alone, so each register's true value is taken through an inverter or used inverted. Both
-stay on their scan chains, with SI, SE and the QN connection to the next chain element unchanged, so the chains keep their
-lengths and order and the scan chain description does not change. They take no asynchronous reset, like the registers that they
-stand beside. The ring copy crosses to ``clk_core`` as the other bits do, held while the synchronized toggle crosses, and the
-core copy loads it only on the toggle's change.
-
-Timing of the new paths, func mode, on the extracted routes of the second trial on a copy of run r16's build (the other
-nets held as FIXED wiring, runs/metal1_change.rst), whose routed DEF has the same bytes as run r18's, worst path through
-each endpoint:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Endpoint
-     - Check
-     - Setup at SS, ps
-     - Hold at FF, ps
-   * - ring copy (``spare_ring1_flop_0``)
-     - ``ring_clk``
-     - +1,762.7
-     - +38.2
-   * - ``ring_out_data[12]``
-     - 1,111 ps maximum delay from ``clk_core``, ``ring_clk``
-     - +527.8, +1,578.0
-     - +55.9
-   * - core copy (``spare_prefetch2_flop_0``)
-     - 1,111 ps maximum delay from the ring copy, ``clk_core``
-     - +910.2, +572.6
-     - +66.9
-   * - ``candidate_valid``
-     - ``clk_core``
-     - +63.2
-     - +96.2
-   * - ``pr_conf[0]``, a port register
-     - ``clk_core``
-     - +233.9
-     - +89.1
-
-The candidate's path is the only tight one, +63.2 ps against +157.2 ps in release 1.2 (+52.2 ps in the first trial). Its next state and ``pr_conf[0]``'s
-come from the provider selection at (117, 100) and (156, 120) um, the gate stands in ``lookup0`` at (111, 103) um, and the
-gate's last inverter drives the 60 um wire down to ``candidate_valid`` at (117.5, 40.6) um, which the AND4 drove before. On
-placement estimates, before the route, the change script read +59.8 ps there.
-
-Snapshot erratum of releases 1.2 and 1.3
-----------------------------------------
-
-In releases 1.2 and 1.3 the snapshot request and its acknowledge are toggles, and the core reset clears the acknowledge
-(runs/snapshot_fix_change.rst). This has three effects that software can see:
+The snapshot request and its acknowledge are toggles, and the core reset clears the acknowledge and the snapshot
+(runs/snapshot_fix_change.rst). This has four effects that software can see:
 
 * After an odd number of completed snapshots, a core reset makes ``SNAPSHOT`` read 1 with no write, and a snapshot of
   the cleared counters is made after the reset.
@@ -743,11 +645,12 @@ In releases 1.2 and 1.3 the snapshot request and its acknowledge are toggles, an
   falls is lost, and ``SNAPSHOT`` reads 0 at once.
 * A ``ring_rst_n`` while a request is pending can drop the request, or copy the counters again on every lap of the
   handshake while the ring reset is held.
+* A ``COUNT`` read in the ``ring_clk`` cycle in which ``rst_n`` falls, or in the next, can return a mix of the old
+  snapshot and zero.
 
-Software can avoid all three on these releases. It must not write ``SNAPSHOT`` while ``rst_n`` is asserted or in the
+Software can avoid all four. It must not write ``SNAPSHOT`` or read ``COUNT`` while ``rst_n`` is asserted or in the
 8 ``ring_clk`` cycles after it falls, and after a core reset it must read ``SNAPSHOT`` until it reads 0 before the next
-request. It must wait for ``SNAPSHOT`` to read 0 before it asserts ``ring_rst_n``. Release 1.4 has none of the three
-effects.
+request. It must wait for ``SNAPSHOT`` to read 0 before it asserts ``ring_rst_n``.
 
 Known limits
 ------------

@@ -239,7 +239,8 @@ kind. It has two parts, both zero after reset:
 
 - the path history ``P[63:0]``, bit 0 newest. A shift makes it ``{P[61:0], fe_pc[3:2] ^ fe_pc[5:4]}``.
 - the call stack, sixteen 10-bit entries ``E0`` (innermost) to ``E15``. A push moves every entry one place outward, dropping
-  ``E15``, and sets ``E0`` to ``fold(fe_pc[47:2], 10)``, the hash of the call's return address. A pop moves every entry one place
+  ``E15``, and sets ``E0`` to ``fold(fe_pc[47:2], 10)``, a hash of the call's own address, which stands for its return address. A
+  pop moves every entry one place
   inward and sets ``E15`` to zero. Entries beyond the live depth are zero, so a pop of an empty stack changes nothing.
 
 ``fold(x, w)`` splits ``x`` into ``w``-bit chunks from bit 0 upward, pads the last chunk with zeros, and XORs the chunks.
@@ -319,7 +320,8 @@ Timing of table reads
 A lookup presents its address to the macros in its P1 cycle, the cycle after it was accepted, and is answered three cycles
 later. A redirect reads them in its own P1 cycle, two cycles
 after it was accepted or later (see `Redirect`_). The update of a retire accepted in cycle *t* writes the macros in cycle *t* + 2.
-A read in cycle *t* + 3 or later sees the write, and a read in cycle *t* + 1 or earlier does not. No read happens in cycle *t* + 2.
+A read in cycle *t* + 3 or later sees the write, and a read in cycle *t* + 1 or earlier does not. No read happens in cycle *t* + 2,
+also after a retire that is dropped.
 
 Redirect
 --------
@@ -376,7 +378,8 @@ Records are allocated in order at positions 0 to 31 and wrap. A lookup of an ind
 is accepted, and a redirect of an indirect kind in its P1 cycle. At most 31 are allocated at once, so a position is never
 ambiguous. A record is live from the cycle of its lookup's answer until it is retired or cut, so a retire may be presented in the answer's own cycle. A retire whose ``rt_record`` is not
 the oldest allocated record, or whose record is not yet live, is accepted and dropped, and the bad-retire counter is
-incremented. Otherwise the record is freed and the update below is made.
+incremented. Otherwise the record is freed and the update below is made. A retire frees its record in the cycle in which it is
+accepted.
 
 A record holds, from its lookup: the index and tag of each table, whether there was a provider, the provider's table, way,
 confidence and useful bit, the useful bits of all ten ways read, the predicted target, whether the alternate's target differed
@@ -421,7 +424,7 @@ Allocation, on a misprediction, when allocation is enabled (``CONTROL.allocate``
 4. If none has such a way, each remaining table's 4-bit blocked count is incremented, saturating at 15. When useful aging is
    enabled (``CONTROL.aging``) and a remaining table's blocked count is at or above ``CONTROL.blocked``, the lowest such table
    takes the allocation in the way given by bit 0 of its index, and its blocked count is cleared. Otherwise the blocked-allocation
-   counter is incremented and nothing is allocated.
+   counter is incremented and nothing is allocated. The counter is also incremented when no table remains.
 5. The allocated word is ``{tag, T, confidence 0, useful 0}`` with the table's tag from the record. The allocation counter is
    incremented.
 
@@ -444,11 +447,12 @@ Prefetch
 For every answered lookup of an indirect kind whose provider's confidence is 0 or 1, and which has an alternate whose target lies
 in another 64-byte line than the provider's, the alternate's line (target bits 47:6) is a prefetch candidate, when prefetch is
 enabled (``CONTROL.prefetch``). With ``CONTROL.prefetch_conf0_only`` set, a provider of confidence 1 makes no candidate, and
-only confidence 0 does. Candidates are taken in order of their lookups:
+only confidence 0 does. A redirect makes no candidate. Candidates are taken in order of their lookups:
 
 1. A candidate equal to one of the last 16 lines queued is dropped and the filtered counter is incremented. The filter remembers a
    line from the moment it is queued, not when it is sent.
-2. Otherwise, if four lines wait in the queue, the candidate is dropped and the queue-full counter is incremented.
+2. Otherwise, if four lines wait in the queue, the candidate is dropped and the queue-full counter is incremented. A line that
+   leaves in the cycle in which the candidate is taken still counts among the four.
 3. Otherwise it is queued and enters the filter, replacing the oldest of the 16.
 
 ``pf_valid`` is high while the queue holds a line, with the oldest in ``pf_line``. A line leaves when ``pf_ready`` is high, and
@@ -474,20 +478,24 @@ Reset
    * - ``rst_n``
      - Asserted at once, released on the second ``clk_core`` edge after ``rst_n`` rises. ``fe_ready``, ``fe_redirect_ready``,
        ``rt_ready``, ``pr_valid`` and ``pf_valid`` go low as ``rst_n`` falls. History, checkpoints, records, pipeline, prefetch
-       queue and filter, misprediction and blocked counts, event counters and their snapshot are cleared, the core copy of
-       ``CONTROL`` returns to its reset value, and a running MBIST stops. After release the sweep runs, then the readies rise.
-     - The fill bus passes as usual. The ring node keeps its registers, and a snapshot requested before or during the reset
-       completes after it (see `Snapshots`_). The TAP keeps its state. If ``MBIST_CTRL.start`` is still set, MBIST starts again
-       after the reset.
+       queue and filter, misprediction and blocked counts and the event counters are cleared, and a running MBIST stops. After
+       release the sweep runs, then the readies rise.
+     - The fill bus passes as usual. The ring node keeps working and keeps its registers, among them the ``clk_core`` copies of
+       ``CONTROL`` and of the snapshot. A ``CONTROL`` write taken during the reset reaches the core copy as at any other time,
+       so after the reset the block acts on the value that ``CONTROL`` reads. A snapshot requested before or during the reset
+       completes after it (see `Snapshots`_). The TAP keeps its state. If ``MBIST_CTRL.start`` is still set, MBIST starts
+       again after the reset.
    * - ``ring_rst_n``
-     - Asserted at once, released on the second ``ring_clk`` edge. ``ring_out_valid`` is low and packets arriving meanwhile are
-       lost. At power-up it must stay asserted over at least two ``ring_clk`` rising edges while ``clk_core`` runs, so that
-       the snapshot handshake starts known. ``CONTROL`` returns to its reset value. A pending snapshot request is taken down, and the snapshot is still made
-       (see `Snapshots`_). The ``COUNT`` registers keep the last snapshot, which lives in ``clk_core``.
-     - The core copy of ``CONTROL`` takes the reset value at some point from the assertion to 8 ``clk_core`` cycles plus 4
-       ``ring_clk`` cycles after release. Prediction goes on.
+     - Asserted at once, released on the second ``ring_clk`` edge. It must stay asserted over at least two ``ring_clk`` rising
+       edges while ``clk_core`` runs. ``ring_out_valid`` is low and packets arriving meanwhile are lost. ``CONTROL`` returns to
+       its reset value, a pending snapshot request is taken down without a snapshot, and the ``COUNT`` registers read zero
+       until the next snapshot (see `Snapshots`_).
+     - The ``clk_core`` copies of ``CONTROL`` and of the snapshot take the ring reset through a two-flop synchronizer in
+       ``clk_core``, which asserts and releases it on ``clk_core`` edges. The core copy of ``CONTROL`` takes the reset value,
+       and the snapshot is cleared, at the third or fourth ``clk_core`` edge after ``ring_rst_n`` falls. Prediction goes on.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset at once, with ``IDCODE`` in the instruction register and ``MBIST_CTRL.start`` clear.
+       At power-up it must be asserted, or held low.
      - A running MBIST stops, the sweep runs, then the readies rise. The status reads zero at the next run.
 
 While ``test_mode`` is high the reset synchronizers are bypassed and the resets follow ``rst_n`` and ``ring_rst_n`` directly.
@@ -536,7 +544,9 @@ Addresses count 32-bit registers. Unused bits read as zero.
      - the event counters as of the last completed snapshot
 
 ``CONTROL`` reaches ``clk_core`` through a synchronized toggle, within 8 ``clk_core`` cycles plus 4 ``ring_clk`` cycles after the
-write packet leaves the node, and all of its bits change in the same ``clk_core`` cycle. A lookup answered in cycle *n*
+write packet leaves the node, and all of its bits change in the same ``clk_core`` cycle. This holds while ``rst_n`` is asserted
+too, since the core copy takes only the ring reset. The core copy is loaded only from ``CONTROL`` as it stands when the toggle
+arrives, and a write changes both in the same ``ring_clk`` edge. A lookup answered in cycle *n*
 (``pr_valid`` high) follows the core copy held in cycle *n* - 1. So every lookup answered before the write packet leaves the
 node follows the old value, every lookup answered more than 9 ``clk_core`` cycles plus 4 ``ring_clk`` cycles after it follows
 the new value, and the lookups answered in between change over once, in the order of their answers.
@@ -563,7 +573,7 @@ Event counters, 32 bits, wrapping, in ``clk_core``:
    * - 6
      - allocations with a table skipped by its misprediction counter
    * - 7
-     - lookups that read a word with bad parity
+     - lookups that read a word with bad parity, squashed ones included. A redirect's read is not counted
    * - 8
      - redirects accepted
    * - 9
@@ -581,9 +591,6 @@ Event counters, 32 bits, wrapping, in ``clk_core``:
 
 Snapshots
 ~~~~~~~~~
-
-This section holds from release 1.4. Releases 1.2 and 1.3 can lose a request around ``rst_n`` and can drop or repeat a snapshot
-around ``ring_rst_n``. The integration notes give the erratum.
 
 A ``SNAPSHOT`` write that is taken while ``SNAPSHOT`` reads 0 raises a request, and ``SNAPSHOT`` reads 1 from the next
 ``ring_clk`` cycle until the request has ended. A write that is taken while it reads 1 has no effect. The request crosses to
@@ -620,30 +627,31 @@ No reset raises a request, so ``SNAPSHOT`` reads 1 only after a write. Through t
        which the core reset is released (the second ``clk_core`` edge after ``rst_n`` rises), the first copy is made in
        *R* or *R* + 1 and the copy for ``COUNT`` in *R* + 3 or *R* + 4, each one cycle later where a synchronizer resolves
        late. ``SNAPSHOT`` reads 1 through *R* + 4 and reads 0 again from *R* + 5 or *R* + 6, and by *R* + 8 at the latest.
-       ``COUNT`` returns counters copied after the release. A request whose first copy was made before ``rst_n`` fell ends within the cycles of the table above, and
-       ``COUNT`` then returns zero or counters copied after the release.
-   * - ``COUNT`` read as ``rst_n`` falls
-     - The reset clears the copy at a ``clk_core`` edge that is not aligned to ``ring_clk``, so a ``COUNT`` read in the
-       ``ring_clk`` cycle in which ``rst_n`` falls, or in the next, returns an undefined value. Later reads return zero until
-       the next copy.
+       ``COUNT`` returns counters copied after the release. A request whose first copy was made before ``rst_n`` fell ends
+       within the cycles of the table above, and ``COUNT`` then returns that first copy, the second copy where it was made
+       before ``rst_n`` fell, or counters copied after the release.
+   * - ``COUNT`` read during ``rst_n``
+     - The core reset leaves the copy alone, so ``COUNT`` returns the last copy before, during and after the reset. A copy
+       whose ``clk_core`` edge meets the fall of ``rst_n`` is undefined until the next snapshot, because the reset is
+       asserted asynchronously.
    * - ``ring_rst_n`` while a request is pending
-     - The ring reset takes the request down at its first ``ring_clk`` edge. Since a request stands for at least one
-       ``ring_clk`` cycle, ``clk_core`` sees it rise and fall and copies the counters as for a normal request, unless ``rst_n``
-       is asserted at the time. ``SNAPSHOT`` can read 1 in the first 3 cycles after the ring reset is released, while the
-       acknowledge returns, and a write taken then has no effect.
+     - The ring reset takes the request down at its first ``ring_clk`` edge and clears the copy. Its ``clk_core`` synchronizer
+       clears any copy made as the end of the request crosses and holds the copy clear until after it, because
+       ``ring_rst_n`` stays asserted over two ``ring_clk`` edges, so ``COUNT`` reads zero until the next snapshot. ``SNAPSHOT`` can read 1 in the
+       first 3 cycles after the ring reset is released, while the acknowledge returns, and a write taken then has no effect.
    * - both resets
-     - A request that the ring reset takes down while the core reset is asserted ends, and ``COUNT`` returns zero or
-       counters copied after the core reset's release, when ``clk_core`` still sees the request after it.
+     - As for the ring reset alone: the request ends without a copy and ``COUNT`` reads zero until the next snapshot.
    * - first cycle after a reset
      - A ``SNAPSHOT`` write follows the rules above. A ``COUNT`` read returns zero while ``SNAPSHOT`` reads 1, zero after
-       ``rst_n`` until the next copy, and otherwise the last copy.
+       ``ring_rst_n`` until the next copy, and otherwise the last copy.
 
 Test access port
 ----------------
 
 An IEEE 1149.1 controller with a 4-bit instruction register, which captures ``0b0001``. ``tdo`` comes from a register clocked on
 the rising edge of ``tck`` and is low outside the Shift-IR and Shift-DR states. Test-Logic-Reset, whether reached through
-``trst_n`` or through five ``tck`` cycles with ``tms`` high, loads ``IDCODE`` and clears ``MBIST_CTRL.start``. The falling-edge retiming that the standard asks
+``trst_n`` or through five ``tck`` cycles with ``tms`` high, loads ``IDCODE`` and clears ``MBIST_CTRL.start``. Reached through
+``tms``, it loads ``IDCODE`` and clears ``start`` at the first rising edge of ``tck`` in that state. The falling-edge retiming that the standard asks
 at a device pin is done by the chip-level TAP, since this TAP sits on the core's internal TAP chain. The block has no boundary
 register, so every code not listed selects ``BYPASS``.
 

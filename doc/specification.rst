@@ -351,15 +351,13 @@ output's clock-to-output and the tree's arcs of each model with the block's own 
 Releases
 --------
 
-Release 1.2 is the routed design that ``make`` builds from the RTL in ``rtl/``. Release 1.3 adds ``CONTROL.prefetch_conf0_only``
-(bit 12), which keeps providers of confidence 1 from making prefetch candidates (:doc:`interface`, sections *Prefetch* and
-*Register ring*). It is made on spare cells of release 1.2's routed database, in the metal and via layers alone, and its RTL
-is release 1.2's with ``eco/metal1.patch`` applied. The ring copy of the bit, its readback and its core copy follow bits 0 to
-11 of ``CONTROL``, so the crossing, the resets and the readback work as for the other bits. Where the spares stand and which
-nets were routed again is given in :doc:`integration`, section *Release 1.3 change*.
-
-Release 1.4 mends the snapshot handshake through the resets. Its request becomes a level that the acknowledge's return
-takes down, in place of a toggle, so that a request is neither lost nor raised by a reset in either domain
-(:doc:`interface`, section *Snapshots*). It is made on spare cells of release 1.3's routed database, again in the metal
-and via layers alone, and its RTL is release 1.3's with ``eco/snapshot_fix.patch`` applied. Releases 1.2 and 1.3 carry the
-fault, which :doc:`integration` gives as an erratum with what software can do about it.
+Release 1.4 is the routed design that ``make`` builds from the RTL in ``rtl/``. It contains release 1.3's
+``CONTROL.prefetch_conf0_only`` (bit 12, :doc:`interface`, sections *Prefetch* and *Register ring*) and mends three faults of
+the earlier releases. The ``clk_core`` copies of ``CONTROL`` and of the counter snapshot take only the ring reset, which
+reaches ``clk_core`` through a synchronizer of its own, so a core reset neither loses a ``CONTROL`` write nor leaves the block
+acting on another setting than the one that ``CONTROL`` reads. The snapshot request is a level that the acknowledge's
+return takes down, so that a request is neither lost nor raised by a reset in either domain (section *Snapshots*). The TAP
+captures the MBIST ``running`` bit only while the synchronized ``done`` is clear (:doc:`test`). Releases 1.0 to 1.3 carry
+the three faults, which :doc:`integration` gives as errata with what software or a tester can do about them. Releases 1.2
+and 1.3 were laid out from the same floorplan, and release 1.3 was made on spare cells of release 1.2's routed database in
+the metal and via layers alone.

@@ -136,7 +136,9 @@ the complement of ``scan_in`` at ``scan_out``. Lockup latches do not invert, and
 ``clk_core`` flop.
 
 The 66 registers of the block that are not scanned are the 62 flops of the TAP (``u_tap``), which ``trst_n`` holds in reset
-during scan, and the two flops of each reset synchronizer (``u_core_reset``, ``u_ring_reset``), which ``test_mode`` bypasses.
+during scan, and the two flops of each reset synchronizer with an asynchronous clear (``u_core_reset``, ``u_ring_reset``), which
+``test_mode`` bypasses. The ring reset's ``clk_core`` synchronizer (``u_ring_reset_core``) has plain flops, which are scanned,
+and ``test_mode`` bypasses it too.
 The macros are covered by MBIST.
 
 Scan protocol
@@ -172,7 +174,7 @@ domain into the other through their lockup latches. A load or unload takes 1,040
 chain. In capture each pulse clocks one domain, because paths between ``clk_core`` and ``ring_clk`` are not timed at the test
 clock.
 
-``test_mode`` bypasses both reset synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the logic behind them directly. That
+``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``ring_rst_n`` reach the logic behind them directly. That
 logic resets synchronously, since the scan flops have no reset pin, and a low reset during a capture pulse is captured like
 any other input. Both resets must be steady around every capture pulse, because in test mode each also reaches the ready and
 valid outputs that it gates, a path that the test constraints leave untimed. ``trst_n`` is held low, which keeps the TAP in
@@ -360,10 +362,15 @@ in front of every macro input. It is started and read through the TAP, whose ins
      - the lowest macro number among those that failed that read
    * - 23
      - ``running``
-     - high from the start of the drain until ``done``
+     - high from the start of the drain until ``done``, and read as 0 once ``done`` is seen
 
 The status reaches ``tck`` through two-flop synchronizers, and bits 22:1 read zero until ``done`` has arrived there, so the
-failure fields are valid in any word with ``done`` set. A clean pass reads ``0x000001``. The MBIST testbench's bad input, a macro
+failure fields are valid in any word with ``done`` set. ``running`` falls on the ``clk_core`` edge on which ``done`` rises, and
+the two bits can pass the synchronizers on different ``tck`` edges, so ``running`` is captured only while the synchronized
+``done`` is clear. A read never has bits 23 and 0 both set. A read at the end of a run can return ``0x000000`` once, when
+``running`` has gone and ``done`` is not yet seen, and the tester then reads again. A clean pass reads ``0x000001``. ``rst_n``
+clears ``done`` and the failure fields together, while the synchronized ``done`` can stay set for three more ``tck`` rising
+edges, so a read whose Capture-DR falls from the fall of ``rst_n`` to the third rising edge of ``tck`` after it is not valid. The MBIST testbench's bad input, a macro
 5 that inverts bit 17 on reads of address 0x5A, reads ``0x2AD041``: ``done`` 1, ``fail`` 0x020, address 0x5A and macro 5.
 
 .. list-table:: Macro numbers
@@ -494,8 +501,8 @@ Testbench runs
 
 The self-checking testbench drives ``holme_ibp`` at its ports and checks every answer, prefetch line, ready and ring
 packet against the reference model and the rules of :doc:`interface`. Sign-off runs it once for each row below, with
-``+period_ns=1.111``. A run takes one test or several separated by commas, and each test after the first starts from a
-reset of ``rst_n``. Releases 1.3 and 1.4 run the same list on their patched copies of the testbench.
+``+period_ns=1.111``. A run takes one test or several separated by commas. Each test after the first starts from a reset of
+``rst_n``, with ``CONTROL`` written back to its reset value first where a test left it changed, since the core reset keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +516,10 @@ reset of ``rst_n``. Releases 1.3 and 1.4 run the same list on their patched copi
      - a lookup in every cycle for 2,000 cycles
    * - ``redirect,records``
      - redirects after every kind, held and lost checkpoints, squashes at every offset, and the record queue filled
-   * - ``reset,resets``
-     - each reset alone in mid-traffic, fill beats across ``rst_n``, and an access in the first cycle after each reset
+   * - ``reset,resets,control_resets``
+     - each reset alone in mid-traffic, fill beats across ``rst_n``, ``CONTROL`` kept in both domains through ``rst_n``
+       and returned to its reset value by ``ring_rst_n``, ``CONTROL`` written before and during ``rst_n`` field by field,
+       and an access in the first cycle after each reset
    * - ``update,stale,throttle,aging``
      - useful bits, stale records, and the throttle and aging of each tagged table
    * - ``prefetch,ring``
@@ -522,9 +531,78 @@ reset of ``rst_n``. Releases 1.3 and 1.4 run the same list on their patched copi
    * - ``random`` with ``+seed=1`` and ``+seed=2``
      - random traffic with redirects, mispredictions and a slow prefetch port
    * - ``snapshot_core,snapshot_cycles``
-     - the cycle figures of a snapshot, and a snapshot request around ``rst_n``
+     - the cycle figures of a snapshot, and a snapshot request and ``COUNT`` reads around ``rst_n``
    * - ``snapshot_ring,snapshot_both,snapshot_traffic``
      - a snapshot request around ``ring_rst_n``, around both resets, and around each reset in mid-traffic
+
+The reference model keeps ``CONTROL``, its core copy and the last snapshot through ``rst_n``, and returns them to their
+reset values at ``ring_rst_n``. Where ``ring_rst_n`` falls in mid-traffic, the model lets the core copy change at the third
+or fourth ``clk_core`` edge after the fall, and the prefetch port must agree with one of the two.
+
+Reset tests
+~~~~~~~~~~~
+
+``reset`` runs the reset cases under generated traffic. After ``CONTROL`` is written to ``0x0000_08C5`` (prefetch clear)
+and ``rst_n`` is pulsed, ``CONTROL`` must read the written value and ``pf_valid`` must stay low while trained sites make
+candidates. A ``rst_n`` pulse in mid-traffic with ``prefetch_conf0_only`` set must leave confidence 1 candidates
+suppressed. ``resets`` keeps ``CONTROL.allocate`` clear through a ``rst_n`` pulse with lines queued and checks the
+allocation counter afterwards.
+
+``control_resets`` writes ``CONTROL`` with one field changed from the reset value ``0x0000_08C7`` and judges the field by
+its effect after the sweep, on the emptied tables. The write is made before ``rst_n`` falls, once its crossing has ended, or
+during a reset of about eleven ``ring_clk`` cycles with the packet leaving the node in the second, sixth or tenth of them.
+The last of these leaves the node one ``ring_clk`` cycle before ``rst_n`` rises. ``CONTROL`` must read the written value
+after the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 40 28
+
+   * - Field
+     - Written
+     - Probe
+     - Pass condition
+   * - ``allocate``
+     - ``0x08C6``
+     - a new branch misses, is retired, and is looked up again under the same history
+     - the second lookup misses
+   * - ``prefetch``
+     - ``0x08C5``
+     - a provider of confidence 1 whose alternate lies in a line never queued
+     - ``pf_valid`` stays low
+   * - ``aging``
+     - ``0x08C3``
+     - both ways of T4 useful, then a T3 provider of confidence 2 mispredicts eight times
+     - ``COUNT4`` unchanged, ``COUNT5`` up by 8
+   * - ``parity_invert``
+     - ``0x08CF``
+     - as for ``allocate``
+     - the second lookup misses
+   * - ``throttle``
+     - ``0x0807``
+     - a new branch mispredicts twice, then is looked up under another path history
+     - a hit on the second target, from the base entry alone
+   * - ``blocked``
+     - ``0x01C7``
+     - as for ``aging``, with one misprediction
+     - ``COUNT4`` up by 1, ``COUNT5`` unchanged
+   * - ``prefetch_conf0_only``
+     - ``0x18C7``
+     - as for ``prefetch``
+     - ``pf_valid`` stays low
+
+The test then writes ``0x0000_08C6`` in the first ``ring_clk`` cycle after ``rst_n`` rises and reads it back in the next,
+while a lookup held through the sweep must be accepted in the first cycle in which the readies are high. Allocation must
+be off for that lookup's branch. Three rounds hold ``ring_rst_n`` after ``0x0000_08C6`` was written while a branch misses,
+is retired and is looked up again, which must hit, since the core copy is back at the reset value. The write in the first
+cycle after each release flips the update toggle once, together with the flip that every release makes, so the second and
+third rounds meet the ring reset with the toggle at both of its values. In each round a lookup presented as ``ring_rst_n``
+rises must be accepted at the next ``clk_core`` edge, and a write of ``0x0000_08C6`` in the first ``ring_clk`` cycle after the
+release is read back and judged as for ``allocate``.
+
+On release 1.3 with the snapshot handshake mend, whose core reset returns the core copy to its reset value and drops a
+write taken during it, all 28 field trials of ``control_resets`` fail, and so does the ring reset round that meets the
+toggle at zero, since that core copy then keeps the written value until the release. The first-cycle accesses pass there.
 
 Snapshot tests
 ~~~~~~~~~~~~~~
@@ -534,9 +612,10 @@ other access. Cycle *n* is the cycle in which a packet is at the node's input, a
 :doc:`interface`, and every edge of ``rst_n``, ``ring_rst_n`` and the core release is placed in the cycle that holds it. The
 core release is the second ``clk_core`` edge after ``rst_n`` rises. Expected ``COUNT`` values are the model's counters at
 an edge of the allowed cycles. In quiet tests an event may reach a copy one or two edges after the edge that takes it, and
-the fifteen registers, where all are read, must come from one edge. Under traffic each counter is judged alone and may lag five edges, because
+the fifteen registers must come from one edge. Under traffic each counter is judged alone and may lag five edges, because
 an allocation or a prefetch is counted later than the retire or answer at which the model counts it. Each trial stretches
-one ``clk_core`` cycle by an eighth of its period, so the trials meet the synchronizers at every phase.
+one ``clk_core`` cycle by an eighth of its period, so the trials meet the synchronizers at every phase. Every ring reset is
+held over at least two ``ring_clk`` rising edges.
 
 .. list-table::
    :header-rows: 1
@@ -552,18 +631,17 @@ one ``clk_core`` cycle by an eighth of its period, so the trials meet the synchr
        of an edge in *n* + 4 or *n* + 5, and ``COUNT0`` reads zero while ``SNAPSHOT`` reads 1
    * - ``snapshot_core``
      - ``rst_n`` falling 0.45, 1.7, 2.95 or 4.2 ns into a cycle and held three or seven cycles, after an odd and an even
-       number of snapshots. A write in each cycle from three before the fall to two or three after the release, one
-       trial without a write, and one with ``COUNT0`` read in every cycle
-     - see the table below. ``COUNT`` reads zero after the reset, and ``COUNT0`` reads the last snapshot before the fall
-       and zero from the second cycle after it
+       number of snapshots and a few lookups that move the counters on. A write in each cycle from three before the fall
+       to two or three after the release, one trial without a write, and one with ``COUNT0`` read in every cycle
+     - see the table below. Without a write, ``COUNT`` returns the last snapshot after the reset, and ``COUNT0`` returns
+       it in every cycle, also as ``rst_n`` falls
    * - ``snapshot_ring``
-     - ``ring_rst_n`` falling one to six cycles after the write, held 45 ns or for 1.8 ns within one cycle, then a
-       ``SNAPSHOT`` read, a ``COUNT0`` read or a write in the first cycle after the release. A lookup follows the copy
-       while the reset is held
+     - ``ring_rst_n`` falling one to six cycles after the write, held 45 ns or just over two rising edges of ``ring_clk``,
+       then a ``SNAPSHOT`` read, a ``COUNT0`` read or a write in the first cycle after the release. A lookup follows the
+       first copy while the reset is held
      - ``SNAPSHOT`` reads 1 in *n* + 1, never again once it has read 0, and after the reset only in its first three
-       cycles. ``COUNT`` holds the counters of one edge in the two cycles after the reset's first edge, or in
-       *n* + 4 and *n* + 5 where the request could have ended before it, and ``COUNT0`` in the first cycle after the
-       reset reads the same. A write in the first cycle after a 45 ns reset raises a request
+       cycles. ``COUNT`` reads zero after the reset, also in its first cycle. A write in the first cycle after a 45 ns
+       reset raises a request, and ``COUNT`` then holds the counters of an edge from *n* + 1 to *n* + 5 of that write
    * - ``snapshot_both``
      - a write during ``rst_n`` with ``ring_rst_n`` falling while the request stands, released ring first or core first,
        and a write before ``rst_n`` that falls after the first copy
@@ -576,24 +654,29 @@ one ``clk_core`` cycle by an eighth of its period, so the trials meet the synchr
      - as in those tests, with each counter judged alone
 
 For a write in cycle *n*, with ``rst_n`` falling in cycle *k* and the core released in cycle *m*, ``snapshot_core``
-judges the first cycle *e* in which ``SNAPSHOT`` reads 0 again. ``SNAPSHOT`` must read 1 in *n* + 1 and must not read 1
-again after *e*, and it must never read 1 in a trial without a write.
+judges the first cycle *e* in which ``SNAPSHOT`` reads 0 again, and then ``COUNT``. ``SNAPSHOT`` must read 1 in *n* + 1
+and must not read 1 again after *e*, and it must never read 1 in a trial without a write.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 24 48
 
    * - Write
      - Allowed *e*
+     - ``COUNT``
    * - in cycle *m* or later
      - *n* + 6 to *n* + 8
+     - the counters of an edge in *n* + 4 or *n* + 5
    * - in *k* - 2 or earlier, the first copy made before the fall
      - *n* + 6 to *n* + 8
+     - a copy made from *n* + 1 to *n* + 5 before the fall, or where *e* is *m* + 2 or later, the counters of an edge
+       from *m* + 2 to *m* + 5
    * - in *k* - 1, the first copy made before or after the fall
      - *n* + 6 to *n* + 8, or *m* + 5 to *m* + 8
+     - as in the row above, or as in the row below where *e* is *m* + 5 or later
    * - from *k* to *m* - 1, during the reset
      - *m* + 5 to *m* + 8
+     - the counters of an edge from *m* + 2 to *m* + 5
 
-Both resets together clear the request and its acknowledge in every release, so ``snapshot_core`` restarts its count of
-snapshots there, before the write trials of each phase and again before its trials without a write. In releases 1.2 and 1.3 a lost write still flips the request, and
-a count carried over would no longer match it.
+Both resets together clear the request and its acknowledge, so ``snapshot_core`` restarts its count of snapshots there,
+before the write trials of each phase and again before its trials without a write.

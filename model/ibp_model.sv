@@ -13,6 +13,7 @@ package ibp_model_pkg;
   localparam bit [2:0] KIND_INDIRECT_CALL = 3'd5;
 
   localparam bit [31:0] CONTROL_RESET = 32'h0000_08c7;
+  localparam bit [31:0] CONTROL_MASK = 32'h0000_1fff;
 
   typedef struct packed {
     logic [159:0] stack;
@@ -140,6 +141,36 @@ package ibp_model_pkg;
     history_t history;
   endclass
 
+  // prefetch queue, filter and counts, assuming that the core copy of CONTROL changed at the edge that ends cycle change
+  class ibp_prefetch_path;
+    longint change;
+    longint latest;
+    logic [41:0] filter[$];
+    logic [41:0] queue[$];
+    bit [31:0] sent;
+    bit [31:0] filtered;
+    bit [31:0] full;
+    int wait_cycles;
+
+    function ibp_prefetch_path copy();
+      ibp_prefetch_path other = new();
+      other.change = change;
+      other.latest = latest;
+      other.filter = filter;
+      other.queue = queue;
+      other.sent = sent;
+      other.filtered = filtered;
+      other.full = full;
+      other.wait_cycles = wait_cycles;
+      return other;
+    endfunction
+
+    function bit same(ibp_prefetch_path other);
+      return filter == other.filter && queue == other.queue && sent == other.sent && filtered == other.filtered &&
+             full == other.full && wait_cycles == other.wait_cycles;
+    endfunction
+  endclass
+
   class ibp_write;
     longint cycle;
     int macro;
@@ -157,6 +188,9 @@ package ibp_model_pkg;
     bit parity_invert;
     bit [3:0] throttle;
     bit [3:0] blocked_limit;
+    bit prefetch_conf0_only;
+    bit [31:0] control;
+    bit [31:0] control_before;
 
     logic [63:0] memory [10][256];
 
@@ -180,13 +214,20 @@ package ibp_model_pkg;
     bit [3:0] mispredict_count [5];
     bit [3:0] blocked_count [5];
 
+    // queue and filter of the first path, kept for the testbench
     logic [41:0] filter[$];
     logic [41:0] queue[$];
+    ibp_prefetch_path paths[$];
 
     bit [31:0] counter [15];
     int coverage[string];
 
+    // COUNT0 to COUNT14 as of the last completed snapshot
+    bit [31:0] snapshot [15];
+
     function new();
+      set_control(CONTROL_RESET);
+      ring_reset();
       reset();
     endfunction
 
@@ -197,6 +238,56 @@ package ibp_model_pkg;
       parity_invert = value[3];
       throttle = value[7:4];
       blocked_limit = value[11:8];
+      prefetch_conf0_only = value[12];
+      control = value & CONTROL_MASK;
+      foreach (paths[p])
+        paths[p].change = -NEVER;
+    endfunction
+
+    // A written CONTROL value whose crossing time is known only to a window. Every prefetch path keeps the old value
+    // until control_edge gives it an edge to change at, and paths that the prefetch port contradicts are dropped.
+    function void expect_control(bit [31:0] value);
+      control_before = control;
+      set_control(value);
+      foreach (paths[p])
+        paths[p].change = NEVER;
+    endfunction
+
+    function void control_edge(longint at);
+      ibp_prefetch_path other;
+      foreach (paths[p])
+        if (paths[p].change == NEVER) begin
+          other = paths[p].copy();
+          other.change = at;
+          other.latest = at;
+          paths.push_back(other);
+          return;
+        end
+    endfunction
+
+    // the window has closed, so the core copy has changed; returns 0 when no path is left
+    function bit control_settled();
+      ibp_prefetch_path kept[$];
+      foreach (paths[p])
+        if (paths[p].change != NEVER)
+          kept.push_back(paths[p]);
+      if (kept.size() == 0)
+        return 0;
+      paths = kept;
+      mirror();
+      return 1;
+    endfunction
+
+    function bit prefetch_allowed(bit [31:0] value, logic [1:0] conf);
+      return value[1] && !(value[12] && conf == 2'd1);
+    endfunction
+
+    function void mirror();
+      queue = paths[0].queue;
+      filter = paths[0].filter;
+      counter[11] = paths[0].sent;
+      counter[12] = paths[0].filtered;
+      counter[13] = paths[0].full;
     endfunction
 
     function void clear_tables();
@@ -204,8 +295,13 @@ package ibp_model_pkg;
         memory[m][s] = '0;
     endfunction
 
+    // The core reset keeps CONTROL, its core copy and the snapshot, since all three belong to the ring.
     function void reset();
-      set_control(CONTROL_RESET);
+      ibp_prefetch_path fresh = new();
+      fresh.change = -NEVER;
+      paths.delete();
+      paths.push_back(fresh);
+      set_control(control);
       clear_tables();
       history = '0;
       store.delete();
@@ -224,10 +320,16 @@ package ibp_model_pkg;
         mispredict_count[t] = '0;
         blocked_count[t] = '0;
       end
-      filter.delete();
-      queue.delete();
       foreach (counter[i])
         counter[i] = '0;
+      mirror();
+    endfunction
+
+    // ring reset: CONTROL and its core copy return to their reset value, and a request that it takes down makes no copy
+    function void ring_reset();
+      set_control(CONTROL_RESET);
+      foreach (snapshot[i])
+        snapshot[i] = '0;
     endfunction
 
     function void count_case(string name);
@@ -661,8 +763,8 @@ package ibp_model_pkg;
           due.push_back(inflight[i]);
           if (inflight[i].hit)
             counter[1]++;
-          if (inflight[i].prefetch_candidate && prefetch)
-            offer_prefetch(inflight[i].prefetch_line);
+          if (inflight[i].prefetch_candidate)
+            offer_prefetch(cycle, inflight[i]);
         end
         else
           still.push_back(inflight[i]);
@@ -670,31 +772,95 @@ package ibp_model_pkg;
       inflight = still;
     endfunction
 
-    function void offer_prefetch(logic [41:0] line);
-      foreach (filter[i])
-        if (filter[i] == line) begin
-          counter[12]++;
-          count_case("prefetch_filtered");
-          return;
-        end
-      if (queue.size() >= 4) begin
-        counter[13]++;
-        count_case("prefetch_queue_full");
-        return;
+    // a lookup answered in this cycle follows the core copy held in the cycle before
+    function void offer_prefetch(longint cycle, ibp_request request);
+      bit [31:0] value;
+      foreach (paths[p]) begin
+        value = (paths[p].change <= cycle - 2) ? control : control_before;
+        if (p == 0 && !value[1])
+          count_case("prefetch_disabled");
+        if (p == 0 && value[1] && value[12] && request.conf == 2'd1)
+          count_case("prefetch_conf1_suppressed");
+        if (!prefetch_allowed(value, request.conf))
+          continue;
+        if (p == 0)
+          count_case(request.conf == 2'd0 ? "prefetch_candidate_conf0" : "prefetch_candidate_conf1");
+        take_candidate(paths[p], request.prefetch_line, p == 0);
       end
-      queue.push_back(line);
-      filter.push_back(line);
-      if (filter.size() > 16)
-        void'(filter.pop_front());
-      count_case("prefetch_queued");
+      mirror();
     endfunction
 
-    function bit prefetch_sent(logic [41:0] line, output logic [41:0] expected);
-      expected = (queue.size() != 0) ? queue[0] : '0;
-      if (queue.size() == 0 || queue[0] != line)
+    function void take_candidate(ibp_prefetch_path path, logic [41:0] line, bit counted);
+      foreach (path.filter[i])
+        if (path.filter[i] == line) begin
+          path.filtered++;
+          if (counted)
+            count_case("prefetch_filtered");
+          return;
+        end
+      if (path.queue.size() >= 4) begin
+        path.full++;
+        if (counted)
+          count_case("prefetch_queue_full");
+        return;
+      end
+      path.queue.push_back(line);
+      path.filter.push_back(line);
+      if (path.filter.size() > 16)
+        void'(path.filter.pop_front());
+      if (counted)
+        count_case("prefetch_queued");
+    endfunction
+
+    // the prefetch port as seen at the end of this cycle; a path that it contradicts is dropped, and the message of the
+    // first one is returned when none is left
+    function bit observe_prefetch(longint cycle, logic valid, logic ready, logic [41:0] line, output string message);
+      ibp_prefetch_path kept[$];
+      string first_message;
+      foreach (paths[p]) begin
+        ibp_prefetch_path path = paths[p];
+        string problem = "";
+        if (valid === 1'b1 && path.queue.size() == 0)
+          problem = "prefetch offered with no line queued";
+        else if (valid === 1'b1 && ready === 1'b1) begin
+          if (path.queue[0] != line)
+            problem = $sformatf("prefetch line %h sent, expected %h", {line, 6'b0}, {path.queue[0], 6'b0});
+          else begin
+            void'(path.queue.pop_front());
+            path.sent++;
+          end
+        end
+        if (path.queue.size() != 0 && valid !== 1'b1)
+          path.wait_cycles++;
+        else
+          path.wait_cycles = 0;
+        if (problem == "" && path.wait_cycles == 4)
+          problem = "queued prefetch line not offered within three cycles";
+        if (p == 0)
+          first_message = problem;
+        if (problem == "")
+          kept.push_back(path);
+      end
+      message = first_message;
+      if (kept.size() == 0) begin
+        kept.push_back(paths[0]);
+        paths = kept;
+        mirror();
         return 0;
-      void'(queue.pop_front());
-      counter[11]++;
+      end
+
+      // paths that have both changed and agree can no longer part
+      for (int a = 0; a < kept.size(); a++)
+        for (int b = kept.size() - 1; b > a; b--)
+          if (kept[a].change <= cycle - 1 && kept[b].change <= cycle - 1 && kept[a].same(kept[b])) begin
+            if (kept[b].change < kept[a].change)
+              kept[a].change = kept[b].change;
+            if (kept[b].latest > kept[a].latest)
+              kept[a].latest = kept[b].latest;
+            kept.delete(b);
+          end
+      paths = kept;
+      mirror();
       return 1;
     endfunction
 

@@ -63,6 +63,8 @@ module holme_ibp
 
   logic core_reset_n;
   logic ring_reset_n;
+  logic ring_reset_core_sync;
+  logic ring_reset_core_n;
 
   logic history_update;
   logic [47:2] request_pc;
@@ -141,7 +143,7 @@ module holme_ibp
   logic [7:0] mbist_fail_addr;
   logic [3:0] mbist_fail_macro;
 
-  logic [11:0] control;
+  logic [12:0] control;
   logic [EVENTS-1:0] events;
   logic [EVENTS-1:0] events_q;
   logic [EVENTS-1:0][31:0] counts;
@@ -160,6 +162,17 @@ module holme_ibp
     .test_mode(test_mode),
     .reset_n(ring_reset_n)
   );
+
+  // The ring reset of the core copies is asserted and released on clk_core edges, so that
+  // those copies change only at an edge. An asynchronous clear would let a copy that the
+  // core is acting on take a mix of old and reset bits.
+  ibp_sync u_ring_reset_core (
+    .clk(clk_core),
+    .d(ring_rst_n),
+    .q(ring_reset_core_sync)
+  );
+
+  assign ring_reset_core_n = test_mode ? ring_rst_n : ring_reset_core_sync;
 
   // fill bus
   ibp_fill_pipe u_fill (
@@ -281,6 +294,7 @@ module holme_ibp
     .bank_parity_error(bank_parity_error),
     .bank_word(bank_word),
     .prefetch_enable(control[1]),
+    .prefetch_conf0_only(control[12]),
     .candidate_valid(candidate_valid),
     .candidate_line(candidate_line),
     .mbist_enable(mbist_enable),
@@ -526,6 +540,7 @@ module holme_ibp
     .ring_out_data(ring_out_data),
     .clk_core(clk_core),
     .core_reset_n(core_reset_n),
+    .ring_reset_core_n(ring_reset_core_n),
     .counts(counts),
     .control(control)
   );

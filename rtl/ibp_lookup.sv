@@ -64,6 +64,7 @@ module ibp_lookup
   input  word_t [TABLES-1:0][1:0] bank_word,
 
   input  logic prefetch_enable,
+  input  logic prefetch_conf0_only,
   output logic candidate_valid,
   output logic [47:6] candidate_line,
 
@@ -387,6 +388,7 @@ module ibp_lookup
       candidate_valid <= 1'b0;
     end else begin
       candidate_valid <= p3_live && prefetch_enable && p3_hit && is_indirect(p3_kind) && !provider_conf[1]
+        && !(prefetch_conf0_only && provider_conf[0])
         && alternate_valid && (alternate_target[45:4] != provider_target[45:4]);
     end
   end

@@ -13,13 +13,14 @@ module ibp_ring_node (
   output logic [31:0]       ring_out_data,
   input  logic              clk_core,
   input  logic              core_reset_n,
+  input  logic              ring_reset_core_n,
   input  logic [14:0][31:0] counts,
-  output logic [11:0]       control
+  output logic [12:0]       control
 );
 
   localparam logic [7:0]  NODE_WINDOW   = 8'h1C;
   localparam logic [31:0] ID_VALUE      = 32'h1B1D_0001;
-  localparam logic [11:0] CONTROL_RESET = 12'h8C7;
+  localparam logic [12:0] CONTROL_RESET = 13'h08C7;
 
   logic              select_id;
   logic              select_control;
@@ -37,7 +38,7 @@ module ibp_ring_node (
   logic              out_ack_q;
   logic [15:0]       out_addr_q;
   logic [31:0]       out_data_q;
-  logic [11:0]       control_q;
+  logic [12:0]       control_q;
   logic              config_toggle_q;
   logic              config_announced_q;
   logic              snapshot_request_q;
@@ -45,7 +46,7 @@ module ibp_ring_node (
 
   logic              config_toggle_sync;
   logic              config_seen_q;
-  logic [11:0]       control_core_q;
+  logic [12:0]       control_core_q;
   logic              snapshot_request_sync;
   logic              snapshot_ack_q;
   logic [14:0][31:0] snapshot_q;
@@ -59,7 +60,7 @@ module ibp_ring_node (
     && (select_id || select_control || select_snapshot || select_count);
   assign control_write = taken && ring_in_write && select_control;
   assign snapshot_write = taken && ring_in_write && select_snapshot;
-  assign pending = snapshot_request_q != snapshot_ack_sync;
+  assign pending = snapshot_request_q || snapshot_ack_sync;
 
   // read data
   always_comb begin
@@ -77,7 +78,7 @@ module ibp_ring_node (
     if (select_id) begin
       read_value = ID_VALUE;
     end else if (select_control) begin
-      read_value[11:0] = control_q;
+      read_value[12:0] = control_q;
     end else if (select_snapshot) begin
       read_value[0] = pending;
     end else if (select_count && !pending) begin
@@ -94,26 +95,28 @@ module ibp_ring_node (
   end
 
   // configuration and snapshot request
-  // the toggle flips once after release so that the core copy takes the reset value, and a ring
-  // reset drops a pending snapshot request by matching the ack rather than forcing a constant
+  // the toggle flips once after release so that the core copy takes the reset value, and the
+  // snapshot request is a level that only the returning ack or the ring reset takes down
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       out_valid_q <= 1'b0;
       control_q <= CONTROL_RESET;
       config_toggle_q <= 1'b0;
       config_announced_q <= 1'b0;
-      snapshot_request_q <= snapshot_ack_sync;
+      snapshot_request_q <= 1'b0;
     end else begin
       out_valid_q <= ring_in_valid;
       config_announced_q <= 1'b1;
       if (control_write) begin
-        control_q <= ring_in_data[11:0];
+        control_q <= ring_in_data[12:0];
       end
       if (control_write || !config_announced_q) begin
         config_toggle_q <= !config_toggle_q;
       end
-      if (snapshot_write) begin
-        snapshot_request_q <= !snapshot_ack_sync;
+      if (snapshot_ack_sync) begin
+        snapshot_request_q <= 1'b0;
+      end else if (snapshot_write) begin
+        snapshot_request_q <= 1'b1;
       end
     end
   end
@@ -144,9 +147,11 @@ module ibp_ring_node (
   );
 
   // core copy of CONTROL
+  // The copy belongs to the ring, so only the ring reset, released in clk_core, returns it to its
+  // reset value. The core reset leaves it alone, and a write taken during that reset still lands.
   always_ff @(posedge clk_core) begin
     config_seen_q <= config_toggle_sync;
-    if (!core_reset_n) begin
+    if (!ring_reset_core_n) begin
       control_core_q <= CONTROL_RESET;
     end else if (config_toggle_sync != config_seen_q) begin
       control_core_q <= control_q;
@@ -155,16 +160,23 @@ module ibp_ring_node (
 
   assign control = control_core_q;
 
-  // a core reset clears the ack, so a request still pending afterwards is served with the cleared counts
+  // In reset the ack may fall with the request but never rise, so the ring side never sees it
+  // move against the request, and it still clears at power-up once the ring reset has cleared
+  // the request.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
-      snapshot_ack_q <= 1'b0;
-      snapshot_q <= '0;
+      snapshot_ack_q <= snapshot_ack_q && snapshot_request_sync;
     end else begin
       snapshot_ack_q <= snapshot_request_sync;
-      if (snapshot_request_sync != snapshot_ack_q) begin
-        snapshot_q <= counts;
-      end
+    end
+  end
+
+  // the snapshot is read by the ring, so like the CONTROL copy it takes the ring reset alone
+  always_ff @(posedge clk_core) begin
+    if (!ring_reset_core_n) begin
+      snapshot_q <= '0;
+    end else if (core_reset_n && snapshot_request_sync != snapshot_ack_q) begin
+      snapshot_q <= counts;
     end
   end
 

@@ -47,6 +47,7 @@ module ibp_tap (
   logic        tdo_q;
   logic        done_sync;
   logic        running_sync;
+  logic        running_seen;
 
   // controller
   always_comb begin
@@ -90,12 +91,16 @@ module ibp_tap (
     .q({running_sync, done_sync})
   );
 
-  // the fail fields are held while done is set, so done qualifies them
+  // The fail fields are held while done is set, so done qualifies them. running falls on the edge
+  // on which done rises, and the two bits can pass the synchronizer on different tck edges, so
+  // running is captured only while the synchronized done is clear.
+  assign running_seen = running_sync && !done_sync;
+
   always_comb begin
     case (instruction_q)
       IDCODE:       capture_value = IDCODE_VALUE;
       MBIST_CTRL:   capture_value = {31'b0, start_q};
-      MBIST_STATUS: capture_value = {8'b0, running_sync, {22{done_sync}} & {mbist_fail_macro, mbist_fail_addr, mbist_fail}, done_sync};
+      MBIST_STATUS: capture_value = {8'b0, running_seen, {22{done_sync}} & {mbist_fail_macro, mbist_fail_addr, mbist_fail}, done_sync};
       default:      capture_value = '0;
     endcase
   end

@@ -92,7 +92,7 @@ reason = "DLLx1 lockup latches that the scan stitching places wherever a chain p
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
-reason = "outside resets, asserted at once and released through two-flop synchronizers"
+reason = "outside resets, asserted at once and released through two-flop synchronizers; ring_rst_n also reaches the clk_core copies of CONTROL and of the snapshot through a plain two-flop synchronizer, u_ring_reset_core, which asserts and releases on clk_core edges"
 
 [[crossing]]
 scheme = "other"
@@ -114,7 +114,7 @@ reason = "MBIST start from the TAP into clk_core through u_start_sync"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.running"]
-reason = "MBIST done and running from clk_core into tck through u_tap.u_status_sync"
+reason = "MBIST done and running from clk_core into tck through u_tap.u_status_sync; running is captured only while the synchronized done is clear, so the two bits, which change on one edge, are never read together"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,17 +130,17 @@ reason = "snapshot acknowledge from clk_core into ring_clk through u_ack_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.control_q"]
-reason = "CONTROL is held in ring_clk while its toggle crosses, and the core copy loads only when the synchronized toggle changes"
+reason = "CONTROL is held in ring_clk while its toggle crosses, and the core copy, which takes the ring reset alone, loads only when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.snapshot_q"]
-reason = "the counter snapshot is held in clk_core and reaches the ring data only once the acknowledge has crossed and nothing is pending"
+reason = "the counter snapshot is held in clk_core and reaches the ring data only once the acknowledge has crossed and nothing is pending; only the ring reset clears it, while the ring reads nothing"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail", "u_mbist.fail_addr", "u_mbist.fail_macro"]
-reason = "the MBIST result is held while done is set, and the TAP captures it only through the synchronized done"
+reason = "the MBIST result is held while done is set and rst_n stays high, and the TAP captures it only through the synchronized done. A new start clears it with done, and a status read after a start needs an instruction scan of more than two tck cycles, by which the synchronized done has fallen"
 
 [power]
 mode = "func"

@@ -8,6 +8,8 @@ module holme_ibp_tb;
   localparam bit [31:0] AGING_OFF = 32'h0000_02c3;
   localparam bit [31:0] AGING_ON = 32'h0000_02c7;
   localparam bit [31:0] AGING_SATURATED = 32'h0000_0fc7;
+  localparam bit [31:0] CONF0_ONLY = 32'h0000_1000;
+  localparam real RING_PERIOD = 5.0;
 
   localparam int TAP_RESET = 0;
   localparam int TAP_IDLE = 1;
@@ -220,6 +222,18 @@ module holme_ibp_tb;
   longint rt_taken_cycle = -1;
   ibp_request taken_request;
   longint answer_cycle[int];
+  bit answer_hit[int];
+  bit [45:0] answer_target[int];
+  int pf_offers = 0;
+
+  // scripted indirect lookups resolve right at confidence 0 and wrong above it
+  bit swing = 0;
+
+  // a CONTROL change that may reach clk_core at any edge from control_from to control_until
+  bit control_moving = 0;
+  realtime control_from;
+  realtime control_until;
+  longint control_edges[$];
 
   bit forced_retire = 0;
   bit presented_forced = 0;
@@ -246,7 +260,6 @@ module holme_ibp_tb;
   longint retires_accepted = 0;
   longint redirects_accepted = 0;
   int low_ready_run = 0;
-  int prefetch_wait = 0;
 
   // fill bus reference
   logic fill_valid_history [3];
@@ -340,7 +353,7 @@ module holme_ibp_tb;
   // scoreboard at every clk_core edge
   task automatic scoreboard();
     ibp_request due[$];
-    logic [41:0] expected_line;
+    string message;
 
     // fill bus, in every state of every reset
     if (fill_known >= 3) begin
@@ -371,6 +384,18 @@ module holme_ibp_tb;
       model.redirect_cycle = cycle - 10;
     end
 
+    if (control_moving) begin
+      if ($realtime > control_from && $realtime <= control_until) begin
+        model.control_edge(cycle);
+        control_edges.push_back(cycle);
+      end
+      else if ($realtime > control_until) begin
+        control_moving = 0;
+        if (!model.control_settled())
+          fail("no clk_core edge in the window of a CONTROL change");
+      end
+    end
+
     model.begin_cycle(cycle, due);
 
     // answers
@@ -383,6 +408,8 @@ module holme_ibp_tb;
     else begin
       ibp_request r = due[0];
       answer_cycle[r.id] = cycle;
+      answer_hit[r.id] = pr_hit;
+      answer_target[r.id] = pr_target;
       if (!pr_valid)
         fail($sformatf("no answer for %s %0d accepted in cycle %0d", r.redirect ? "redirect" : "lookup", r.id,
                        r.accepted));
@@ -403,18 +430,10 @@ module holme_ibp_tb;
     end
 
     // prefetch port
-    if (pf_valid === 1'b1 && model.queue.size() == 0)
-      fail("prefetch offered with no line queued");
-    if (pf_valid && pf_ready) begin
-      if (!model.prefetch_sent(pf_line, expected_line))
-        fail($sformatf("prefetch line %h sent, expected %h", {pf_line, 6'b0}, {expected_line, 6'b0}));
-    end
-    if (model.queue.size() != 0 && pf_valid !== 1'b1)
-      prefetch_wait++;
-    else
-      prefetch_wait = 0;
-    if (prefetch_wait == 4)
-      fail("queued prefetch line not offered within three cycles");
+    if (pf_valid === 1'b1)
+      pf_offers++;
+    if (!model.observe_prefetch(cycle, pf_valid, pf_ready, pf_line, message))
+      fail(message);
 
     // readies that must be low
     if (fe_ready && model.fe_ready_low(cycle))
@@ -453,6 +472,8 @@ module holme_ibp_tb;
       else
         outcome = site_outcome(current_site, previous_site);
       r = model.lookup(cycle, fe_pc, fe_kind, outcome);
+      if (scripted && swing && is_indirect(fe_kind) && r.hit && r.conf == 2'd0)
+        model.records[r.record].resolved = r.target;
       lookups_accepted++;
       fe_taken = 1;
       fe_taken_cycle = cycle;
@@ -583,6 +604,7 @@ module holme_ibp_tb;
     case (pf_mode)
       0: pf_ready = 1'b0;
       1: pf_ready = 1'b1;
+      3: pf_ready = ($urandom_range(0, 7) == 0);
       default: pf_ready = (model.queue.size() >= 2) || ($urandom_range(0, 3) != 0);
     endcase
   endtask
@@ -700,6 +722,111 @@ module holme_ibp_tb;
     issue(pc, KIND_INDIRECT_JUMP, resolved, request);
     wait_cycles(6);
     retire_everything();
+  endtask
+
+  // one more scripted lookup, with at most two waiting
+  task automatic queue_lookup(bit [45:0] pc, bit [2:0] kind, bit [45:0] resolved);
+    int guard = 0;
+    step_in();
+    while (script.size() >= 2 && guard < 2000) begin
+      step_in();
+      guard++;
+    end
+    if (guard >= 2000)
+      fail("scripted lookups never accepted");
+    push_script(pc, kind, resolved);
+  endtask
+
+  // prefetch sites, one set each, whose provider has confidence 0 or 1 and an alternate target in another line
+  localparam int PREFETCH_SITES = 40;
+  bit [45:0] prefetch_pc [PREFETCH_SITES];
+
+  // With the history at zero and allocation on, a miss, a right prediction, a misprediction that allocates the next
+  // table and a right prediction there leave every site at confidence 1. A misprediction then takes the odd sites to
+  // confidence 0, so that the confidences alternate along the sites.
+  task automatic train_prefetch_sites();
+    bit [45:0] first [PREFETCH_SITES];
+    bit [45:0] second [PREFETCH_SITES];
+    bit [7:0] base_set = 8'($urandom());
+    int gap = retire_gap;
+    foreach (prefetch_pc[s]) begin
+      prefetch_pc[s] = pc_in_set(base_set + 8'(s));
+      first[s] = random_pc();
+      second[s] = first[s] ^ {26'($urandom_range(1, 32'h3ff_ffff)), 20'b0};
+    end
+    swing = 0;
+    for (int round = 0; round < 5; round++) begin
+      retiring = 1;
+      retire_gap = 2;
+      foreach (prefetch_pc[s])
+        if (round < 4)
+          queue_lookup(prefetch_pc[s], KIND_INDIRECT_JUMP, (round < 2) ? first[s] : second[s]);
+        else if (s % 2 == 1)
+          queue_lookup(prefetch_pc[s], KIND_INDIRECT_JUMP, random_pc());
+      settle();
+    end
+    retire_gap = gap;
+  endtask
+
+  // lookups of the first sites, in turn or at random, and now and then one of kind none
+  task automatic prefetch_traffic(int count, bit in_turn, int sites);
+    int site;
+    int gap = retire_gap;
+    swing = 1;
+    retiring = 1;
+    retire_gap = 2;
+    for (int i = 0; i < count; i++) begin
+      site = in_turn ? i % sites : $urandom_range(0, sites - 1);
+      queue_lookup(prefetch_pc[site], KIND_INDIRECT_JUMP, random_pc());
+      if ($urandom_range(0, 3) == 0)
+        queue_lookup(prefetch_pc[$urandom_range(0, sites - 1)], KIND_NONE, '0);
+    end
+    retire_gap = gap;
+  endtask
+
+  // The prefetch port must narrow the change down to one edge of the window, or to a few edges between which no
+  // answer tells the old value from the new. Traffic that leaves two paths differing in their counts alone fails.
+  task automatic control_pinned(string where, bit judge_window = 1);
+    int guard = 0;
+    while (control_moving && guard < 200) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    wait_cycles(12);
+    if (model.paths.size() != 1)
+      fail($sformatf("%s: %0d ways for the CONTROL change remain open", where, model.paths.size()));
+    else if (judge_window && model.paths[0].latest - model.paths[0].change + 1 >= control_edges.size())
+      fail($sformatf("scenario: %s: no answer inside the window told the old CONTROL value from the new", where));
+    else
+      $display("%s: CONTROL reached the lookups at edge %0d to %0d of the %0d edges in its window", where,
+               model.paths[0].change - control_edges[0] + 1, model.paths[0].latest - control_edges[0] + 1,
+               control_edges.size());
+  endtask
+
+  // the core copy takes the ring reset at the third or fourth clk_core edge after ring_rst_n falls
+  task automatic ring_reset_window();
+    control_from = 1.0e12;
+    control_until = 1.0e12;
+    control_moving = 1;
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        control_from = $realtime;
+        repeat (2) @(posedge clk_core);
+        control_until = $realtime;
+      end
+    join_none
+  endtask
+
+  // a CONTROL write in mid-traffic, whose window opens as the packet leaves the node
+  task automatic control_in_traffic(bit [31:0] value);
+    control_from = $realtime + 1.0e9;
+    control_until = control_from;
+    control_edges.delete();
+    model.expect_control(value);
+    control_moving = 1;
+    ring_write(8'h01, value);
+    control_pinned($sformatf("CONTROL write %h", value));
   endtask
 
   task automatic arm_redirect(ibp_request prior, bit [2:0] kind, bit [45:0] pc, bit [7:0] ckpt, bit [4:0] record,
@@ -860,13 +987,17 @@ module holme_ibp_tb;
         default: judge_data = 0;
       endcase
     if (ours && write && addr[7:0] == 8'h01)
-      ring_control = data & 32'h0000_0fff;
+      ring_control = data & CONTROL_MASK;
     if (!ring_in_reset) begin
       ring_expect.push_back(expected);
       ring_expect_cycle.push_back(ring_cycle + 2);
       ring_expect_data.push_back(judge_data);
     end
     @(posedge ring_clk);
+    if (ours && write && addr[7:0] == 8'h01 && control_moving) begin
+      control_from = $realtime;
+      control_until = $realtime + 8 * core_period + 4 * RING_PERIOD;
+    end
     #0.3;
     ring_in_valid = 1'b0;
     ring_in_write = 1'($urandom());
@@ -909,6 +1040,7 @@ module holme_ibp_tb;
       ring_read(8'h10 + 8'(i), value);
       if (value !== model.counter[i])
         fail($sformatf("%s: COUNT%0d reads %0d, expected %0d", where, i, value, model.counter[i]));
+      model.snapshot[i] = value;
     end
   endtask
 
@@ -1281,6 +1413,8 @@ module holme_ibp_tb;
     bit out;
     int guard;
     longint sweep_cycles;
+    int count;
+    int offers;
 
     // rst_n in mid-traffic; a lookup and a retire in the first ready cycle
     run_program(900, 1);
@@ -1295,7 +1429,7 @@ module holme_ibp_tb;
       fail("the first ready cycle took no lookup or no retire");
     run_program(300, 1);
 
-    // rst_n keeps the ring register and resets the core copy of CONTROL
+    // rst_n keeps CONTROL in both domains, so prefetch stays off after it
     settle();
     write_control(32'h0000_08c5);
     run_program(300, 1);
@@ -1307,8 +1441,17 @@ module holme_ibp_tb;
     ring_read(8'h01, value);
     if (value !== 32'h0000_08c5)
       fail($sformatf("CONTROL reads %h after rst_n, written 8c5", value));
-    run_program(300, 1);
+    count = model.covered("prefetch_disabled");
+    offers = pf_offers;
+    train_prefetch_sites();
+    prefetch_traffic(80, 1, PREFETCH_SITES);
     settle();
+    swing = 0;
+    if (model.covered("prefetch_disabled") == count)
+      fail("scenario: no prefetch candidate after rst_n with CONTROL.prefetch clear");
+    if (pf_offers != offers)
+      fail($sformatf("CONTROL 8c5 written before rst_n: pf_valid high in %0d cycles after it, expected none with prefetch clear",
+                     pf_offers - offers));
     write_control(CONTROL_RESET);
 
     // a snapshot asked for during reset completes after it
@@ -1356,6 +1499,7 @@ module holme_ibp_tb;
         #1.3;
         ring_rst_n = 1'b0;
         ring_in_reset = 1;
+        model.ring_reset();
         ring_expect.delete();
         ring_expect_cycle.delete();
         ring_expect_data.delete();
@@ -1377,6 +1521,7 @@ module holme_ibp_tb;
     ring_rst_n = 1'b0;
     ring_in_reset = 1;
     ring_control = CONTROL_RESET;
+    model.ring_reset();
     repeat (4) @(posedge ring_clk);
     #0.9;
     ring_rst_n = 1'b1;
@@ -1387,9 +1532,6 @@ module holme_ibp_tb;
     ring_read(8'h01, value);
     if (value !== CONTROL_RESET)
       fail($sformatf("CONTROL reads %h in the first cycle after ring_rst_n", value));
-    repeat (6) @(posedge ring_clk);
-    wait_cycles(12);
-    model.set_control(CONTROL_RESET);
     run_program(500, 1);
 
     // trst_n in the middle of a TAP scan, traffic going on
@@ -1432,6 +1574,88 @@ module holme_ibp_tb;
     run_program(200, 1);
     settle();
     check_counters("reset");
+
+    // rst_n alone in mid-traffic with prefetch_conf0_only set, which both copies keep
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_ready();
+    train_prefetch_sites();
+    write_control(CONTROL_RESET | CONF0_ONLY);
+    pf_mode = 2;
+    count = model.covered("prefetch_conf1_suppressed");
+    prefetch_traffic(300, 1, PREFETCH_SITES);
+    if (model.covered("prefetch_conf1_suppressed") == count)
+      fail("scenario: no confidence 1 lookup suppressed before rst_n");
+    core_reset_assert();
+    push_script(prefetch_pc[0], KIND_NONE, '0);
+    forced_record = 5'd0;
+    forced_target = random_pc();
+    forced_retire = 1;
+    wait_cycles(5);
+    fork
+      core_reset_release();
+      ring_read(8'h01, value);
+    join
+    wait_ready();
+    if (!first_lookup || !first_retire)
+      fail("the first ready cycle took no lookup or no retire");
+    ring_read(8'h01, value);
+    if (value !== (CONTROL_RESET | CONF0_ONLY))
+      fail($sformatf("CONTROL reads %h after rst_n alone, written %h", value, CONTROL_RESET | CONF0_ONLY));
+    train_prefetch_sites();
+    pf_mode = 1;
+    count = model.covered("prefetch_conf1_suppressed");
+    prefetch_traffic(200, 1, PREFETCH_SITES);
+    if (model.covered("prefetch_conf1_suppressed") == count)
+      fail("scenario: no confidence 1 lookup suppressed after rst_n");
+    settle();
+
+    // ring_rst_n alone in mid-traffic with the bit set, twice, so that the toggle is reset from both of its values
+    for (int round = 0; round < 2; round++) begin
+      write_control(CONTROL_RESET | CONF0_ONLY);
+      fork
+        prefetch_traffic(500, 1, PREFETCH_SITES);
+        begin
+          wait_cycles(150);
+          control_edges.delete();
+          model.expect_control(CONTROL_RESET);
+          foreach (model.snapshot[i])
+            model.snapshot[i] = '0;
+          @(posedge ring_clk);
+          #1.3;
+          ring_rst_n = 1'b0;
+          ring_in_reset = 1;
+          ring_control = CONTROL_RESET;
+          ring_reset_window();
+          repeat (5) @(posedge ring_clk);
+          #0.9;
+          ring_rst_n = 1'b1;
+          @(posedge ring_clk);
+          ring_grace = ring_cycle + 1;
+          fork
+            begin
+              @(posedge ring_clk);
+              count = lookups_accepted;
+              @(posedge ring_clk);
+              if (lookups_accepted == count)
+                fail("no lookup accepted in the first ring_clk cycle after ring_rst_n");
+            end
+            begin
+              #0.5;
+              ring_in_reset = 0;
+              ring_read(8'h01, value);
+            end
+          join
+          if (value !== CONTROL_RESET)
+            fail($sformatf("CONTROL reads %h in the first cycle after ring_rst_n", value));
+          control_pinned($sformatf("ring_rst_n round %0d", round), 0);
+        end
+      join
+      settle();
+    end
+    swing = 0;
+    check_counters("prefetch_conf0_only over resets");
   endtask
 
   // addresses of one set, with the history held at zero
@@ -1599,6 +1823,50 @@ module holme_ibp_tb;
     run_program(300, 1);
     settle();
     check_counters("prefetch");
+
+    // prefetch_conf0_only set and cleared in mid-traffic, on fresh tables
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_ready();
+    pf_mode = 1;
+    train_prefetch_sites();
+    fork
+      prefetch_traffic(800, 1, PREFETCH_SITES);
+      begin
+        wait_cycles(300);
+        control_in_traffic(CONTROL_RESET | CONF0_ONLY);
+        wait_cycles(300);
+        control_in_traffic(CONTROL_RESET);
+      end
+    join
+    check_counters("prefetch_conf0_only in mid-traffic");
+
+    // sustained traffic with the bit clear, then set, over a few sites and a slow prefetch port
+    for (int phase = 0; phase < 2; phase++) begin
+      int made [2];
+      int suppressed = model.covered("prefetch_conf1_suppressed");
+      int filtered = model.counter[12];
+      int full = model.counter[13];
+      made[0] = model.covered("prefetch_candidate_conf0");
+      made[1] = model.covered("prefetch_candidate_conf1");
+      write_control(phase == 0 ? CONTROL_RESET : CONTROL_RESET | CONF0_ONLY);
+      pf_mode = 3;
+      prefetch_traffic(1200, 0, 24);
+      if (model.covered("prefetch_candidate_conf0") == made[0] || model.counter[12] == filtered ||
+          model.counter[13] == full)
+        fail($sformatf("scenario: phase %0d made no confidence 0 candidate, or none was filtered or met a full queue",
+                       phase));
+      if (phase == 0 && model.covered("prefetch_candidate_conf1") == made[1])
+        fail("scenario: no confidence 1 candidate with prefetch_conf0_only clear");
+      if (phase == 1 && model.covered("prefetch_conf1_suppressed") == suppressed)
+        fail("scenario: no confidence 1 lookup suppressed with prefetch_conf0_only set");
+      check_counters($sformatf("prefetch_conf0_only %0d", phase));
+    end
+    swing = 0;
+    pf_mode = 1;
+    write_control(CONTROL_RESET);
+    check_counters("prefetch_conf0_only");
   endtask
 
   task automatic test_mbist();
@@ -1669,6 +1937,18 @@ module holme_ibp_tb;
       ring_read(8'h01, value);
     end
     ring_write(8'h01, 32'hffff_ffff);
+    ring_read(8'h01, value);
+
+    // prefetch_conf0_only beside the other fields
+    ring_write(8'h01, CONTROL_RESET | CONF0_ONLY);
+    ring_read(8'h01, value);
+    if (value !== 32'h0000_18c7)
+      fail($sformatf("CONTROL reads %h, written 18c7", value));
+    ring_write(8'h01, ~CONF0_ONLY);
+    ring_read(8'h01, value);
+    ring_write(8'h01, CONF0_ONLY);
+    ring_read(8'h01, value);
+    ring_write(8'h01, CONTROL_RESET);
     ring_read(8'h01, value);
     for (int i = 0; i < 8; i++)
       ring_access(1'($urandom()), {8'($urandom_range(0, 8'h1b)), 8'($urandom())}, $urandom(), 1'($urandom()), value);
@@ -2554,6 +2834,7 @@ module holme_ibp_tb;
         #1.3;
         ring_rst_n = 1'b0;
         ring_control = CONTROL_RESET;
+        model.ring_reset();
         ring_lost_from = ring_cycle;
         #0.1;
         if (ring_out_valid !== 1'b0)
@@ -2569,10 +2850,7 @@ module holme_ibp_tb;
     ring_judge = 1;
     if (ring_packets_seen < 20)
       fail($sformatf("scenario: only %0d ring packets passed", ring_packets_seen));
-    repeat (6) @(posedge ring_clk);
     tick();
-    wait_ticks(12);
-    model.set_control(CONTROL_RESET);
     for (int i = 0; i < 20; i++)
       send_lookup(random_pc(), KIND_CALL, request);
     retire_all();
@@ -2613,10 +2891,15 @@ module holme_ibp_tb;
   localparam int FIRST_READ = 0;
   localparam int FIRST_COUNT = 1;
   localparam int FIRST_WRITE = 2;
+  localparam int WRITTEN_AFTER = 0;
+  localparam int COPIED_BEFORE = 1;
+  localparam int HELD = 2;
 
   realtime ring_first_edge = -1.0;
   realtime ring_step_time = -1.0;
   realtime core_edge_time = 0.0;
+  realtime core_fall_time = 0.0;
+  bit [31:0] core_fall_lookups = 0;
   longint core_release_cycle = -1;
   int snapshots_made = 0;
   bit [31:0] last_count0 = 0;
@@ -2704,7 +2987,8 @@ module holme_ibp_tb;
   // An event reaches a copy of the counters some edges after the edge that takes it: in the quiet tests one or two,
   // in traffic up to five, since an allocation or a prefetch is counted later than the retire or answer at which the
   // model counts it. So in traffic each counter is judged on its own.
-  function automatic bit copied_in(longint first, longint last, int width, bit each, output longint found);
+  function automatic bit copied_in(longint first, longint last, int width, bit each, output longint found,
+                                   input realtime cutoff = 1.0e12);
     realtime from = ring_edge(first - 1);
     realtime latest = ring_edge(last);
     int lags = each ? 5 : 2;
@@ -2714,7 +2998,8 @@ module holme_ibp_tb;
     foreach (matched[i])
       matched[i] = i >= width;
     for (longint c = cycle - HISTORY + 8; c < cycle; c++) begin
-      if (c < 8 || edge_history[c % HISTORY] <= from || edge_history[c % HISTORY] > latest)
+      if (c < 8 || edge_history[c % HISTORY] <= from || edge_history[c % HISTORY] > latest ||
+          edge_history[c % HISTORY] >= cutoff)
         continue;
       for (int lag = 1; lag <= lags; lag++) begin
         whole = 1;
@@ -2795,11 +3080,8 @@ module holme_ibp_tb;
       fail($sformatf("SNAPSHOT still reads 1 in cycle n + %0d", ended - 1));
     snapshots_made++;
 
-    if (strict || each)
-      read_counts();
-    else
-      node_packet(0, 8'h10, count_read[0]);
-    judge_copy("snapshot", written + (strict ? 4 : 1), written + 5, (strict || each) ? 15 : 1, each, last_count0);
+    read_counts();
+    judge_copy("snapshot", written + (strict ? 4 : 1), written + 5, 15, each, last_count0);
 
     if (strict) begin
       tally[$sformatf("SNAPSHOT reads 0 again from n + %0d", ended)]++;
@@ -2812,6 +3094,7 @@ module holme_ibp_tb;
     end
     last_count0 = count_read[0];
     count0 = count_read[0];
+    model.snapshot = count_read;
   endtask
 
   // readies up, and COUNT holding a snapshot of counters that are not zero, after an even or odd number of them
@@ -2834,6 +3117,7 @@ module holme_ibp_tb;
     ring_rst_n = 1'b0;
     ring_in_reset = 1;
     ring_control = CONTROL_RESET;
+    model.ring_reset();
     repeat (4) @(posedge ring_clk);
     #1.1;
     ring_rst_n = 1'b1;
@@ -2847,6 +3131,8 @@ module holme_ibp_tb;
   // rst_n falls at phase ns into ring_clk cycle fall and rises hold cycles later, at rise ns into that cycle
   task automatic core_pulse(longint fall, real phase, longint hold, real rise);
     #(ring_edge(fall - 1) + phase - $realtime);
+    core_fall_time = $realtime;
+    core_fall_lookups = model.counter[0];
     core_reset_now();
     #(ring_edge(fall - 1 + hold) + rise - $realtime);
 
@@ -2865,6 +3151,7 @@ module holme_ibp_tb;
     ring_rst_n = 1'b0;
     ring_in_reset = 1;
     ring_control = CONTROL_RESET;
+    model.ring_reset();
     #(length);
     ring_rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
@@ -2884,7 +3171,8 @@ module holme_ibp_tb;
   endfunction
 
   // the request of a write in cycle written, with rst_n falling in cycle fall and the core reset ending in released
-  task automatic judge_core_write(longint first, longint written, longint fall, longint released, output longint ended);
+  task automatic judge_core_write(longint first, longint written, longint fall, longint released, output longint ended,
+                                  output int outcome);
     ended = -1;
     for (longint tag = written + 1; trial_reads.exists(tag) && ended < 0; tag++)
       if (!trial_reads[tag])
@@ -2901,12 +3189,15 @@ module holme_ibp_tb;
           break;
         end
 
+    // written after the release, or pending as rst_n falls with the first copy made in n + 1 before it
+    outcome = (written >= released) ? WRITTEN_AFTER : HELD;
+    if (written < released && (fall >= written + 2 || (fall == written + 1 && ended >= written + 6 &&
+                                                       ended <= written + 8)))
+      outcome = COPIED_BEFORE;
+
     if (ended == written + 1)
       fail("snapshot lost: SNAPSHOT reads 0 in the cycle after the write");
-
-    // written after the release, or pending as rst_n falls with the first copy made in n + 1 before it
-    else if (written >= released || fall >= written + 2 ||
-             (fall == written + 1 && ended >= written + 6 && ended <= written + 8)) begin
+    else if (outcome != HELD) begin
       if (ended < 0 || ended > written + 8)
         fail($sformatf("snapshot not ended by n + 8, %0s", (written >= released) ? "written after the core reset" :
                        $sformatf("rst_n falling in n + %0d", fall - written)));
@@ -2946,10 +3237,17 @@ module holme_ibp_tb;
     longint fall;
     longint written = -100;
     longint ended = -1;
+    longint found;
+    int outcome;
     int errors_before;
 
+    // counters moved on from the last snapshot, so that a copy made around the reset shows
     core_stretch = core_period / 8.0;
     snapshot_prepare(odd, busy, previous);
+    if (!busy) begin
+      run_program(5, 0, 0);
+      quiesce();
+    end
     errors_before = errors;
     trial_reads.delete();
     node_align();
@@ -2967,13 +3265,9 @@ module holme_ibp_tb;
         node_packet(1, 8'h02, data);
       else if (kind == TRIAL_COUNT) begin
         node_packet(0, 8'h10, data);
-        if (tag < fall && data !== previous)
-          fail($sformatf("COUNT0 reads %0d in cycle %0d before rst_n, expected %0d", data, tag, previous));
-
-        // undefined in the cycle of the fall and the next, since the clear is not aligned to ring_clk
-        else if (tag > fall + 1 && data !== 32'h0)
-          fail($sformatf("COUNT0 reads %0d in cycle %0d, rst_n fell in %0d and the core reset ended in %0d", data, tag,
-                         fall, core_release_cycle));
+        if (data !== previous)
+          fail($sformatf("COUNT0 reads %0d in cycle %0d, rst_n fell in %0d and the core reset ended in %0d, expected the last snapshot, %0d",
+                         data, tag, fall, core_release_cycle, previous));
       end
       else begin
         read_snapshot(pending);
@@ -2981,20 +3275,43 @@ module holme_ibp_tb;
       end
 
     if (kind == TRIAL_WRITE)
-      judge_core_write(first, written, fall, core_release_cycle, ended);
+      judge_core_write(first, written, fall, core_release_cycle, ended, outcome);
     else if (kind == TRIAL_QUIET)
       foreach (trial_reads[tag])
         if (trial_reads[tag]) begin
           fail($sformatf("SNAPSHOT read 1 with no write, in cycle %0d, rst_n fell in %0d", tag, fall));
           break;
         end
-    if (kind == TRIAL_QUIET || ended >= 0) begin
-      read_counts();
+
+    // rst_n keeps the last copy, and copies only outside the reset
+    read_counts();
+    if (kind != TRIAL_WRITE) begin
       foreach (count_read[i])
-        if (count_read[i] !== 32'h0)
-          fail($sformatf("COUNT%0d reads %0d after rst_n, expected zero", i, count_read[i]));
-      last_count0 = 0;
+        if (count_read[i] !== model.snapshot[i]) begin
+          fail($sformatf("COUNT%0d reads %0d after rst_n with no request, expected the last snapshot, %0d", i,
+                         count_read[i], model.snapshot[i]));
+          break;
+        end
     end
+    else if (ended >= 0 && outcome == WRITTEN_AFTER)
+      judge_copy("write after the core reset", written + 4, written + 5, 15, busy, previous);
+    else if (ended >= 0 && outcome == HELD)
+      judge_copy("request held through rst_n", core_release_cycle + 2, core_release_cycle + 5, 15, busy, previous);
+    else if (ended >= 0) begin
+
+      // a copy made before the fall, or counters copied after the release where the end of the request came after it
+      if (copied_in(written + 1, written + 5, 15, busy, found, core_fall_time))
+        tally[$sformatf("pending as rst_n fell in n + %0d, COUNT keeps a copy made before it", fall - written)]++;
+      else if (ended >= core_release_cycle + 2 &&
+               copied_in(core_release_cycle + 2, core_release_cycle + 5, 15, busy, found))
+        tally[$sformatf("pending as rst_n fell in n + %0d, COUNT copied after the release", fall - written)]++;
+      else
+        fail($sformatf("request pending as rst_n fell in n + %0d: COUNT0 reads %0d, expected a copy made before the fall, %0d%0s",
+                       fall - written, count_read[0], core_fall_lookups,
+                       (ended >= core_release_cycle + 2) ? ", or counters copied after the release" : ""));
+    end
+    last_count0 = count_read[0];
+    model.snapshot = count_read;
 
     // A write counts whatever became of it, since in releases 1.2 and 1.3 even a lost one flips the request.
     if (kind == TRIAL_WRITE)
@@ -3005,8 +3322,8 @@ module holme_ibp_tb;
                trial_shape(first, ring_cycle, written));
   endtask
 
-  // ring_rst_n point cycles after a SNAPSHOT write, long or within one cycle, then an access in the first cycle after
-  // the release
+  // ring_rst_n point cycles after a SNAPSHOT write, long or over the two ring_clk edges that it needs at least, then an
+  // access in the first cycle after the release
   task automatic ring_trial(int point, bit long_reset, real phase, int access, bit busy);
     bit [31:0] data;
     bit [31:0] previous;
@@ -3018,7 +3335,7 @@ module holme_ibp_tb;
     longint up;
     longint high;
     longint ended = -1;
-    real length = long_reset ? 45.3 : 1.8;
+    real length = long_reset ? 45.3 : 10.4 - phase;
     int errors_before;
     int last_one = 0;
 
@@ -3036,7 +3353,7 @@ module holme_ibp_tb;
     up = ring_cycle_at(ring_edge(down - 1) + phase + length);
     high = ((down < written + 3) ? down : written + 3) + 2;
 
-    // a lookup after the copy, so that a second copy would show
+    // a lookup after the first copy, so that a copy made later would show
     fork
       ring_pulse(down, phase, length);
       if (!busy) begin
@@ -3120,12 +3437,17 @@ module holme_ibp_tb;
       snapshots_made += 2;
     end
     else begin
-      judge_copy($sformatf("ring_rst_n in cycle n + %0d", point), high - 1, high, 15, busy, previous);
-      if (access == FIRST_COUNT && first_count !== count_read[0])
-        fail($sformatf("COUNT0 reads %0d in the first cycle after ring_rst_n, then %0d", first_count, count_read[0]));
+      foreach (count_read[i])
+        if (count_read[i] !== 32'h0) begin
+          fail($sformatf("COUNT%0d reads %0d after ring_rst_n in cycle n + %0d, expected zero", i, count_read[i], point));
+          break;
+        end
+      if (access == FIRST_COUNT && first_count !== 32'h0)
+        fail($sformatf("COUNT0 reads %0d in the first cycle after ring_rst_n, expected zero", first_count));
       snapshots_made++;
     end
     last_count0 = count_read[0];
+    model.snapshot = count_read;
     if (errors > errors_before)
       $display("trace: write in %0d, ring_rst_n falls %0.2f ns into cycle %0d for %0.1f ns, takes packets from %0d; from %0d: %s",
                written, phase, down, length, up + 2, written, trial_shape(written, ring_cycle, written));
@@ -3213,6 +3535,7 @@ module holme_ibp_tb;
       if (count_read[i] !== 32'h0)
         fail($sformatf("COUNT%0d reads %0d after both resets, expected zero", i, count_read[i]));
     last_count0 = 0;
+    model.snapshot = count_read;
     if (errors > errors_before)
       $display("trace: form %0d, write in %0d, rst_n falls in %0d and ends in %0d, ring_rst_n falls in %0d, packets from %0d; from %0d: %s",
                form, written, core_fall, core_release_cycle, ring_fall, ring_up + 2, first,
@@ -3299,6 +3622,256 @@ module holme_ibp_tb;
     snapshot_finish("snapshot in traffic");
   endtask
 
+  // CONTROL around the resets. Every written value differs from the reset value in one field, judged by its effect.
+  localparam int WRITE_BEFORE = 0;
+  localparam int WRITE_EARLY = 1;
+  localparam int WRITE_MIDDLE = 2;
+  localparam int WRITE_LATE = 3;
+  localparam int FIELDS = 7;
+
+  bit [31:0] field_value [FIELDS] = '{32'h0000_08c6, 32'h0000_08c5, 32'h0000_08c3, 32'h0000_08cf, 32'h0000_0807,
+                                      32'h0000_01c7, 32'h0000_18c7};
+  string field_name [FIELDS] = '{"allocate", "prefetch", "aging", "parity_invert", "throttle", "blocked",
+                                 "prefetch_conf0_only"};
+  string point_name [4] = '{"before rst_n", "early in rst_n", "in the middle of rst_n",
+                            "in the last ring_clk cycles of rst_n"};
+
+  // COUNT4 and COUNT5 through a snapshot of their own
+  task automatic allocation_counts(output bit [31:0] allocations, output bit [31:0] blocked);
+    bit [31:0] value;
+    int guard = 0;
+    ring_write(8'h02, 32'h1);
+    do begin
+      ring_read(8'h02, value);
+      guard++;
+    end while (value[0] && guard < 100);
+    ring_read(8'h14, allocations);
+    ring_read(8'h15, blocked);
+    tick();
+  endtask
+
+  // the effect of one field, on fresh tables
+  task automatic control_probe(int field, string where);
+    history_t h = '0;
+    history_t other = '0;
+    bit [45:0] x = random_pc();
+    bit [45:0] first = random_pc();
+    bit [45:0] second = random_pc();
+    bit [45:0] owners [2];
+    bit [31:0] allocations [2];
+    bit [31:0] blocked [2];
+    logic [4:0][7:0] index;
+    logic [4:0][13:0] tag;
+    ibp_request request;
+    ibp_record record;
+    int offers;
+    int misses;
+    other.path = 64'h1;
+    case (field)
+
+      // a branch that missed and was retired misses again
+      0, 3: begin
+        miss(h, x);
+        lookup_at(h, x, KIND_INDIRECT_JUMP, request, record);
+        if (answer_hit[request.id] !== 1'b0)
+          fail($sformatf("%s: a branch retired once %0s hits on its next lookup with target %h, expected a miss", where,
+                         (field == 0) ? "with allocation off" : "with inverted parity", {answer_target[request.id], 2'b0}));
+      end
+
+      // A confidence 1 provider whose alternate line was never queued. The base entry changes under another history.
+      1, 6: begin
+        miss(h, x);
+        confirm(h, x);
+        miss(other, x);
+        offers = pf_offers;
+        lookup_at(h, x, KIND_INDIRECT_JUMP, request, record);
+        wait_ticks(6);
+        if (!request.prefetch_candidate || request.conf != 2'd1)
+          fail("scenario: no confidence 1 prefetch candidate");
+        if (pf_offers != offers)
+          fail($sformatf("%s: pf_valid high in %0d cycles after a confidence 1 lookup with its alternate in another line, expected no prefetch",
+                         where, pf_offers - offers));
+      end
+
+      // both ways of T4 useful, then a T3 provider of confidence 2 that mispredicts
+      2, 5: begin
+        owners[0] = x ^ 46'h101;
+        owners[1] = x ^ 46'h202;
+        foreach (owners[i]) begin
+          climb(h, owners[i], 4);
+          miss(h, owners[i]);
+          confirm(h, owners[i]);
+        end
+        hash(h, x, index, tag);
+        if (!(model.memory[8][index[4]][1] && model.memory[9][index[4]][1]))
+          fail("scenario: T4 not useful in both ways");
+        climb(h, x, 3);
+        confirm(h, x);
+        confirm(h, x);
+        allocation_counts(allocations[0], blocked[0]);
+        misses = (field == 2) ? 8 : 1;
+        repeat (misses)
+          miss(h, x);
+        allocation_counts(allocations[1], blocked[1]);
+        if (field == 2 && (allocations[1] != allocations[0] || blocked[1] - blocked[0] != 8))
+          fail($sformatf("%s: 8 allocations blocked in T4 count %0d tagged allocations and %0d blocked, expected 0 and 8",
+                         where, allocations[1] - allocations[0], blocked[1] - blocked[0]));
+        if (field == 5 && (allocations[1] - allocations[0] != 1 || blocked[1] != blocked[0]))
+          fail($sformatf("%s: 1 allocation blocked in T4 counts %0d tagged allocations and %0d blocked, expected 1 and 0",
+                         where, allocations[1] - allocations[0], blocked[1] - blocked[0]));
+      end
+
+      // with throttle 0 every tagged table is skipped, so only the base entry learns
+      default: begin
+        train(h, x, first, 0, record);
+        train(h, x, second, 0, record);
+        lookup_at(other, x, KIND_INDIRECT_JUMP, request, record);
+        if (answer_hit[request.id] !== 1'b1 || answer_target[request.id] !== second)
+          fail($sformatf("%s: a branch mispredicted twice reads hit %0b target %h under another history, expected the base entry's %h",
+                         where, answer_hit[request.id], {answer_target[request.id], 2'b0}, {second, 2'b0}));
+      end
+    endcase
+    retire_all();
+  endtask
+
+  // CONTROL written before rst_n or at a point of it, then read and judged after the sweep
+  task automatic control_trial(int field, int point);
+    bit [31:0] value = field_value[field];
+    bit [31:0] data;
+    string where = $sformatf("CONTROL %h (%0s) written %0s", value, field_name[field], point_name[point]);
+    if (ring_control != CONTROL_RESET)
+      write_control(CONTROL_RESET);
+    if (point == WRITE_BEFORE)
+      write_control(value);
+    core_reset_assert();
+    fe_valid = 1'b0;
+    rt_valid = 1'b0;
+    if (point != WRITE_BEFORE) begin
+      repeat ((point - WRITE_EARLY) * 4) @(posedge ring_clk);
+      ring_write(8'h01, value);
+      model.set_control(value);
+    end
+    repeat ((point == WRITE_BEFORE) ? 11 : (WRITE_LATE - point) * 4) @(posedge ring_clk);
+    core_reset_release();
+    wait_ready();
+    tick();
+    ring_read(8'h01, data);
+    if (data !== value)
+      fail($sformatf("%s: CONTROL reads %h after the reset", where, data));
+    tick();
+    control_probe(field, where);
+  endtask
+
+  // a CONTROL write in the first ring_clk cycle after rst_n rises, a read after it, and a lookup in the first ready cycle
+  task automatic control_first_after_core();
+    history_t h = '0;
+    bit [45:0] x = random_pc();
+    bit [31:0] value = field_value[0];
+    bit [31:0] data;
+    ibp_request request;
+    ibp_record record;
+    string where = $sformatf("CONTROL %h written in the first ring_clk cycle after rst_n", value);
+    if (ring_control != CONTROL_RESET)
+      write_control(CONTROL_RESET);
+    core_reset_assert();
+    fe_valid = 1'b0;
+    rt_valid = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    fork
+      ring_write(8'h01, value);
+      begin
+        @(posedge ring_clk);
+        core_reset_release();
+      end
+    join
+    model.set_control(value);
+    ring_read(8'h01, data);
+    if (data !== value)
+      fail($sformatf("%s: CONTROL reads %h in the next cycle", where, data));
+    tick();
+    send_lookup(x, KIND_INDIRECT_JUMP, request);
+    if (request.accepted != readies_rose_cycle)
+      fail($sformatf("lookup held through the sweep accepted in cycle %0d, the readies rose in %0d", request.accepted,
+                     readies_rose_cycle));
+    wait_answer(request);
+    rt_send(request.record, random_pc());
+    wait_quiet();
+    lookup_at(h, x, KIND_INDIRECT_JUMP, request, record);
+    if (answer_hit[request.id] !== 1'b0)
+      fail($sformatf("%s: a branch retired once with allocation off hits on its next lookup, expected a miss", where));
+    retire_all();
+  endtask
+
+  // The core copy takes the reset value within four clk_core edges of the fall of ring_rst_n, so allocation is on while
+  // it is held. Then a lookup in the first clk_core cycle after ring_rst_n rises, and a CONTROL write and read in the
+  // first ring_clk cycles after its release. That write meets the toggle flip that follows every release and flips it
+  // once, so the toggle is known after a round, and the second and third rounds, with one and two writes before the
+  // reset, meet the ring reset with the toggle at both of its values.
+  task automatic control_over_ring_reset(int round);
+    history_t h = '0;
+    bit [45:0] x = random_pc();
+    bit [31:0] value = field_value[0];
+    bit [31:0] data;
+    ibp_request request;
+    ibp_request first;
+    ibp_record record;
+    longint rise_cycle;
+    repeat ((round == 2) ? 2 : 1)
+      write_control(value);
+    tick();
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    ring_in_reset = 1;
+    ring_control = CONTROL_RESET;
+    model.ring_reset();
+    tick();
+    miss(h, x);
+    lookup_at(h, x, KIND_INDIRECT_JUMP, request, record);
+    if (answer_hit[request.id] !== 1'b1)
+      fail("ring_rst_n held after CONTROL 08c6: a branch retired once misses on its next lookup, expected a hit with the core copy of CONTROL at its reset value");
+    retire_all();
+
+    @(posedge ring_clk);
+    #0.9;
+    if ($realtime - core_edge_time < 0.03 || $realtime - core_edge_time > core_period - 0.03)
+      #0.1;
+    ring_rst_n = 1'b1;
+    rise_cycle = cycle;
+    fork
+      send_lookup(random_pc(), KIND_JUMP, first);
+      begin
+        @(posedge ring_clk);
+        ring_grace = ring_cycle + 1;
+        #0.5;
+        ring_in_reset = 0;
+        ring_write(8'h01, value);
+        ring_read(8'h01, data);
+      end
+    join
+    if (first.accepted != rise_cycle + 1)
+      fail($sformatf("lookup presented as ring_rst_n rose accepted in cycle %0d, expected %0d", first.accepted,
+                     rise_cycle + 1));
+    if (data !== value)
+      fail($sformatf("CONTROL written in the first cycle after ring_rst_n reads %h, expected %h", data, value));
+    repeat (6) @(posedge ring_clk);
+    wait_ticks(12);
+    model.set_control(value);
+    control_probe(0, "CONTROL 08c6 written in the first ring_clk cycle after ring_rst_n");
+  endtask
+
+  task automatic test_control_resets();
+    for (int field = 0; field < FIELDS; field++)
+      for (int point = WRITE_BEFORE; point <= WRITE_LATE; point++)
+        control_trial(field, point);
+    control_first_after_core();
+    for (int round = 0; round < 3; round++)
+      control_over_ring_reset(round);
+    write_control(CONTROL_RESET);
+    tick();
+    check_counters("CONTROL over resets");
+  endtask
+
   // Every test waits in a process of its own. Called from one case statement, all of them were inlined into one
   // function of about 650,000 lines of C++, which took the compiler over half an hour. The forever loop stops
   // version 5.046 of Verilator from splitting a test's body, which left the forks in it without their join.
@@ -3327,7 +3900,8 @@ module holme_ibp_tb;
     AGING,
     STALE,
     RECORDS,
-    RESETS
+    RESETS,
+    CONTROL_RESETS
   } test_t;
 
   test_t running = NO_TEST;
@@ -3470,6 +4044,12 @@ module holme_ibp_tb;
     running = NO_TEST;
   end
 
+  initial forever begin
+    wait (running == CONTROL_RESETS);
+    test_control_resets();
+    running = NO_TEST;
+  end
+
   task automatic run_test(string name);
     test_t test = NO_TEST;
     while (test.name() != name.toupper() && test != test.last())
@@ -3495,6 +4075,8 @@ module holme_ibp_tb;
     wrong_target = 0;
     allow_indirect = 1;
     tap_judge = 0;
+    if (ring_control != CONTROL_RESET)
+      write_control(CONTROL_RESET);
     core_reset_assert();
     wait_cycles(4);
     core_reset_release();

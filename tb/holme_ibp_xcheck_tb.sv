@@ -289,8 +289,8 @@ module holme_ibp_xcheck_tb;
     end
   end
 
-  // register ring
-  task ring_packet(input write, input [15:0] address, input [31:0] data);
+  // register ring, returning the data that left the node
+  task ring_packet(input write, input [15:0] address, input [31:0] data, output [31:0] result);
     begin
       @(posedge ring_clk);
       #0.3;
@@ -300,6 +300,7 @@ module holme_ibp_xcheck_tb;
       ring_in_data = data;
       @(posedge ring_clk);
       #0.3;
+      result = ring_out_data;
       ring_in_valid = 1'b0;
       ring_in_write = 1'b0;
       ring_in_addr = 16'h0;
@@ -357,6 +358,7 @@ module holme_ibp_xcheck_tb;
   endtask
 
   reg [31:0] value;
+  reg [31:0] ring_value;
   reg out;
   integer polls;
   integer guard;
@@ -403,13 +405,20 @@ module holme_ibp_xcheck_tb;
     fork
       wait_core(1500);
       begin
-        ring_packet(1'b0, RING_BASE, 32'h0);
-        ring_packet(1'b1, RING_BASE | 16'h01, 32'h0000_0847);
-        ring_packet(1'b0, 16'h3300, 32'h1234_5678);
-        ring_packet(1'b1, RING_BASE | 16'h02, 32'h1);
+        ring_packet(1'b0, RING_BASE, 32'h0, ring_value);
+        ring_packet(1'b1, RING_BASE | 16'h01, 32'h0000_0847, ring_value);
+        ring_packet(1'b0, 16'h3300, 32'h1234_5678, ring_value);
+        ring_packet(1'b1, RING_BASE | 16'h02, 32'h1, ring_value);
         repeat (20) @(posedge ring_clk);
-        ring_packet(1'b0, RING_BASE | 16'h10, 32'h0);
-        ring_packet(1'b1, RING_BASE | 16'h01, 32'h0000_08c7);
+        ring_packet(1'b0, RING_BASE | 16'h10, 32'h0, ring_value);
+
+        // prefetch_conf0_only set under traffic, read back, and cleared
+        ring_packet(1'b1, RING_BASE | 16'h01, 32'h0000_18c7, ring_value);
+        ring_packet(1'b0, RING_BASE | 16'h01, 32'h0, ring_value);
+        if (ring_value !== 32'h0000_18c7)
+          fail("CONTROL did not read back 0x000018c7");
+        repeat (60) @(posedge ring_clk);
+        ring_packet(1'b1, RING_BASE | 16'h01, 32'h0000_08c7, ring_value);
       end
       begin
         tap_step(0, 0, out);

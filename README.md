@@ -36,12 +36,11 @@ as r18's. `signoff run signoff/holme_ibp_metal1.toml --release -D run=r18` on th
 `SIGNOFF PASS holme_ibp_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with the release bars and its record check 23 of 23, in 42 minutes. Commit 7201ee5 is
 tagged `v1.3`.
 
-**Release 1.4 is in preparation and not signed off.** It mends the snapshot handshake through the resets
-(doc/interface.rst, section *Snapshots*), which releases 1.2 and 1.3 get wrong: around `rst_n` a request can be lost or
-raised without a write, and around `ring_rst_n` a snapshot can be dropped or repeated (doc/integration.rst, section
-*Snapshot erratum of releases 1.2 and 1.3*). The fix is a second metal-only change, made on release 1.3's routed database
-on five spare cells (`make snapshot-fix`, `eco/snapshot_fix.patch`, `signoff/holme_ibp_snapshot_fix.toml`;
-runs/snapshot_fix_change.rst). No clean rebuild of it has run, and it is not tagged. See *Release 1.4* below.
+**Release 1.4 is in preparation and not signed off.** It mends three faults of releases 1.0 to 1.3 in the RTL and is laid
+out anew from it (run r19): a `CONTROL` write taken during the core reset, or any core reset after a write, left the block
+acting on a setting other than the one `CONTROL` reads; `MBIST_STATUS` could read running and done together on a clean
+pass; and the snapshot handshake could lose, raise or repeat a request around either reset (doc/integration.rst, section
+*Errata of releases 1.0 to 1.3*). See *Release 1.4* below.
 
 ## Targets and results
 
@@ -81,33 +80,20 @@ Figures that rest on the SRAM's abstract or typical-only Liberty are estimates.
 
 ## Release 1.4
 
-Release 1.4 turns the snapshot request into a level that only the returning acknowledge or the ring reset takes down,
-and the core reset no longer clears the acknowledge. A request is then neither lost nor raised by a reset in either
-domain, whatever the number of snapshots before it. The RTL, model and testbenches of release 1.4 are release 1.3's with
-`eco/snapshot_fix.patch` (`make snapshot-fix-src`), and the change is made by `eco/snapshot_fix_change.tcl` on release
-1.3's routed database, with its route and finish in `eco/change_route.tcl` and `eco/change_finish.tcl`.
+Release 1.4 is the RTL in `rtl/`, laid out by `make` in one run. Against release 1.3 it changes three things:
 
-The testbench runs that show the fault sweep a `SNAPSHOT` write through each reset for both parities and check the
-cycles of the specification. They fail on releases 1.2 and 1.3, whose bench, mutants and netlist simulations stand in
-`signoff/pending`, and pass on release 1.4's sources. CI does not yet run release 1.4's bench, mutants, coverage and four-state
-check; the four-state check passed on release 1.4's RTL when run by hand (`make xcheck` with its sources).
+- The `clk_core` copies of `CONTROL` and of the counter snapshot take the ring reset alone, through a `clk_core` reset
+  synchronizer of `ring_rst_n`. The core reset leaves them as they are, so a `CONTROL` write taken during the core reset
+  reaches the core as at any other time and the block acts on the value that `CONTROL` reads after any reset
+  (doc/interface.rst, sections *Reset* and *Register ring*).
+- The snapshot request is a level that the returning acknowledge or the ring reset takes down, and the core reset lets
+  the acknowledge fall with the request but never raises it (section *Snapshots*).
+- The TAP captures `running` only while the synchronized `done` is clear, so a status read never has both set
+  (doc/test.rst, *MBIST_STATUS*).
 
-Trials on copies of run r18's build, where release 1.3's layout is that of the release:
-
-- The first mapping (four spares, the acknowledge still cleared in the core reset) was routed in one round with 11 nets
-  rerouted and passed every check of its sign-off but `record`, which only a `--record` run writes (29 passed, setup
-  +22.2 ps at SS, hold +6.6 ps at FF), and every project check, with the GDS differing from release 1.3 on M1 to M6
-  and V1 to V5 alone and from release 1.2 on M1 to M7 and V1 to V6 alone. The review of the plan then found that a
-  short core reset could make `SNAPSHOT` read 1, 0, 1 (doc/design_review.rst, release 1.4, row 1).
-- The mapping as committed adds one spare for the acknowledge (five in all). On a copy of r18's build it routed in one
-  round of 26 minutes at 6 threads, with 16 nets rerouted (the 16 whose pins it moves, none forced) and no violation,
-  and its finish step read setup +22.2 ps and hold +2.6 ps over the design, as release 1.3's finish step does. Its
-  sign-off was started and had not ended when this record was written (runs/snapshot_fix_change.rst).
-
-The pin-access scan (`eco/pin_access_scan.tcl`) now finds, before a change's first route, every held net whose pin the
-detailed route would stop on. On r18's held design it found exactly the three scan-enable nets that r18's rounds released
-one at a time, and one round with them gave release 1.3's routed DEF with r18's bytes. `make signoff` builds release 1.3's
-change beside the base sign-off and release 1.4's beside release 1.3's sign-off.
+The metal-only changes of release 1.3 and of the earlier snapshot change stay in `eco/` with their sign-off configurations
+at commit b8f93ca, where `make metal1` and `make snapshot-fix` run them. They are outside the build and CI, since release
+1.4 is a new layout.
 
 ## Release 1.3
 
@@ -186,7 +172,7 @@ block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage under `signoff` and the four-state reset check with its bad input, for release 1.2's sources and release 1.3's changed copies, beside the flow through placement with its checks, the early sign-off run, the floorplan check and the layout figures of the placed database, each with a bad input |
+| `make ci` | the test command: testbench, mutants and coverage under `signoff`, the four-state reset check and the MBIST status crossing test, each with its bad input, beside the flow through placement with its checks, the early sign-off run, the floorplan check and the layout figures of the placed database, each with a bad input |
 | `make signoff` | outside CI: every stage to GDS from a clean checkout, then the whole `signoff` run beside the project's own checks below (`make project-checks`) |
 | `make bench` | the testbench alone under `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under `build/flow/main`; `grt` repairs on the global route (`flow/grt_repair.tcl`), `route` ends with threshold swaps chosen on the extracted routes for setup, hold and slew (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_swap.tcl`), and `final` writes the GDS |
@@ -196,10 +182,6 @@ block off.
 | `make xcheck` | four-state Icarus run in which no control output may be unknown after reset |
 | `make ir-floorplan`, `make picture` | static drop at the floorplan; the layout picture in `runs/` |
 | `make views` | hand-off views of the routed block in `build/flow/main/views`: timing models of the func mode at SS and at FF without the ports' drivers and loads, compared with the block's own timing of the same arcs; the abstract LEF, the netlist without physical-only cells, the SPEF, the constraints of all four modes, and the scan chain description for chip test (doc/test.rst) |
-| `make metal1` | release 1.3's change: `eco/metal1.patch` applied to copies of the RTL, model and testbenches in `build/metal1/src` (`make metal1-src`), their synthesis, and the flow variant `metal1` made from the base variant's routed database by `eco/metal1_change.tcl`, `eco/metal1_route.tcl` and `eco/metal1_finish.tcl`, then the flow's report and GDS steps |
-| `make snapshot-fix` | release 1.4's change: `eco/snapshot_fix.patch` applied on top of `eco/metal1.patch` to copies of the sources in `build/snapshot_fix/src` (`make snapshot-fix-src`), their synthesis, and the flow variant `snapshot_fix` made from the metal1 variant's routed database by `eco/snapshot_fix_change.tcl`, `eco/pin_access_scan.tcl`, `eco/change_route.tcl` and `eco/change_finish.tcl` |
-| `make snapshot-fix-signoff` | release 1.4's sign-off (`signoff/holme_ibp_snapshot_fix.toml`) beside the project's checks on its database and sources (`make snapshot-fix-checks`), with the DEF compared against release 1.3's and the GDS against release 1.3's and release 1.2's; `make signoff` runs it after release 1.3's |
-| `make metal1-signoff` | the change's sign-off (`signoff/holme_ibp_metal1.toml`) beside the project's checks on the changed database and sources (`make metal1-checks`), and `make metal1-layers`: every component, pin and supply wire of the two DEF files compared and the rerouted nets listed (`eco/def_nets.py`), and the two GDS files compared layer by layer (`eco/gds_layers.py`); `make signoff` runs it beside the base sign-off |
 | `make *-bad` | each project check on its bad input from `tests/cases/`, passing only when the check fails |
 
 `build/` is a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
@@ -216,22 +198,22 @@ block off.
 | `signoff/` | the sign-off configuration, the specification's locked limits, and the pending list |
 | `doc/` | specification, interface, design review, integration notes, production test |
 | `runs/` | the run table, the records of decisive runs, and `runs/trials/` with trial scripts that are not part of the flow |
-| `eco/` | the metal-only changes of releases 1.3 and 1.4: their patches to the RTL, model and testbenches, their change scripts, the pin-access scan, route and finish steps, and the comparisons |
+| `eco/` | the metal-only changes made on release 1.2's and 1.3's routed databases, which run at commit b8f93ca and are outside the build |
 | `tests/cases/` | inputs that the project's checks are shown to fail on |
 
 ## Open items
 
-Runs r16 and r18 had no sign-off miss in either configuration; `signoff/pending` now lists the snapshot fault of both. Open with release 1.3:
+signoff/pending is empty: runs r16 and r18 have no sign-off miss in either configuration. Open with release 1.3:
 
 - The change's route releases three scan-enable nets of untouched flops (net12918, net12721, net12899), whose pins stopped
   the detailed route without an access point while their wires were held, so they are rerouted with the change. Holding the
   nets as special wiring instead kept every other wire, but the sign-off then found corner spacing violations against them.
 - The change's route rounds add 77 minutes to a rebuild when they run beside the base sign-off (about 45 alone), which takes
   `make signoff` to 291 minutes, over the project's aim of about 4.5 hours.
-- The snapshot fault of releases 1.2 and 1.3 is now in the bench of every configuration: runs
-  `snapshot_core,snapshot_cycles` and `snapshot_ring,snapshot_both,snapshot_traffic` fail on the sources of both releases
-  (`SNAPSHOT not pending during rst_n`, `ring_rst_n in cycle n + 1: snapshot taken twice`), so their bench, mutants and
-  netlist simulations stand in `signoff/pending` as misses. On release 1.4's sources the same runs pass with no row.
+- A SNAPSHOT write taken about two `ring_clk` cycles after `rst_n` falls, with an odd number of snapshots completed, is lost
+  in releases 1.2 and 1.3 (doc/design_review.rst, release 1.3 row 5), and release 1.4 is to mend it. The bench's reset
+  test requests its snapshot after an even number and passes; the runs that show the fault are not in the bench yet, so
+  no configuration fails on it and `signoff/pending` has no row for it.
 - Release 1.4: no clean rebuild, no sign-off of the committed mapping that has ended, no release run and no tag. The
   rebuild with both changes must end within 330 minutes; with the pin-access scan release 1.3's route is one round
   (about 34 minutes at 12 threads in place of 77), which is measured but has not run inside `make signoff`.
