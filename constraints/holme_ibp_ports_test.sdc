@@ -43,7 +43,3 @@ foreach port [get_ports scan_out[*]] {
 # two 50% budgets. The tester holds both resets steady through shift and
 # around every capture pulse, so these port-to-port paths never switch.
 set_false_path -from [get_ports {rst_n ring_rst_n}] -to [get_ports {fe_ready fe_redirect_ready pr_valid rt_ready pf_valid ring_out_valid}]
-# ring_rst_n also returns the clk_core copies of CONTROL and of the snapshot to
-# their reset values, through the bypass of their clk_core synchronizer. It is
-# a port of ring_clk here, and the tester holds it steady as above.
-set_false_path -from [get_ports ring_rst_n] -to [get_clocks clk_core]

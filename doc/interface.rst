@@ -498,7 +498,9 @@ Reset
        At power-up it must be asserted, or held low.
      - A running MBIST stops, the sweep runs, then the readies rise. The status reads zero at the next run.
 
-While ``test_mode`` is high the reset synchronizers are bypassed and the resets follow ``rst_n`` and ``ring_rst_n`` directly.
+While ``test_mode`` is high the reset synchronizers are bypassed and the resets follow ``rst_n`` and ``ring_rst_n`` directly,
+except that the ``clk_core`` copies of ``CONTROL`` and of the snapshot then follow ``rst_n``, so that no ``ring_clk`` port
+reaches a ``clk_core`` register at the test clock.
 
 Initialization sweep
 --------------------

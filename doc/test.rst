@@ -137,8 +137,9 @@ the complement of ``scan_in`` at ``scan_out``. Lockup latches do not invert, and
 
 The 66 registers of the block that are not scanned are the 62 flops of the TAP (``u_tap``), which ``trst_n`` holds in reset
 during scan, and the two flops of each reset synchronizer with an asynchronous clear (``u_core_reset``, ``u_ring_reset``), which
-``test_mode`` bypasses. The ring reset's ``clk_core`` synchronizer (``u_ring_reset_core``) has plain flops, which are scanned,
-and ``test_mode`` bypasses it too.
+``test_mode`` bypasses. The ring reset's ``clk_core`` synchronizer (``u_ring_reset_core``) has plain flops, which are scanned. In
+``test_mode`` its input is held high and the ``clk_core`` copies of ``CONTROL`` and of the snapshot take ``rst_n`` in its
+place, so ``ring_rst_n`` reaches only ``ring_clk`` registers there.
 The macros are covered by MBIST.
 
 Scan protocol

@@ -165,14 +165,15 @@ module holme_ibp
 
   // The ring reset of the core copies is asserted and released on clk_core edges, so that
   // those copies change only at an edge. An asynchronous clear would let a copy that the
-  // core is acting on take a mix of old and reset bits.
+  // core is acting on take a mix of old and reset bits. In test mode the copies follow rst_n
+  // instead, so that no ring_clk port reaches a clk_core register at the test clock.
   ibp_sync u_ring_reset_core (
     .clk(clk_core),
-    .d(ring_rst_n),
+    .d(ring_rst_n || test_mode),
     .q(ring_reset_core_sync)
   );
 
-  assign ring_reset_core_n = test_mode ? ring_rst_n : ring_reset_core_sync;
+  assign ring_reset_core_n = test_mode ? rst_n : ring_reset_core_sync;
 
   // fill bus
   ibp_fill_pipe u_fill (

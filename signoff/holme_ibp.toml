@@ -98,7 +98,7 @@ reason = "outside resets, asserted at once and released through two-flop synchro
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds both resets around every capture pulse"
+reason = "test_mode bypasses the reset synchronizers, the clk_core copies of CONTROL and of the snapshot then take rst_n, and the tester holds both resets around every capture pulse"
 
 [[crossing]]
 scheme = "other"
