@@ -270,14 +270,14 @@ or extraction, and judged metastability from the clock periods alone.
      - medium
      - The core reset no longer clears the acknowledge. It may fall with the request but not rise, so it only moves the
        way the request does. Holding it outright left it unknown after power-up, which the four-state check showed.
-     - the four-state check on release 1.4's RTL, run by hand. The bench's sweep of short core resets is not in the bench
-       yet
+     - the four-state check, and bench ``snapshot_core`` with core resets of three and seven ``ring_clk`` cycles. No run
+       holds ``rst_n`` for less than two ``ring_clk`` cycles
    * - 2
      - The row for the first cycle after a reset said that a ``COUNT`` read after ``ring_rst_n`` returns the last copy,
        while it returns zero while ``SNAPSHOT`` still reads 1 for a request that the ring reset took down.
      - low
      - The row gives zero while ``SNAPSHOT`` reads 1.
-     - not covered yet. The bench's ring reset cases are not in the bench
+     - bench ``snapshot_ring``
    * - 3
      - ``rst_n`` clears the snapshot copy at a ``clk_core`` edge that is not aligned to ``ring_clk``, and nothing qualifies
        that clear, so a ``COUNT`` read in the cycle in which ``rst_n`` falls can take a mix of old and cleared bits.
@@ -301,14 +301,15 @@ or extraction, and judged metastability from the clock periods alone.
        the release plays the part of cycle *n* + 1, so ``SNAPSHOT`` read 0 one cycle sooner than the figures said.
      - low
      - The row gives the held request's own figures from the release cycle *R*.
-     - not covered yet in the bench
+     - bench ``snapshot_core``
    * - 7
      - The row for both resets said that a request taken down by the ring reset during the core reset is dropped without a
        copy, while a core reset released within about two ``clk_core`` cycles of the ring reset's first edge still lets
        ``clk_core`` see it and copy twice after the release.
      - low
-     - The row allows zero or counters copied after the release.
-     - not covered yet in the bench
+     - The row allows zero or counters copied after the release. In release 1.4 the ring reset clears the copy
+       through its ``clk_core`` synchronizer, so the row gives zero.
+     - bench ``snapshot_both``
    * - 8
      - At power-up with unknown registers, a ring reset over only two ``ring_clk`` edges leaves the acknowledge's second
        synchronizer stage unknown in the first cycle after it, so ``SNAPSHOT`` could read 1 with no write.

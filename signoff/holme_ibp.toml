@@ -82,6 +82,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps plain flops for mux-D scan flops and stitches the chains after synthesis"
 
+[[retimed]]
+registers = ["u_prefetch.queue_line*"]
+reason = "Yosys's memory passes turn the four 42-bit words of the prefetch queue into two 84-bit words, so the netlist's registers carry the RTL's names with other bit positions; the queue rests on the random runs"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
