@@ -329,7 +329,7 @@ held steady through shift and around every capture pulse. ``scan_en`` high selec
 TAP, which is not scanned, stays in reset. Shift runs ``clk_core`` and ``ring_clk`` together at 100 MHz. In capture each pulse
 clocks one domain.
 
-.. list-table:: Scan chains (run r10, ``make scan-sim``)
+.. list-table:: Scan chains of release 1.4 (run r19, ``make scan-sim``)
    :header-rows: 1
 
    * - Chains
@@ -337,9 +337,12 @@ clocks one domain.
      - Lockup latches
      - Port budget
    * - 16, ``scan_in[n]`` to ``scan_out[n]``
-     - 1,039 or 1,040
-     - 992
+     - 1,042 or 1,043, 16,685 in all
+     - 910
      - 50% of the 10 ns test clock
+
+A load or unload takes 1,043 shift cycles. Each chain's order, clocks and ``scan_out`` polarity are in the scan chain
+description among the hand-off views (production test, section *Scan chains*).
 
 MBIST needs no test mode. It is started and read through the TAP while the block is in its functional mode, with ``clk_core``
 at 900 MHz, and runs for 2,560 cycles.
@@ -573,7 +576,7 @@ A spare register is the design's own scan flop, ``SDFHx1_ASAP7_75t_L``. Its cloc
 or of ``ring_clk`` in the ring clusters, so the tree builder clocks it like any other register. The registers are not
 dont_touch, because the tree builder stops at a dont_touch register (ODB-0370). D is tied low and SE is on ``scan_en``, and the
 stitching puts every spare register on the chain of its strip, so shift tests it and the scan chain description lists it.
-With the spares, the chains hold 1,042 or 1,043 flops (16,681 in all) and 993 lockup latches.
+With the spares, the chains of release 1.4 hold 1,042 or 1,043 flops (16,685 in all) and 910 lockup latches.
 
 To use a spare register, D is taken off its tie net and connected to the new next-state logic, and the new loads are added to
 its QN net. That net already drives the next element of the chain (a scan input, a lockup latch or a ``scan_out`` buffer),
@@ -663,11 +666,13 @@ Known limits
      - Figure
      - Source
    * - Whole sign-off run
-     - SIGNOFF PASS, 28 checks passed, in run r16, the clean rebuild of release 1.2's commit, and again in run r18 with
-       the release 1.3 change's own sign-off passing too (29 checks); the sign-off's port-skew bar is
-       5% of the period (55.6 ps), looser than the specification's 30 ps, which ``make figures`` judges (r12's port-register
-       miss, below, was the project's own row in ``signoff/pending``)
-     - r12, r16 and r18 sign-off runs
+     - SIGNOFF PASS, 27 checks passed, in run r20, the clean rebuild of release 1.4's commit dc605d4, with every project check; the sign-off's port-skew bar is 5% of the period (55.6 ps), looser than the
+       specification's 30 ps, which ``make figures`` judges (r12's port-register miss, below, was the project's own row in
+       ``signoff/pending``)
+     - r12, r19 and r20 sign-off runs
+   * - Hold at FF
+     - +1.2 ps in release 1.4 (r19), on the scan input of a checkpoint flop; the routed stage mends hold only below 0 ps
+     - r19 sign-off run
    * - Port-register spread from their own mean
      - -14.2 to +37.4 ps at SS in r12 and -15.7 to +30.2 ps in r13, against 30 ps. In r14 the routed stage's SLVT clock-buffer
        swaps bring them to -12.4 to +19.8 ps at SS and -7.3 to +13.1 ps at FF, within the target.

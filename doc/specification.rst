@@ -358,6 +358,4 @@ reaches ``clk_core`` through a synchronizer of its own, so a core reset neither 
 acting on another setting than the one that ``CONTROL`` reads. The snapshot request is a level that the acknowledge's
 return takes down, so that a request is neither lost nor raised by a reset in either domain (section *Snapshots*). The TAP
 captures the MBIST ``running`` bit only while the synchronized ``done`` is clear (:doc:`test`). Releases 1.0 to 1.3 carry
-the three faults, which :doc:`integration` gives as errata with what software or a tester can do about them. Releases 1.2
-and 1.3 were laid out from the same floorplan, and release 1.3 was made on spare cells of release 1.2's routed database in
-the metal and via layers alone.
+the three faults, which :doc:`integration` gives as errata with what software or a tester can do about them.

@@ -6,8 +6,10 @@ Holme-IBP production test
 not scanned. They are tested at speed by a March C- engine, which the tester starts and reads through the block's IEEE 1149.1
 TAP. The ports and registers named here are specified in :doc:`interface`.
 
-The chain figures below were generated from the routed database of run r9 (RTL c64f899, flow 0a23fcd). The MBIST cycle counts
-come from the RTL and from the MBIST testbench run on the routed netlist of the same run.
+The chain figures below are those of release 1.4, from the scan chain description that ``make views`` wrote from the routed
+database of run r19 (commit 15c4ec3). That description, ``holme_ibp_scan.json`` and ``holme_ibp_scan.txt`` among the hand-off
+views, is the reference for the tester. The MBIST cycle counts come from the RTL and from the MBIST testbench run on the routed
+netlist of run r9.
 
 Scan chains
 -----------
@@ -18,7 +20,7 @@ change between ``ring_clk`` and ``clk_core`` and between branches of the ``clk_c
 the flop before it and is open while that clock is low, so it holds the bit for the half period in which the next flop
 captures and adds no shift cycle.
 
-.. list-table:: Chains of run r9
+.. list-table:: Chains of release 1.4 (run r19)
    :header-rows: 1
 
    * - Chain
@@ -28,112 +30,112 @@ captures and adds no shift cycle.
      - Clock at ``scan_in``
      - ``scan_out``
    * - 0
-     - 1,039
-     - 51
+     - 1,042
+     - 25
+     - 0
+     - ``clk_core``
+     - true
+   * - 1
+     - 1,043
+     - 57
      - 0
      - ``clk_core``
      - inverted
-   * - 1
-     - 1,040
-     - 57
-     - 0
-     - ``clk_core``
-     - true
    * - 2
-     - 1,040
+     - 1,043
      - 57
      - 0
      - ``clk_core``
-     - true
+     - inverted
    * - 3
-     - 1,039
+     - 1,043
      - 57
      - 0
      - ``clk_core``
      - inverted
    * - 4
-     - 1,040
+     - 1,043
      - 57
      - 0
      - ``clk_core``
-     - true
+     - inverted
    * - 5
-     - 1,040
+     - 1,042
      - 57
      - 0
      - ``clk_core``
      - true
    * - 6
-     - 1,039
+     - 1,043
      - 60
      - 0
      - ``clk_core``
      - inverted
    * - 7
-     - 1,040
-     - 71
-     - 19
+     - 1,043
+     - 62
+     - 12
      - ``ring_clk``
-     - true
+     - inverted
    * - 8
-     - 1,040
-     - 71
-     - 39
+     - 1,043
+     - 66
+     - 51
      - ``ring_clk``
-     - true
+     - inverted
    * - 9
-     - 1,039
-     - 73
+     - 1,043
+     - 64
      - 10
      - ``ring_clk``
      - inverted
    * - 10
-     - 1,040
-     - 71
+     - 1,042
+     - 65
      - 0
      - ``clk_core``
      - true
    * - 11
-     - 1,040
-     - 71
-     - 0
+     - 1,043
+     - 64
+     - 2
      - ``clk_core``
-     - true
+     - inverted
    * - 12
-     - 1,039
-     - 67
+     - 1,043
+     - 63
      - 0
      - ``clk_core``
      - inverted
    * - 13
-     - 1,040
-     - 64
+     - 1,043
+     - 61
      - 0
      - ``clk_core``
-     - true
+     - inverted
    * - 14
-     - 1,040
-     - 57
+     - 1,043
+     - 58
      - 0
      - ``clk_core``
-     - true
+     - inverted
    * - 15
-     - 1,040
-     - 51
+     - 1,043
+     - 37
      - 0
      - ``clk_core``
-     - true
+     - inverted
    * - all
-     - 16,635
-     - 992
-     - 68
+     - 16,685
+     - 910
+     - 75
      -
      -
 
 Every scan flop passes its bit on from its QN output, so each flop inverts, and a chain with an odd number of flops delivers
-the complement of ``scan_in`` at ``scan_out``. Lockup latches do not invert, and run r9 has no inverter on any chain. Chains 7,
-8 and 9 begin with the ring node's ``ring_clk`` flops and continue on ``clk_core`` after a lockup latch. Every chain ends on a
-``clk_core`` flop.
+the complement of ``scan_in`` at ``scan_out``. Lockup latches do not invert, and no chain has an inverter. Chains 7, 8 and 9
+begin with the ring node's ``ring_clk`` flops and continue on ``clk_core`` after a lockup latch, and chain 11 passes through two
+``ring_clk`` flops. Every chain ends on a ``clk_core`` flop.
 
 The 66 registers of the block that are not scanned are the 62 flops of the TAP (``u_tap``), which ``trst_n`` holds in reset
 during scan, and the two flops of each reset synchronizer with an asynchronous clear (``u_core_reset``, ``u_ring_reset``), which
@@ -171,7 +173,7 @@ Scan protocol
      - free
 
 In shift the tester drives ``clk_core`` and ``ring_clk`` in phase from one 100 MHz clock, so chains 7, 8 and 9 shift from one
-domain into the other through their lockup latches. A load or unload takes 1,040 cycles (10.4 us), the length of the longest
+domain into the other through their lockup latches. A load or unload takes 1,043 cycles (10.43 us), the length of the longest
 chain. In capture each pulse clocks one domain, because paths between ``clk_core`` and ``ring_clk`` are not timed at the test
 clock.
 
@@ -600,10 +602,6 @@ cycle after each release flips the update toggle once, together with the flip th
 third rounds meet the ring reset with the toggle at both of its values. In each round a lookup presented as ``ring_rst_n``
 rises must be accepted at the next ``clk_core`` edge, and a write of ``0x0000_08C6`` in the first ``ring_clk`` cycle after the
 release is read back and judged as for ``allocate``.
-
-On release 1.3 with the snapshot handshake mend, whose core reset returns the core copy to its reset value and drops a
-write taken during it, all 28 field trials of ``control_resets`` fail, and so does the ring reset round that meets the
-toggle at zero, since that core copy then keeps the written value until the release. The first-cycle accesses pass there.
 
 Snapshot tests
 ~~~~~~~~~~~~~~

@@ -56,3 +56,7 @@ r16 metal1 second trial (release 1.3 change on a copy of r16's build; other nets
 r18 sign-off run on the routed database and GDS (commit 7201ee5 rebuilt clean; make signoff with --record): SIGNOFF PASS holme_ibp with 28 passed; every project check passed; make signoff exit 0; base figures and DEF equal to r16,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18202,metal1_change.rst
 r18 metal1 (release 1.3 change made by make metal1 in the same make signoff; four route rounds releasing three scan-enable nets): SIGNOFF PASS holme_ibp_metal1 with 29 passed; 0 cells added or moved; 32 nets rerouted; every change project check passed; routed DEF equal to the second trial's,final,+0.0222,0.000,+0.0066 (FF; scan SI path),0,routing drc and lvs pass,18202,metal1_change.rst
 make metal1 RUN=r16 NUM_CORES=4 (clean clone of 7201ee5 over a copy of r16's build; 171 minutes): same three nets released; routed DEF equal to r18's,metal1 route,not timed,not timed,not timed,0,0 route violations,18202,metal1_change.rst
+t19b trial of release 1.4's RTL with the plain clk_core synchronizer (commit dd94b2f's RTL; make final NUM_CORES=8; stopped in the detailed route when the test-mode fix came),global route,+0.0276,0.000,+0.0116,0,not routed,18206,release_1_4_rebuild.rst
+r19 first start on commit dd94b2f (stopped at the global route: the early sign-off of the same commit failed constrained in shift and capture),global route,not finished,not finished,not finished,not finished,not routed,not finished,release_1_4_rebuild.rst
+r19 sign-off run on the routed database and GDS (commit 15c4ec3 rebuilt clean; make signoff with --record; 107 minutes): SIGNOFF FAIL holme_ibp with 26 passed and rtl failed (prefetch queue words merged by synthesis); every project check passed,final,+0.0290,0.000,+0.0012 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18127,release_1_4_rebuild.rst
+r20 sign-off run on the routed database and GDS (commit dc605d4 rebuilt clean; make signoff with --record; 107 minutes): SIGNOFF PASS holme_ibp with 27 passed; every project check passed; make signoff exit 0; routed DEF equal to r19's,final,+0.0290,0.000,+0.0012 (FF; scan SI path),0,routing drc and lvs pass; no slew or capacitance over,18127,release_1_4_rebuild.rst
